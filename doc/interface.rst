@@ -1,0 +1,331 @@
+Reddingite-DMAP interface
+=========================
+
+This note gives what is seen at the ports and registers of ``dmap``, enough to verify the
+block from outside. Number formats, the demapping arithmetic and the symbol schedule are
+in ``spec.rst``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - core clock, 976.5625 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - west
+     - core reset, active low, at least 16 ``clk`` cycles
+   * - ``bin_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - a beat is present
+   * - ``bin_sos``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - first beat of a symbol
+   * - ``bin_data``
+     - in
+     - 88
+     - ``clk``
+     - west
+     - four bins, 11-bit I and Q each
+   * - ``llr_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - an LLR beat is present
+   * - ``llr_sos``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - first beat of a symbol
+   * - ``llr_data``
+     - out
+     - 80
+     - ``clk``
+     - east
+     - four tones of four 5-bit LLRs
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - south
+     - fabric clock, 2.5 ns, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - south
+     - fabric reset, active low, released in step with ``hclk``, at least 4 cycles
+   * - ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - ``hclk``
+     - south
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hresp``, ``hrdata[31:0]``
+     - out
+     -
+     - ``hclk``
+     - south
+     - AHB-Lite slave outputs, each straight from a flip-flop
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - static in ``func``
+     - north
+     - scan shift enable, test mode (reset synchroniser bypass)
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - 16
+     - both
+     - north
+     - scan chains; chain 15 is the ``hclk`` domain
+
+Bin stream
+----------
+
+- A beat is taken at every ``clk`` edge with ``bin_valid`` high. There is no back
+  pressure. ``bin_data`` and ``bin_sos`` are ignored while ``bin_valid`` is low.
+- A symbol is 32 valid beats, the first flagged by ``bin_sos``. Idle cycles may fall
+  anywhere, including inside a symbol.
+- Legal input has each symbol's first beat at least 34 cycles after the previous one's,
+  and its 32 beats within 34 cycles. Such input is never dropped.
+- Beats are ignored while the core is in reset, and the first symbol accepted after
+  ``rst_n`` rises is the first ``bin_sos`` three cycles or more after it.
+- Stream faults drop beats or symbols and set sticky STATUS bits (``spec.rst``, Symbol
+  acceptance).
+
+LLR stream
+----------
+
+- Every accepted symbol leaves as 32 consecutive valid beats in tone order, with
+  ``llr_sos`` on the first. There is no back pressure.
+- The first beat of symbol k is in cycle T_k + 43 (``spec.rst``, Start and page
+  release), which is 75 cycles after the first bin of a contiguous symbol.
+- ``llr_data`` and ``llr_sos`` are zero while ``llr_valid`` is low.
+- After ``rst_n`` falls, ``llr_valid`` is low from the third ``clk`` edge, and symbols in
+  flight are lost.
+
+AHB-Lite slave
+--------------
+
+A transfer is accepted in its address phase when ``hsel``, ``hready`` and ``htrans[1]``
+are high. The address phase is decoded from the port inputs straight into the response
+flip-flops, so a wait state or an ERROR starts in the first data-phase cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - response
+     - data-phase cycles
+   * - OKAY
+     - one cycle with ``hreadyout`` = 1 and ``hresp`` = 0, after any wait states
+   * - wait
+     - ``hreadyout`` = 0 and ``hresp`` = 0 while a queued write finds the queue full
+   * - ERROR
+     - ``hreadyout`` = 0 and ``hresp`` = 1, then ``hreadyout`` = 1 and ``hresp`` = 1
+
+A transfer gets ERROR, and changes nothing, when any of these holds:
+
+- ``hsize`` is not 3'b010 (32 bits), or ``haddr[1:0]`` is not zero;
+- the address is unmapped;
+- it writes STATUS or ID;
+- it writes core-side state (tables, bit loading, CTRL, ERROR_CLEAR) while STATUS.CORE_RESET
+  is set.
+
+Reads of the write-only regions return zero with OKAY. ``hrdata`` is zero except in the
+last data-phase cycle of an OKAY read. Reads never wait. While ``hresetn`` is low,
+``hreadyout`` is 1, ``hresp`` 0 and ``hrdata`` 0.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - queued
+   * - 0x0000 to 0x1FFF
+     - TABLE
+     - write
+     - odd words
+   * - 0x2000 to 0x207F
+     - BIT_LOADING
+     - write
+     - yes
+   * - 0x3000
+     - CTRL
+     - read, write
+     - yes
+   * - 0x3004
+     - STATUS
+     - read
+     -
+   * - 0x3008
+     - ERROR_CLEAR
+     - write
+     - yes
+   * - 0x300C
+     - ID
+     - read
+     -
+
+Every other address is unmapped.
+
+TABLE
+~~~~~
+
+The byte address is page << 12 | tone << 5 | word << 2, with page 0 or 1, tone 0 to 127
+and word 0 to 7. Word w belongs to table w >> 1 of lane tone[5:4] (``spec.rst``, Tables).
+
+- An even word is the low half (bits 31:0) of the table's 64-bit row. It is held in one
+  staging register on the ``hclk`` side and goes no further.
+- An odd word is the high half (bits 63:32). It is queued with the staged half and
+  written to the row as one 64-bit word.
+- The staging register is shared by every address and has no reset. An odd word commits
+  whatever even word was written last. Software writes the even word first.
+
+BIT_LOADING
+~~~~~~~~~~~
+
+The byte address is 0x2000 + 4w with w = {page, tone[6:3]}. Bits 4i+2:4i hold the loading
+code of tone 8 tone[6:3] + i, and bit 4i+3 is ignored.
+
+CTRL
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - reset
+     - function
+   * - 0
+     - PAGE
+     - 0
+     - table and bit-loading page for the next symbols
+   * - 12:8
+     - LLR_SHIFT
+     - 12
+     - right shift of the distance difference before clamping
+   * - others
+     -
+     - 0
+     - read as zero
+
+CTRL is read from a copy on the ``hclk`` side, updated when the write completes. The core's
+copy follows through the queue and is taken at each symbol's start (cycle T_k). A read in
+the transfer right after a CTRL write returns the new value.
+
+STATUS
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - field
+     - function
+   * - 0
+     - PAGE
+     - page of the last symbol started
+   * - 1
+     - QUEUE_EMPTY
+     - every queued write has reached its table, bit loading or register
+   * - 2
+     - CORE_RESET
+     - the core is in reset, as seen on the ``hclk`` side
+   * - 3
+     - LOST
+     - sticky, set while the ``hclk`` side sees a core reset: writes accepted before it
+       may be lost
+   * - 4
+     - SHORT
+     - sticky, a symbol was cut short by ``bin_sos``
+   * - 5
+     - STRAY
+     - sticky, a beat came with no symbol open
+   * - 6
+     - OVERRUN
+     - sticky, a symbol found both input pages held
+   * - others
+     -
+     - zero
+
+PAGE, SHORT, STRAY and OVERRUN are kept in the core and pass a two-stage synchroniser, so
+STATUS shows them up to four ``hclk`` cycles late. QUEUE_EMPTY compares the write pointer
+with the synchronised read pointer.
+
+ERROR_CLEAR
+~~~~~~~~~~~
+
+Writing 1 to bit 3 clears LOST on the ``hclk`` side when the write completes. Writing 1
+to bits 4 to 6 clears SHORT, STRAY and OVERRUN in the core when the write lands there. If
+a new stream fault arrives in the same core cycle, its bit stays set. Other bits are
+ignored.
+
+ID
+~~
+
+0x444D01NN, where NN is ``LLR_CANDIDATES``.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two writes to one address
+     - applied in issue order
+   * - table write to a row of the page in use
+     - lands between two reads; a symbol in flight may see the old or the new row, and
+       the order is free
+   * - table or bit-loading write to the other page
+     - in place before the first symbol that starts after it lands
+   * - CTRL.PAGE write during a symbol
+     - the symbol in flight keeps its page; the first symbol whose start follows the
+       landing uses the new page; a start within the queue's crossing time may take
+       either
+   * - CTRL write, then CTRL read in the next transfer
+     - the read returns the new value
+   * - queued write while the queue is full
+     - wait states until a slot is free; nothing is lost
+   * - table writes during input faster than 32 beats in 34 cycles
+     - dropped symbols leave free table cycles, so the writes complete
+   * - ERROR_CLEAR and a new fault in one core cycle
+     - the fault's bit stays set
+   * - write to core-side state while the core is in reset
+     - ERROR, nothing changes
+   * - writes accepted before the ``hclk`` side sees a core reset
+     - may be lost; STATUS.LOST is set
+   * - ``hresetn`` alone during traffic
+     - symbols in flight finish, tables and bit loading are kept, CTRL returns to its
+       reset value at the next symbol start, queued writes not yet applied are lost
+   * - access in the first ``hclk`` cycle after ``hresetn`` rises
+     - accepted and completed normally

@@ -1,0 +1,487 @@
+Reddingite-DMAP specification
+=============================
+
+Reddingite-DMAP is the soft demapper for one wavelength of a four-wavelength DMT optical
+transceiver. It takes the FFT's 128 bins per symbol, four per core cycle, cancels the
+intertone and signal-signal beat interference that each tone gets from its neighbours,
+and sends four max-log LLRs per tone to the FEC decoder in tone order. The core clock
+``clk`` runs at 1.024 GHz (976.5625 ps), which is the ADC rate of 8.192 GS/s over eight.
+Tables and control registers are written over a 32-bit AHB-Lite slave on ``hclk``
+(400 MHz, asynchronous to ``clk``).
+
+This document is the reference for the RTL, the reference model in ``model/`` and the
+testbench. Port and register behaviour at the boundary is in ``interface.rst``, and the
+review of the plan is in ``design_review.rst``.
+
+Block diagram
+-------------
+
+.. code-block:: text
+
+   bin_* --> input reorder --> lane 0..3: estimator --> cancel loop --> LLR --> output reorder --> llr_*
+              (4 x 32x46)       (4 x 128x64 per lane)                           (4 x 32x46)
+                 ^                     ^                                               |
+                 |                     |                                               |
+   scheduler ----+---------------------+-----------------------------------------------+
+                                       ^
+   h* --> AHB slave --> write queue --> table writer (tables, bit loading, CTRL)
+          (hclk)        (hclk -> clk)    (clk)
+
+Numbers and formats
+-------------------
+
+We write A for the nominal amplitude, 128 LSB. Levels are the integers -3, -1, 0, 1, 3,
+and a point with levels (i, q) sits at (i A, q A).
+
+Input bins
+~~~~~~~~~~
+
+A beat carries four bins. Bin k of a beat is ``bin_data[22k+21:22k]``, with I in the low
+11 bits and Q in the high 11 bits, both two's complement. Beat n of a symbol carries
+tones 4n to 4n+3. Bins arrive equalized, so the nominal points are odd multiples of A.
+
+Bit loading
+~~~~~~~~~~~
+
+Each tone has a 3-bit loading code. Codes 5 to 7 act as code 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - format
+     - I levels
+     - Q levels
+     - bits carried
+   * - 0
+     - off
+     - 0
+     - 0
+     - none
+   * - 1
+     - BPSK
+     - -1, 1
+     - 0
+     - I sign
+   * - 2
+     - QPSK
+     - -1, 1
+     - -1, 1
+     - I sign, Q sign
+   * - 3
+     - 8-QAM (4 x 2)
+     - -3, -1, 1, 3
+     - -1, 1
+     - I sign, Q sign, I magnitude
+   * - 4
+     - 16-QAM
+     - -3, -1, 1, 3
+     - -3, -1, 1, 3
+     - I sign, Q sign, I magnitude, Q magnitude
+
+Bit labels are Gray on each axis. The sign bit is 1 for a negative level, and the
+magnitude bit is 1 for a level of magnitude 3. So on a four-level axis -3, -1, 1, 3 carry
+(sign, magnitude) = 11, 10, 00, 01.
+
+Slicing
+~~~~~~~
+
+A slicer maps a value x on one axis to a level, by the axis's level count.
+
+- One level: 0.
+- Two levels: 1 if x >= 0, else -1.
+- Four levels: 3 if x >= 2T, 1 if x >= 0, -1 if x >= -2T, else -3.
+
+T is A (128) for a raw sample and 4A (512) for a corrected sample, which is kept in
+quarter LSB. Ties go to the upper level.
+
+Output LLRs
+~~~~~~~~~~~
+
+Tone k of an output beat is ``llr_data[20k+19:20k]``, four 5-bit fields. Field f is
+``llr_data[20k+5f+4:20k+5f]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bit
+   * - 0
+     - I sign
+   * - 1
+     - Q sign
+   * - 2
+     - I magnitude
+   * - 3
+     - Q magnitude
+
+A field is a two's complement LLR in -15 to 15. A positive LLR means the bit is more
+likely 0. Fields for bits that the tone does not carry are zero, so an off tone gives
+zero in all four. ``llr_data`` and ``llr_sos`` are zero whenever ``llr_valid`` is low.
+
+Lane mapping
+------------
+
+The band's two halves run as interleaved chains. Chain h (0 or 1) holds tones 64h to
+64h+63, and the chains take alternate cycles. Lane l (0 to 3) takes tone
+t = 64h + 16l + j at step j (0 to 15), so h = t[6], l = t[5:4] and j = t[3:0]. A group is
+one step of one chain, four tones, one per lane. A tone's lower neighbour was decided in
+its chain's previous group, two cycles earlier.
+
+Neighbours
+~~~~~~~~~~
+
+For tone t, L is the lower neighbour's decision and U the upper neighbour's.
+
+- L is the final decision of tone t-1 when j > 0.
+- At j = 0, tone t-1 is decided later by another lane, so its tentative decision stands
+  in. Tone 0 uses L = 0.
+- U is always the tentative decision of tone t+1. Tone 127 uses U = 0.
+- A tentative decision is the slice of the raw sample by that tone's own loading. A final
+  decision is the slice of the corrected sample. An off tone decides (0, 0).
+
+Interference estimate
+~~~~~~~~~~~~~~~~~~~~~
+
+Each tone has four complex 8-bit coefficients c0 to c3 (two's complement I and Q). c0 and
+c1 are in LSB, c2 and c3 in quarter LSB. The interference on the sample y, in quarter LSB,
+is
+
+.. code-block:: text
+
+   4 c0 L + 4 c1 U + c2 L conj(U) + c3 conj(L) U
+
+with L and U as complex levels. Every term is at most linear in L and conj(L), so with
+L = a + jb it is written as a P + b R, which the hardware computes before L is known:
+
+.. code-block:: text
+
+   K1 = 4 c0 + c2 conj(U)        K2 = c3 U
+   P  = K1 + K2                  R  = j (K1 - K2)
+   B  = 4 y - 4 c1 U
+   y' = B - a P - b R            (corrected sample, quarter LSB)
+
+Every product is exact. The widths that hold every case are 13 bits for P and R, 14 bits
+for B and 16 bits for y'. The final decision is the slice of y' with T = 512.
+
+The decision loop
+~~~~~~~~~~~~~~~~~
+
+- Loop cycle 1 forms y' by selecting among P, 3P, R and 3R by a and b (0 or odd up to 3)
+  and adding to B.
+- Loop cycle 2 slices y' against the tone's loading and registers the final decision.
+- That decision is L in loop cycle 1 of the same lane's next group of the same chain, two
+  cycles later.
+
+LLR computation
+---------------
+
+Centroids
+~~~~~~~~~
+
+Each tone has sixteen learned centroids, one for each position of the 4 x 4 grid.
+Centroid index c = 4 qi + ii, where ii and qi are the grid positions 0, 1, 2, 3 of levels
+-3, -1, 1, 3. A BPSK point, whose Q level is 0, uses the row of Q level 1 (qi = 2). A
+centroid is 12 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 3:0
+     - I offset, two's complement, in steps of 8 LSB
+   * - 7:4
+     - Q offset, two's complement, in steps of 8 LSB
+   * - 11:8
+     - e, the variance exponent (weight 2^-e)
+
+The centroid of the point at levels (i, q) lies at (128 i + 8 offset_I, 128 q + 8 offset_Q)
+LSB. A point with a larger e is noisier and counts less.
+
+Candidates
+~~~~~~~~~~
+
+The LLRs are computed over a window of candidate points around the final decision. The
+window has WI levels on I and WQ levels on Q, set by ``LLR_CANDIDATES`` (N):
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - WI x WQ
+   * - 6 to 8
+     - 3 x 2
+   * - 9 to 11
+     - 3 x 3
+   * - 12 to 15
+     - 4 x 3
+   * - 16
+     - 4 x 4
+
+On each axis the window is chosen from the axis's levels (for the tone's loading) and the
+decision's grid position p:
+
+- If W is at least the axis's level count, the window is every level of the axis.
+- Four levels and W = 3: positions {0, 1, 2} if p <= 1, else {1, 2, 3}.
+- Four levels and W = 2: positions {p, p xor 2}, which hold both values of the sign bit
+  and of the magnitude bit.
+
+A window therefore always holds both values of every carried bit. Candidate slots are
+numbered s = qw WI + iw, with iw and qw the positions in the I and Q windows in rising
+level order. Slots past the axis's level count are unused. N values that are not a
+window's size build the next smaller window, so the hardware holds exactly WI x WQ slots.
+
+Weighted distances
+~~~~~~~~~~~~~~~~~~
+
+The LLR unit takes the corrected sample in LSB, yc = y' >>> 2 (arithmetic shift),
+clamped to -1024 to 1023 on each axis. For each used slot with centroid (xI, xQ) and
+exponent e:
+
+.. code-block:: text
+
+   D = ((yc_I - xI)^2 + (yc_Q - xQ)^2) >> e
+
+D is unsigned and fits 23 bits in every case (a difference is at most 1471 LSB), so no
+saturation is needed. Shifting right keeps the order of distances for every e, so the
+cleanest points keep the largest LLRs.
+
+LLRs
+~~~~
+
+For each carried bit b, D0 is the smallest D over used slots whose point has bit b = 0,
+and D1 the smallest over those with b = 1. Then
+
+.. code-block:: text
+
+   LLR_b = clamp((D1 - D0) >>> LLR_SHIFT, -15, 15)
+
+with an arithmetic shift, LLR_SHIFT from CTRL (0 to 31, reset value 12).
+
+Tables
+------
+
+Each lane's table holds 256 bits per tone in two pages. The lane's four macros each hold
+64 bits of the row at address {0, page, chain, step}, so only rows 0 to 63 of each
+128-row macro are used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - bits
+     - contents
+   * - 0
+     - 8k+7:8k
+     - k = 0..7: c0 I, c0 Q, c1 I, c1 Q, c2 I, c2 Q, c3 I, c3 Q
+   * - 1 to 3
+     - 63:0
+     - bits 64(m-1)+63 to 64(m-1) of the centroid vector, where centroid c is bits
+       12c+11:12c
+
+Table 0 is read where the estimator needs it, and tables 1 to 3 with the same row later,
+where the LLR unit needs them, so the 192 centroid bits are not carried through the loop.
+A read takes one cycle and is registered at once, and the four macros of a lane deliver
+256 bits a cycle (1,024 bits for the block).
+
+The bit loading is held in flip-flops, two pages of 128 tones at 3 bits, reset to 0.
+
+Symbols and schedule
+--------------------
+
+We count cycles by the clock edge that ends them. A beat in cycle c is sampled at that
+edge.
+
+Symbol acceptance
+~~~~~~~~~~~~~~~~~
+
+- A symbol opens with a beat that has ``bin_sos`` set, and closes with its 32nd beat.
+- An open symbol takes one of two input pages. If both pages are held, the symbol is
+  dropped (STATUS.OVERRUN) and its beats are discarded until it closes.
+- ``bin_sos`` on a symbol's second to 32nd beat drops the open symbol (STATUS.SHORT) and
+  opens a new one with that beat.
+- A valid beat with no symbol open is dropped (STATUS.STRAY).
+- ``bin_sos`` without ``bin_valid`` means nothing.
+
+Start and page release
+~~~~~~~~~~~~~~~~~~~~~~
+
+Let L_k be the cycle of the 32nd beat of accepted symbol k. Its start cycle is
+
+.. code-block:: text
+
+   T_k = max(L_k + 1, T_(k-1) + 34)
+
+- Cycles T_k and T_k+1 read the seven lower-edge words (the lane below's pair 7), and
+  step 0 of chain 0 is at S0 = T_k + 2. Chain h, step j is at S0 + 2j + h.
+- The CTRL page and LLR_SHIFT in force at cycle T_k are used for the whole symbol. The
+  bit loading is read tone by tone from that page.
+- The symbol's input page is released after cycle T_k + 33, its last read. A symbol that
+  opens in cycle T_k + 34 or later finds it free.
+- The first output beat of symbol k is in cycle T_k + 43, and beat n in T_k + 43 + n.
+  So a symbol whose 32 beats arrive in consecutive cycles from cycle O has its first LLR
+  beat in cycle O + 75.
+
+Starts are at least 34 cycles apart, so every table macro has at least two free cycles per
+symbol for the table writer.
+
+Legal input has each symbol's first beat at least 34 cycles after the previous symbol's,
+and its 32 beats within 34 cycles, with the two idle cycles anywhere. By induction
+T_k <= O_k + 34 for a symbol that opens in cycle O_k, so its page is free again before
+cycle O_k + 68, when symbol k+2 can open at the earliest. Legal input therefore never
+overruns, and its latency is at most 77 cycles. Faster input overruns: the symbol that
+finds both pages held is dropped.
+
+Input reorder buffer
+~~~~~~~~~~~~~~~~~~~~
+
+The buffer is four fakeregfile_32x46 banks. A word is two adjacent tones of one lane and
+chain (pair p = j >> 1, 44 bits), and pair p of lane l lives in bank (l + p) mod 4 at
+address {page, chain, lane, p[2]}. A beat writes its two pairs to two different banks.
+
+A lane reads pair 0 at step 0 and pair k at step 2k-1 (k = 1 to 7), so the upper
+neighbour of an odd step is in hand. At step 15 it reads the next lane's pair 0 for the
+upper edge (chain 0 lane 3 reads chain 1 lane 0, chain 1 lane 3 reads nothing). In each
+read cycle the four lanes read four different banks. The seven lower-edge words are
+chain 0 lanes 1 to 3 and chain 1 lane 0 in cycle T_k (banks 3, 0, 1, 2), and chain 1
+lanes 1 to 3 in cycle T_k + 1. They need only beats up to 27.
+
+Output reorder buffer
+~~~~~~~~~~~~~~~~~~~~~
+
+Four fakeregfile_32x46 banks hold pairs of LLR tones (40 bits) in the same bank order,
+two pages of 16 words per bank. A lane writes pair k when step 2k+1 of a chain is done,
+and the four lanes write four different banks. Output beat n reads its two pairs from two
+different banks.
+
+Table writes
+------------
+
+Writes reach the core in issue order through a four-entry asynchronous queue. The table
+writer applies them one at a time:
+
+- a table word when its macro is not read in that cycle (two cycles a symbol at the full
+  input rate, every cycle while no symbol is in flight);
+- bit loading, CTRL and ERROR_CLEAR at once.
+
+A table row is written 64 bits at a time, from two AHB words. The even word is staged on
+the ``hclk`` side, and the odd word commits the staged half and itself to the macro. The
+table write bus runs east along the south edge with a register stage every two lanes.
+
+A write to the page in use lands between two reads, so a symbol in flight may see the old
+or the new contents of a row, and the order is free. Software flips pages to change
+tables safely.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - synchronisation
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - assertion and release through two ``clk`` stages; into ``hclk`` through two stages
+   * - ``hresetn``
+     - 4 ``hclk`` cycles
+     - used as received in ``hclk`` (AHB releases it in step with ``hclk``); into ``clk``
+       through two stages
+
+Both edges of each reset pass a two-stage synchroniser before the flip-flops that it
+clears, because those flip-flops reset through their D inputs and must all see the reset
+on the same edge. ``test_mode`` bypasses the synchronisers. Every clock gate in front of
+flip-flops with a reset has the domain's reset ORed into its enable.
+
+``rst_n`` alone:
+
+- stops the stream, drops the symbols in flight and drives ``llr_valid`` low from the
+  third ``clk`` edge after ``rst_n`` falls;
+- returns the bit loading, both copies of CTRL and the stream errors to their reset
+  values and empties the queue; table contents are kept;
+- sets STATUS.LOST on the ``hclk`` side when the fabric side sees it, because writes
+  accepted before then may be lost;
+- lets STATUS be read throughout, with STATUS.CORE_RESET set, and answers ERROR to every
+  write to core-side state until the fabric side sees the core out of reset.
+
+The first symbol accepted is the first ``bin_sos`` three cycles or more after ``rst_n``
+rises.
+
+``hresetn`` alone:
+
+- resets the AHB slave, the ``hclk`` copy of CTRL and STATUS.LOST;
+- stops pushes into the queue at once, and clears the queue's write pointer at the third
+  ``hclk`` edge of the reset, after the core's copy of the reset has stopped queue reads;
+  the queue words have no reset;
+- returns the core's copy of CTRL to its reset values, which the core takes at its next
+  symbol start; symbols in flight finish, and the tables and bit loading are kept.
+
+Both together act as each alone. The 16-cycle minimum of ``rst_n`` covers the three
+``hclk`` cycles the fabric side needs to see it, and the 4-cycle minimum of ``hresetn``
+covers the three ``clk`` cycles of its copy and the third-edge pointer clear.
+
+Clocks
+------
+
+- ``clk`` enters at the middle of the west edge and ``hclk`` on the south edge. The trees
+  are built per clock with their gates.
+- Clock gates (``dmap_clock_gate``, the kit's ICG with SE from ``scan_en``) cover each
+  lane's pipeline, the reorder buffers' registers, the bit-loading table and the queue
+  words.
+- The table and buffer macros hang on their lanes' register tree, clocked at least 40 ps
+  ahead of their registers at FF (about 70 ps at SS), to meet their 50 ps input hold
+  without a buffer chain per pin. Their reads keep about 700 ps of slack, an estimate,
+  since the macros have a typical view only.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - scheme
+   * - queue write pointer (Gray) into ``clk``
+     - two-stage synchroniser
+   * - queue read pointer (Gray) into ``hclk``
+     - two-stage synchroniser
+   * - queue words
+     - held data, qualified by the synchronised write pointer
+   * - STATUS bits from the core (PAGE, SHORT, STRAY, OVERRUN)
+     - two-stage synchronisers on level signals
+   * - ``rst_n`` into ``hclk``, ``hresetn`` into ``clk``
+     - two-stage reset synchronisers
+
+Each crossing has a ``set_max_delay`` of one core period (976.5625 ps) and no hold check.
+
+Test
+----
+
+Full scan with 16 chains. Chain 15 holds the ``hclk`` domain (about 300 flip-flops) and
+chains 0 to 14 the ``clk`` domain, balanced among themselves, so no chain crosses clocks.
+Chains are stitched by placement and none ends on a synchroniser's first stage. The
+macros are not in the chains. The scan ports stand in the RTL with ``scan_out`` tied low.
+
+- Mode ``func``: ``scan_en`` = 0 and ``test_mode`` = 0.
+- Mode ``shift``: both clocks at 10 ns, ``scan_en`` = 1 and ``test_mode`` = 1.
+
+Latency and throughput
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+   * - first bin in to first LLR out, contiguous symbol
+     - 75 cycles
+     - 96 cycles
+   * - first bin in to first LLR out, worst legal input
+     - 77 cycles
+     - 96 cycles
+   * - sustained output, 32 beats in 34 cycles
+     - 128 bins per 34 cycles (3.76)
+     - 3.76

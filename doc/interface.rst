@@ -235,7 +235,7 @@ CTRL
    * - others
      -
      - 0
-     - read as zero
+     - writes are ignored, reads return zero
 
 CTRL is read from a copy on the ``hclk`` side, updated when the write completes. The core's
 copy follows through the queue and is taken at each symbol's start (cycle T_k). A read in
@@ -291,7 +291,7 @@ ignored.
 ID
 ~~
 
-0x444D01NN, where NN is ``LLR_CANDIDATES``.
+0x444D01NN, where NN is the value of ``LLR_CANDIDATES`` as a binary byte (0x09 for nine).
 
 Where requests meet
 -------------------
@@ -306,6 +306,9 @@ Where requests meet
    * - table write to a row of the page in use
      - lands between two reads; a symbol in flight may see the old or the new row, and
        the order is free
+   * - bit-loading write to the page in use
+     - a symbol in flight may use the old or the new code for a tone, and the order is
+       free
    * - table or bit-loading write to the other page
      - in place before the first symbol that starts after it lands
    * - CTRL.PAGE write during a symbol

@@ -197,7 +197,8 @@ centroid is 12 bits.
      - e, the variance exponent (weight 2^-e)
 
 The centroid of the point at levels (i, q) lies at (128 i + 8 offset_I, 128 q + 8 offset_Q)
-LSB. A point with a larger e is noisier and counts less.
+LSB. A BPSK point takes its centroid from row qi = 2 but keeps its own Q level of 0, so its
+centroid lies at Q = 8 offset_Q. A point with a larger e is noisier and counts less.
 
 Candidates
 ~~~~~~~~~~
@@ -300,7 +301,8 @@ Symbol acceptance
 - An open symbol takes one of two input pages. If both pages are held, the symbol is
   dropped (STATUS.OVERRUN) and its beats are discarded until it closes.
 - ``bin_sos`` on a symbol's second to 32nd beat drops the open symbol (STATUS.SHORT) and
-  opens a new one with that beat.
+  opens a new one with that beat. This holds for a symbol that is already being dropped
+  too. The page of the dropped symbol is free at once, so the new symbol can take it.
 - A valid beat with no symbol open is dropped (STATUS.STRAY).
 - ``bin_sos`` without ``bin_valid`` means nothing.
 

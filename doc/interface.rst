@@ -151,12 +151,13 @@ A transfer gets ERROR, and changes nothing, when any of these holds:
 - ``hsize`` is not 3'b010 (32 bits), or ``haddr[1:0]`` is not zero;
 - the address is unmapped;
 - it writes STATUS or ID;
-- it writes core-side state (tables, bit loading, CTRL, ERROR_CLEAR) while STATUS.CORE_RESET
-  is set.
+- it writes core-side state (tables, even words included, bit loading, CTRL, ERROR_CLEAR)
+  while STATUS.CORE_RESET is set.
 
 Reads of the write-only regions return zero with OKAY. ``hrdata`` is zero except in the
-last data-phase cycle of an OKAY read. Reads never wait. While ``hresetn`` is low,
-``hreadyout`` is 1, ``hresp`` 0 and ``hrdata`` 0.
+last data-phase cycle of an OKAY read. Reads never wait. From the first ``hclk`` edge
+with ``hresetn`` low until the reset ends, ``hreadyout`` is 1, ``hresp`` 0 and ``hrdata``
+0.
 
 Register map
 ~~~~~~~~~~~~

@@ -1,0 +1,223 @@
+Verification plan
+=================
+
+The top-level testbench ``tb/dmap_tb.sv`` drives ``dmap`` through its ports only and checks
+every output against ``spec.rst`` and ``interface.rst``. It was written from those two
+documents and the reference model's cases, without the RTL. It builds with Verilator
+(``--binary --timing``), has no DPI and writes no files, and sign-off runs it once per entry
+of the bench list in ``design.json``.
+
+How the bench works
+-------------------
+
+- ``clk`` runs at the period given by ``+period_ns`` (default 0.9765625 ns) and ``hclk`` at
+  2.5 ns with its own phase, so the two clocks slide past each other. Half periods are
+  rounded to whole picoseconds, which keeps ``clk`` within 0.1% of its period.
+- Every input changes at the falling edge of its clock, and the outputs are read there too.
+  A cycle is numbered by the rising edge that ends it, as in ``spec.rst``.
+- The bin stream comes from a queue of timed beats. Cycles without a beat drive
+  ``bin_valid`` low with random data and a random ``bin_sos``, which the block must ignore.
+- An AHB-Lite master drives address and data phases, holds the address through wait
+  states, plays another slave that pulls ``hready`` low, and drives ``hresetn`` itself so
+  that it moves in step with ``hclk``.
+- A scoreboard holds each expected output beat with its cycle. In every cycle the bench
+  either compares a due beat field by field or requires ``llr_valid`` low with
+  ``llr_sos`` and ``llr_data`` zero, so a missing, extra, early or late beat fails.
+- A model of the symbol schedule (acceptance, input pages, ``T_k``) pairs each output
+  symbol with its first input beat and times the beats of symbols that the bench replays.
+- Random choices come from a generator of the bench's own, seeded by ``+seed``, so a run
+  makes the same choices on RTL and on netlists.
+
+Every failed check calls ``$error`` with the cycle and, for LLRs, the symbol, beat, tone and
+field. The last line is ``BENCH PASS`` only when nothing failed. A watchdog ends a run
+after 60 us of simulated time.
+
+Case files
+~~~~~~~~~~
+
+The case-driven runs read ``tests/cases/NAME/`` with ``$readmemh``. The bench checks the
+line count of every file against ``meta.hex``, and checks that the expected beats follow
+the start cycles that the specification's rules give for the stream. It then programs
+``setup.hex`` back to back over AHB, waits for STATUS.QUEUE_EMPTY, plays the stream from a
+fixed cycle, issues each event when the stream reaches its cycle, and expects every beat of
+``expect.hex`` in its cycle. At the end it reads STATUS and compares OVERRUN, STRAY and
+SHORT with ``meta.hex``, PAGE with the page in force at the last start, and requires CORE_RESET
+and LOST clear. ID must carry the LLR_CANDIDATES that the case was made for.
+
+LLRs at another shift
+~~~~~~~~~~~~~~~~~~~~~
+
+After a reset the core runs at the reset LLR_SHIFT of 12 while the cases use their own.
+Because an LLR is ``clamp((D1 - D0) >>> s, -15, 15)``, the LLR at a larger shift follows
+from the case's LLR. It is exact below the clamp, and a range where the case's LLR is at
++15 or -15. The reset runs use this to check those symbols.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 58 26
+
+   * - run
+     - what it checks
+     - review findings
+   * - ``test=workload``
+     - 64 symbols at 32 beats in 34 cycles, every beat and its cycle. Prints
+       ``FIGURE latency_cycles`` and ``FIGURE bins_per_cycle`` (LLR bins out over the
+       cycles from the first to the last output beat). It is also the power workload.
+     - DR-7, R2-5
+   * - ``test=idle_positions``
+     - The two idle cycles at every position inside symbols at the full rate, with no
+       overrun and every LLR and cycle compared.
+     - DR-1, DR-7
+   * - ``test=overrun``
+     - Input at 32 beats in 32 cycles with table writes queued. Writes complete, the
+       dropped symbols set OVERRUN and the bus never hangs.
+     - DR-4
+   * - ``test=stream_errors``
+     - Short symbols, stray beats and an ERROR_CLEAR during traffic, checked by the
+       outputs and the final STATUS bits.
+     -
+   * - ``test=pages``
+     - Page flips and table and bit-loading writes to the page not in use during traffic.
+     -
+   * - ``test=corners``
+     - Variance exponents 0 and 15 at every loading, corner points and edge tones.
+     - R2-3, R2-4
+   * - ``test=ahb``
+     - Reset values, ID, read in the transfer after a CTRL write, every size other than
+       32 bits, unaligned and unmapped addresses, writes to STATUS and ID, reads of the
+       write-only regions, IDLE and BUSY, transfers held by another slave's wait states,
+       the two-cycle ERROR starting in the first data-phase cycle, LOST and STRAY and their
+       clears. Then the workload runs while 32 rows of the other page are mended with
+       failed and IDLE transfers between the halves of each row. The queue must fill
+       (at least one wait state), and the mended page then takes over with no change in
+       any LLR.
+     - DR-5, DR-10, DR-4
+   * - ``test=reset_core``
+     - ``rst_n`` in mid-traffic with queued writes: ``llr_valid`` low from the third edge,
+       CORE_RESET and LOST, ERROR for every core-side write during the reset (ERROR_CLEAR
+       included) with no effect on CTRL, LOST or the staged half. The first symbol, with
+       its sos three cycles after ``rst_n`` rises, must give all-zero LLRs (bit loading
+       back to 0). A CTRL write in the transfer after STATUS first shows the core out of
+       reset must stick and reach the core. Replayed symbols then match the case (tables
+       and the staged half kept). A second reset at the minimum of 16 cycles follows, then
+       the sweep.
+     - DR-2, DR-5, DR-8, R2-1, R2-6
+   * - ``test=reset_fabric``
+     - ``hresetn`` at its minimum of 4 cycles twice in mid-traffic: symbols in flight finish
+       with correct LLRs, CTRL reads its reset value, LOST clears, the next start takes
+       CTRL's reset values (STATUS.PAGE and the LLRs at shift 12), and a CTRL write and
+       read in the first cycles after ``hresetn`` rises complete and reach the core. Then
+       the sweep.
+     - DR-3, DR-5, R2-2
+   * - ``test=reset_both``
+     - Both resets together at their minimum lengths in mid-traffic, a transfer in the first
+       cycle after ``hresetn`` rises while ``rst_n`` is still low (ERROR on the write),
+       then ``rst_n`` first with a longer ``hresetn`` inside it. Then the sweep.
+     - DR-2, DR-3, DR-8
+
+Reset sweep
+~~~~~~~~~~~
+
+Each reset run ends with a sweep of its reset edge across a table write on its way through
+the queue. The bench first finds a table row whose complement changes one replayed symbol,
+and records that symbol's LLRs with the row as in the case, complemented, and with either
+half complemented. Each sweep point writes the even half, issues the odd half, and drops
+the reset at a set offset: ``rst_n`` from 4 ns before to 18 ns after the request in 1.1 ns
+steps (21 points, at the minimum length), ``hresetn`` at each of the 9 ``hclk`` cycles from
+the request on. After recovery the symbol is replayed. Its LLRs must be those of the old
+row (lost) or the new row (applied), never a half row, and a write that got ERROR or was
+cut off by ``hresetn`` must not be applied. STATUS.LOST must be set after every core reset.
+The sweep fails unless both outcomes occur, so it is seen to cross the transfer.
+
+Results
+-------
+
+All ten runs pass on the RTL in the sign-off bench check (groups ``design`` and ``bench``),
+in 2.7 s of simulation together. The figures are the largest latency of each run and the
+workload's throughput.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - simulation (s)
+     - latency (cycles)
+   * - ``test=workload``
+     - pass
+     - 0.17
+     - 75 (3.768 bins per cycle)
+   * - ``test=idle_positions``
+     - pass
+     - 0.11
+     - 77
+   * - ``test=overrun``
+     - pass
+     - 0.12
+     - 77
+   * - ``test=stream_errors``
+     - pass
+     - 0.08
+     - 77
+   * - ``test=pages``
+     - pass
+     - 0.13
+     - 75
+   * - ``test=corners``
+     - pass
+     - 0.14
+     - 75
+   * - ``test=ahb``
+     - pass
+     - 0.26
+     - 75
+   * - ``test=reset_core``
+     - pass
+     - 0.39
+     - 75
+   * - ``test=reset_fabric``
+     - pass
+     - 0.28
+     - 75
+   * - ``test=reset_both``
+     - pass
+     - 0.27
+     - 75
+
+With these runs the RTL reaches 100% of its lines and 99.5% of its branches (the one arm
+missed is the ``test_mode`` bypass of a reset synchroniser), and the runs catch 30 of 30
+drawn mutants and 20 of 20 in control logic.
+
+The three reset runs also pass with ``+seed=2`` to ``+seed=31`` from random register
+contents, and the others with three more seeds. In the ``rst_n`` sweep of seed 1, a write
+requested 2.9 ns or more after the fall got ERROR, one requested from 1.8 ns after to 5.9 ns
+before the fall got OKAY and was lost, and one requested 7 ns or more before the fall was
+applied. In the ``hresetn`` sweep only the write whose data phase the reset cut off was
+lost, and in the sweep of both resets also the write two cycles ahead of the fall.
+
+Each check was seen to fail on a bad input: a behavioural stand-in for ``dmap`` with eight
+planted faults (a beat a cycle late, one LLR bit, a queue pointer kept through reset,
+LLR_SHIFT ignored, CTRL kept through ``hresetn``, a byte write accepted, writes dropped,
+no CTRL forwarding) and corrupted copies of a case (one LLR bit, one beat's cycle, the
+status bits, the candidate count, a short or missing file). Each made some run fail.
+
+What the bench does not check
+-----------------------------
+
+- ERROR_CLEAR and a new stream fault in the same core cycle. The bench cannot place the
+  clear's landing on a known cycle from outside.
+- STATUS.QUEUE_EMPTY read in the transfer right after a queued write. The bench always
+  leaves a cycle first.
+- LOST cleared by an ERROR_CLEAR read back in the very next transfer. The bench reads it
+  one transfer later.
+- Table writes to the page in use during a symbol, whose outcome is free.
+- The scan ports and ``test_mode``. ``scan_out`` is not checked because the netlist
+  drives it from the chains.
+- An ``hresetn`` that falls between ``hclk`` edges, since AHB asserts it in step.
+- Metastability. Reset edges are kept a few picoseconds off ``clk`` edges.
+- The table rows are read back only through the LLRs they change, so a wrong write to a
+  row that no replayed symbol uses, or to the page not in use, goes unseen except where
+  the page is later used.

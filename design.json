@@ -24,22 +24,50 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.9765625, "target_ns": 0.9765625},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 0.9765625,
+      "target_ns": 0.9765625
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": true}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "macros": [
-    {"name": "fakeram7_128x64", "model": "sim/fakeram7_128x64.sv"},
-    {"name": "fakeregfile_32x46", "model": "sim/fakeregfile_32x46.sv"}
+    {
+      "name": "fakeram7_128x64",
+      "model": "sim/fakeram7_128x64.sv"
+    },
+    {
+      "name": "fakeregfile_32x46",
+      "model": "sim/fakeregfile_32x46.sv"
+    }
   ],
   "bench": {
     "top": "dmap_tb",
-    "files": ["tb/dmap_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/dmap_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -51,13 +79,21 @@
       "+test=ahb",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=reset_core +seed=2",
+      "+test=reset_both +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/dmap_model.py",
   "platform": "asap7",
   "flow": null,
-  "goal": {"figure": "bench_max_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_max_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

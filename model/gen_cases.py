@@ -2,6 +2,7 @@
 import argparse
 import pathlib
 import random
+import re
 import shutil
 import sys
 import time
@@ -622,7 +623,10 @@ def write_case(directory, builder, result, candidates):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--candidates", type=int, default=9)
+    # The default follows the top's LLR_CANDIDATES, so the cases always match the RTL.
+    top = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "dmap.sv"
+    declared = re.search(r"parameter int LLR_CANDIDATES = (\d+)", top.read_text())
+    parser.add_argument("--candidates", type=int, default=int(declared.group(1)))
     parser.add_argument("--output", type=pathlib.Path, default=CASES)
     parser.add_argument("--only", nargs="*", default=list(BUILDERS))
     arguments = parser.parse_args()

@@ -1,6 +1,6 @@
 // Soft demapper for one wavelength: 128 bins in, four LLRs per tone out, tables over AHB-Lite.
 module dmap #(
-  parameter int LLR_CANDIDATES = 9
+  parameter int LLR_CANDIDATES = 6
 ) (
   // CORE CLOCK AND BINS
   input  logic        clk,

@@ -18,12 +18,12 @@ module dmap_cancel_loop (
   input  logic [11:0]   b_q,
   input  logic [2:0]    loading_in,
 
-  // S4 REGISTERS
-  output logic [10:0]   corrected_i,          // y' / 4 in LSB, clamped
-  output logic [10:0]   corrected_q,
-  output logic [2:0]    decision_i,           // -3, -1, 0, 1 or 3
+  // S4
+  output logic [2:0]    decision_i,           // final level, -3, -1, 0, 1 or 3
   output logic [2:0]    decision_q,
-  output logic [2:0]    loading_out
+  output logic [2:0]    loading_out,          // loading of the group in S4
+  output logic [10:0]   corrected_i,          // register, y' / 4 in LSB, clamped
+  output logic [10:0]   corrected_q
 );
 
   // LOWER NEIGHBOUR
@@ -45,10 +45,12 @@ module dmap_cancel_loop (
   logic [15:0] base_q;
   logic [15:0] partial_i;
   logic [15:0] partial_q;
-  logic [15:0] majority_i;
-  logic [15:0] majority_q;
-  logic [15:0] corrected_next_i;
+  logic [14:0] majority_i;       // the top carry leaves the word
+  logic [14:0] majority_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] corrected_next_i;       // the two low bits only carry into bit 2
   logic [15:0] corrected_next_q;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign term_p_i = ({16{lower_active_i}} & (lower_three_i ? 16'(signed'(p3_i)) : 16'(signed'(p_i)))) ^ {16{lower_positive_i}};
   assign term_p_q = ({16{lower_active_i}} & (lower_three_i ? 16'(signed'(p3_q)) : 16'(signed'(p_q)))) ^ {16{lower_positive_i}};
@@ -61,29 +63,29 @@ module dmap_cancel_loop (
 
   assign partial_i = base_i ^ term_p_i ^ term_r_i;
   assign partial_q = base_q ^ term_p_q ^ term_r_q;
-  assign majority_i = (base_i & term_p_i) | (base_i & term_r_i) | (term_p_i & term_r_i);
-  assign majority_q = (base_q & term_p_q) | (base_q & term_r_q) | (term_p_q & term_r_q);
+  assign majority_i = (base_i[14:0] & term_p_i[14:0]) | (base_i[14:0] & term_r_i[14:0]) | (term_p_i[14:0] & term_r_i[14:0]);
+  assign majority_q = (base_q[14:0] & term_p_q[14:0]) | (base_q[14:0] & term_r_q[14:0]) | (term_p_q[14:0] & term_r_q[14:0]);
 
-  assign corrected_next_i = partial_i + {majority_i[14:0], lower_positive_q};
-  assign corrected_next_q = partial_q + {majority_q[14:0], lower_positive_q};
+  assign corrected_next_i = partial_i + {majority_i, lower_positive_q};
+  assign corrected_next_q = partial_q + {majority_q, lower_positive_q};
 
-  logic [15:0] corrected_full_i;       // y', quarter LSB
-  logic [15:0] corrected_full_q;
+  logic [15:2] corrected_full_i;       // y' / 4, rounded down
+  logic [15:2] corrected_full_q;
   logic [2:0]  loading_full;
 
   always_ff @(posedge pipeline_clk) begin
-    corrected_full_i <= corrected_next_i;
-    corrected_full_q <= corrected_next_q;
+    corrected_full_i <= corrected_next_i[15:2];
+    corrected_full_q <= corrected_next_q[15:2];
     loading_full <= loading_in;
   end
 
   // LOOP CYCLE 2
-  // Corrected samples are sliced at 0 and at 2T = 1024.
-  function automatic logic [2:0] slice_corrected(input logic [15:0] value, input logic four, input logic two);
+  // Corrected samples are sliced at 0 and at 2T = 1024, from their top six bits.
+  function automatic logic [2:0] slice_corrected(input logic [5:0] top, input logic four, input logic two);
     logic negative;
     logic outer;
-    negative = value[15];
-    outer = negative ? (value[14:10] != 5'b11111) : (value[14:10] != 5'b00000);
+    negative = top[5];
+    outer = negative ? (top[4:0] != 5'b11111) : (top[4:0] != 5'b00000);
     if (four)
       slice_corrected = negative ? (outer ? 3'b101 : 3'b111) : (outer ? 3'b011 : 3'b001);
     else if (two)
@@ -92,26 +94,25 @@ module dmap_cancel_loop (
       slice_corrected = 3'b000;
   endfunction
 
-  function automatic logic [10:0] clamp_corrected(input logic [15:0] value);
-    if (value[15:12] == {4{value[12]}})
-      clamp_corrected = value[12:2];
+  function automatic logic [10:0] clamp_corrected(input logic [13:0] quarter);
+    if (quarter[13:10] == {4{quarter[10]}})
+      clamp_corrected = quarter[10:0];
     else
-      clamp_corrected = value[15] ? 11'h400 : 11'h3ff;
+      clamp_corrected = quarter[13] ? 11'h400 : 11'h3ff;
   endfunction
 
-  logic [2:0] slice_i;
-  logic [2:0] slice_q;
   logic [2:0] lower_next_i;
   logic [2:0] lower_next_q;
 
-  assign slice_i = slice_corrected(corrected_full_i, loading_full == 3'd3 || loading_full == 3'd4,
-                                   loading_full == 3'd1 || loading_full == 3'd2);
-  assign slice_q = slice_corrected(corrected_full_q, loading_full == 3'd4,
-                                   loading_full == 3'd2 || loading_full == 3'd3);
+  assign decision_i = slice_corrected(corrected_full_i[15:10], loading_full == 3'd3 || loading_full == 3'd4,
+                                      loading_full == 3'd1 || loading_full == 3'd2);
+  assign decision_q = slice_corrected(corrected_full_q[15:10], loading_full == 3'd4,
+                                      loading_full == 3'd2 || loading_full == 3'd3);
+  assign loading_out = loading_full;
 
   // Step 0 takes the tentative level of the lane below in place of a final decision.
-  assign lower_next_i = first_step ? lower_i : slice_i;
-  assign lower_next_q = first_step ? lower_q : slice_q;
+  assign lower_next_i = first_step ? lower_i : decision_i;
+  assign lower_next_q = first_step ? lower_q : decision_q;
 
   always_ff @(posedge pipeline_clk) begin
     lower_active_i <= lower_next_i[0];
@@ -124,11 +125,8 @@ module dmap_cancel_loop (
 
   // S4 REGISTERS
   always_ff @(posedge pipeline_clk) begin
-    decision_i <= slice_i;
-    decision_q <= slice_q;
-    corrected_i <= clamp_corrected(corrected_full_i);
-    corrected_q <= clamp_corrected(corrected_full_q);
-    loading_out <= loading_full;
+    corrected_i <= clamp_corrected(corrected_full_i[15:2]);
+    corrected_q <= clamp_corrected(corrected_full_q[15:2]);
   end
 
 endmodule

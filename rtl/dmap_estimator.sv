@@ -17,8 +17,10 @@ module dmap_estimator (
 
   // SAMPLES, CYCLE S1
   input  logic [21:0]   sample_y,
-  input  logic [21:0]   sample_u,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [21:0]   sample_u,             // only sliced, from the top bits of each axis
   input  logic [21:0]   sample_l,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [2:0]    loading_y,
   input  logic [2:0]    loading_u,
   input  logic [2:0]    loading_l,
@@ -66,12 +68,12 @@ module dmap_estimator (
   end
 
   // TENTATIVE SLICE
-  // Raw samples are sliced at 0 and at 2A = 256.
-  function automatic logic [2:0] slice_raw(input logic [10:0] value, input logic four, input logic two);
+  // Raw samples are sliced at 0 and at 2A = 256, from their top three bits.
+  function automatic logic [2:0] slice_raw(input logic [2:0] top, input logic four, input logic two);
     logic negative;
     logic outer;
-    negative = value[10];
-    outer = negative ? (value[9:8] != 2'b11) : (value[9:8] != 2'b00);
+    negative = top[2];
+    outer = negative ? (top[1:0] != 2'b11) : (top[1:0] != 2'b00);
     if (four)
       slice_raw = negative ? (outer ? 3'b101 : 3'b111) : (outer ? 3'b011 : 3'b001);
     else if (two)
@@ -109,10 +111,10 @@ module dmap_estimator (
     coefficients <= table_data[0];
     sample <= sample_y;
     sample_loading <= loading_y;
-    upper_i <= slice_raw(sample_u[10:0], upper_axis_i[1], upper_axis_i[0]);
-    upper_q <= slice_raw(sample_u[21:11], upper_axis_q[1], upper_axis_q[0]);
-    lower_i <= slice_raw(sample_l[10:0], lower_axis_i[1], lower_axis_i[0]);
-    lower_q <= slice_raw(sample_l[21:11], lower_axis_q[1], lower_axis_q[0]);
+    upper_i <= slice_raw(sample_u[10:8], upper_axis_i[1], upper_axis_i[0]);
+    upper_q <= slice_raw(sample_u[21:19], upper_axis_q[1], upper_axis_q[0]);
+    lower_i <= slice_raw(sample_l[10:8], lower_axis_i[1], lower_axis_i[0]);
+    lower_q <= slice_raw(sample_l[21:19], lower_axis_q[1], lower_axis_q[0]);
   end
 
   // COEFFICIENTS
@@ -187,13 +189,10 @@ module dmap_estimator (
   );
 
   // B
-  // B_I = 4 y_I - 4 ui c1_I + 4 uq c1_Q and B_Q = 4 y_Q - 4 ui c1_Q - 4 uq c1_I, each row of
-  // a product inverted when negative and its +1 collected in the correction row.
-  logic [13:0] b_i_next;
-  logic [13:0] b_q_next;
-
-  function automatic logic [5:0][13:0] b_rows(input logic [10:0] value, input logic [7:0] c_upper_i,
-                                             input logic negate_i, input logic [7:0] c_upper_q,
+  // B is a multiple of 4, and B / 4 = y_I - ui c1_I + uq c1_Q or y_Q - ui c1_Q - uq c1_I. A
+  // negative product row is inverted and its +1 collected in the correction row.
+  function automatic logic [5:0][11:0] b_rows(input logic [10:0] value, input logic [7:0] coefficient_i,
+                                             input logic negate_i, input logic [7:0] coefficient_q,
                                              input logic negate_q, input logic [2:0] level_i,
                                              input logic [2:0] level_q);
     logic flip_i;
@@ -204,22 +203,22 @@ module dmap_estimator (
     flip_q = level_q[2] ^ negate_q;
     three_i = level_i[1] ^ level_i[2];
     three_q = level_q[1] ^ level_q[2];
-    b_rows[0] = {value[10], value, 2'b00};
-    b_rows[1] = level_i[0] ? ({c_upper_i[7], c_upper_i[7], c_upper_i[7], c_upper_i[7], c_upper_i, 2'b00} ^ {14{flip_i}}) : '0;
-    b_rows[2] = (level_i[0] && three_i) ? ({c_upper_i[7], c_upper_i[7], c_upper_i[7], c_upper_i, 3'b000} ^ {14{flip_i}}) : '0;
-    b_rows[3] = level_q[0] ? ({c_upper_q[7], c_upper_q[7], c_upper_q[7], c_upper_q[7], c_upper_q, 2'b00} ^ {14{flip_q}}) : '0;
-    b_rows[4] = (level_q[0] && three_q) ? ({c_upper_q[7], c_upper_q[7], c_upper_q[7], c_upper_q, 3'b000} ^ {14{flip_q}}) : '0;
-    b_rows[5] = 14'(level_i[0] && flip_i) + 14'(level_i[0] && three_i && flip_i)
-              + 14'(level_q[0] && flip_q) + 14'(level_q[0] && three_q && flip_q);
+    b_rows[0] = {value[10], value};
+    b_rows[1] = level_i[0] ? (12'(signed'(coefficient_i)) ^ {12{flip_i}}) : '0;
+    b_rows[2] = (level_i[0] && three_i) ? ({{3{coefficient_i[7]}}, coefficient_i, 1'b0} ^ {12{flip_i}}) : '0;
+    b_rows[3] = level_q[0] ? (12'(signed'(coefficient_q)) ^ {12{flip_q}}) : '0;
+    b_rows[4] = (level_q[0] && three_q) ? ({{3{coefficient_q[7]}}, coefficient_q, 1'b0} ^ {12{flip_q}}) : '0;
+    b_rows[5] = 12'(level_i[0] && flip_i) + 12'(level_i[0] && three_i && flip_i)
+              + 12'(level_q[0] && flip_q) + 12'(level_q[0] && three_q && flip_q);
   endfunction
 
-  logic [13:0] b_i_sum;
-  logic [13:0] b_i_carry;
-  logic [13:0] b_q_sum;
-  logic [13:0] b_q_carry;
+  logic [11:0] b_i_sum;
+  logic [11:0] b_i_carry;
+  logic [11:0] b_q_sum;
+  logic [11:0] b_q_carry;
 
   dmap_lane_carry_save #(
-    .WIDTH (14),
+    .WIDTH (12),
     .ROWS  (6)
   ) u_b_i (
     .rows  (b_rows(sample[10:0], c1_i, 1'b1, c1_q, 1'b0, upper_i, upper_q)),
@@ -228,16 +227,13 @@ module dmap_estimator (
   );
 
   dmap_lane_carry_save #(
-    .WIDTH (14),
+    .WIDTH (12),
     .ROWS  (6)
   ) u_b_q (
     .rows  (b_rows(sample[21:11], c1_q, 1'b1, c1_i, 1'b1, upper_i, upper_q)),
     .sum   (b_q_sum),
     .carry (b_q_carry)
   );
-
-  assign b_i_next = b_i_sum + b_i_carry;
-  assign b_q_next = b_q_sum + b_q_carry;
 
   // S2 REGISTERS
   always_ff @(posedge pipeline_clk) begin
@@ -249,8 +245,8 @@ module dmap_estimator (
     p3_q <= p3_q_next;
     r3_i <= r3_i_next;
     r3_q <= r3_q_next;
-    b_i <= b_i_next[13:2];
-    b_q <= b_q_next[13:2];
+    b_i <= b_i_sum + b_i_carry;
+    b_q <= b_q_sum + b_q_carry;
     loading <= sample_loading;
   end
 

@@ -1,7 +1,9 @@
 // One lane of the demapper: table read and estimator, decision loop and LLR unit, eleven cycles deep.
 module dmap_lane #(
   parameter int LLR_CANDIDATES = 9,
-  parameter int LANE = 0
+  /* verilator lint_off UNUSEDPARAM */
+  parameter int LANE = 0                      // every lane is built alike
+  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic          clk,
   input  logic          core_reset,
@@ -157,11 +159,11 @@ module dmap_lane #(
     .b_i          (b_i),
     .b_q          (b_q),
     .loading_in   (estimate_loading),
-    .corrected_i  (corrected_i),
-    .corrected_q  (corrected_q),
     .decision_i   (decision_i),
     .decision_q   (decision_q),
-    .loading_out  (decision_loading)
+    .loading_out  (decision_loading),
+    .corrected_i  (corrected_i),
+    .corrected_q  (corrected_q)
   );
 
   // LLR UNIT
@@ -169,11 +171,11 @@ module dmap_lane #(
     .LLR_CANDIDATES (LLR_CANDIDATES)
   ) u_llr (
     .pipeline_clk (pipeline_clk),
-    .corrected_i  (corrected_i),
-    .corrected_q  (corrected_q),
     .decision_i   (decision_i),
     .decision_q   (decision_q),
     .loading      (decision_loading),
+    .corrected_i  (corrected_i),
+    .corrected_q  (corrected_q),
     .centroids    (centroids),
     .shift        (shift),
     .llr_tone     (llr_tone)

@@ -8,42 +8,67 @@ module dmap_lane_carry_save #(
   output logic [WIDTH-1:0]           carry
 );
 
-  // Every result is taken modulo 2^WIDTH.
-  if (ROWS == 1) begin : gen_single
-    assign sum = rows[0];
-    assign carry = '0;
-  end
-  else if (ROWS == 2) begin : gen_pair
-    assign sum = rows[0];
-    assign carry = rows[1];
-  end
-  else begin : gen_level
-    localparam int GROUPS = ROWS / 3;
-    localparam int NEXT_ROWS = 2 * GROUPS + ROWS % 3;
+  // LEVEL SIZES
+  // Each level adds rows three at a time and passes the one or two left over.
+  function automatic int rows_at(input int level);
+    rows_at = ROWS;
+    for (int k = 0; k < level; k++) begin
+      rows_at = 2 * (rows_at / 3) + rows_at % 3;
+    end
+  endfunction
 
-    logic [NEXT_ROWS-1:0][WIDTH-1:0] next_rows;
-    logic [GROUPS-1:0][WIDTH-1:0]    majority;
+  function automatic int level_count();
+    level_count = 0;
+    while (rows_at(level_count) > 2) begin
+      level_count = level_count + 1;
+    end
+  endfunction
+
+  localparam int LEVELS = level_count();
+
+  // Every result is taken modulo 2^WIDTH.
+  logic [LEVELS:0][ROWS-1:0][WIDTH-1:0] stack;
+
+  assign stack[0] = rows;
+
+  for (genvar level = 0; level < LEVELS; level++) begin : gen_level
+    localparam int COUNT = rows_at(level);
+    localparam int GROUPS = COUNT / 3;
 
     // FULL ADDERS
     for (genvar g = 0; g < GROUPS; g++) begin : gen_group
-      assign next_rows[2*g] = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
-      assign majority[g] = (rows[3*g] & rows[3*g+1]) | (rows[3*g] & rows[3*g+2]) | (rows[3*g+1] & rows[3*g+2]);
-      assign next_rows[2*g+1] = {majority[g][WIDTH-2:0], 1'b0};
+      logic [WIDTH-1:0] first;
+      logic [WIDTH-1:0] second;
+      logic [WIDTH-1:0] third;
+      logic [WIDTH-2:0] majority;       // the top carry leaves the word
+
+      assign first = stack[level][3*g];
+      assign second = stack[level][3*g+1];
+      assign third = stack[level][3*g+2];
+      assign majority = (first[WIDTH-2:0] & second[WIDTH-2:0]) | (first[WIDTH-2:0] & third[WIDTH-2:0])
+                      | (second[WIDTH-2:0] & third[WIDTH-2:0]);
+      assign stack[level+1][2*g] = first ^ second ^ third;
+      assign stack[level+1][2*g+1] = {majority, 1'b0};
     end
 
     // PASSED ROWS
-    for (genvar r = 0; r < ROWS % 3; r++) begin : gen_pass
-      assign next_rows[2*GROUPS+r] = rows[3*GROUPS+r];
+    for (genvar r = 2 * GROUPS; r < ROWS; r++) begin : gen_pass
+      if (r < 2 * GROUPS + COUNT % 3) begin : gen_row
+        assign stack[level+1][r] = stack[level][r+GROUPS];
+      end
+      else begin : gen_empty
+        assign stack[level+1][r] = '0;
+      end
     end
+  end
 
-    dmap_lane_carry_save #(
-      .WIDTH (WIDTH),
-      .ROWS  (NEXT_ROWS)
-    ) u_next (
-      .rows  (next_rows),
-      .sum   (sum),
-      .carry (carry)
-    );
+  if (ROWS == 1) begin : gen_single
+    assign sum = stack[LEVELS][0];
+    assign carry = '0;
+  end
+  else begin : gen_pair
+    assign sum = stack[LEVELS][0];
+    assign carry = stack[LEVELS][1];
   end
 
 endmodule

@@ -4,13 +4,15 @@ module dmap_llr #(
 ) (
   input  logic          pipeline_clk,
 
-  // S4 REGISTERS
-  input  logic [10:0]   corrected_i,          // y' / 4 in LSB, clamped
-  input  logic [10:0]   corrected_q,
-  input  logic [2:0]    decision_i,           // -3, -1, 0, 1 or 3
+  // S4
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [2:0]    decision_i,           // final level, -3, -1, 0, 1 or 3
   input  logic [2:0]    decision_q,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [2:0]    loading,
-  input  logic [191:0]  centroids,            // centroid c in bits 12c+11:12c
+  input  logic [10:0]   corrected_i,          // register, y' / 4 in LSB, clamped
+  input  logic [10:0]   corrected_q,
+  input  logic [191:0]  centroids,            // register, centroid c in bits 12c+11:12c
 
   // S10
   input  logic [4:0]    shift,                // LLR_SHIFT of the symbol in S10
@@ -23,29 +25,45 @@ module dmap_llr #(
   localparam int WINDOW_Q = (LLR_CANDIDATES >= 16) ? 4 : (LLR_CANDIDATES >= 9) ? 3 : 2;
   localparam int SLOTS = WINDOW_I * WINDOW_Q;
 
-  // AXES
+  // WINDOW PLACEMENT, S4
+  // Each slot of an axis takes one of two neighbouring grid positions, base or base + 1.
+  // Three wide, the window starts one up when the decision is positive (upper); two wide, it
+  // holds positions p and p xor 2, picked by the low position bit (odd). Axes with fewer levels
+  // keep the start at zero, so their levels at positions 1 and 2 land in fixed slots. The
+  // placement is registered here to keep its decode out of S5.
+  logic       four_i_next;
+  logic       two_i_next;
+  logic       four_q_next;
+  logic       two_q_next;
+  logic       upper_i_next;
+  logic       upper_q_next;
+  logic       odd_q_next;
+
+  assign four_i_next = (loading == 3'd3) || (loading == 3'd4);
+  assign two_i_next = (loading == 3'd1) || (loading == 3'd2);
+  assign four_q_next = (loading == 3'd4);
+  assign two_q_next = (loading == 3'd2) || (loading == 3'd3);
+  assign upper_i_next = four_i_next && !decision_i[2];
+  assign upper_q_next = four_q_next && !decision_q[2];
+  assign odd_q_next = four_q_next && decision_q[1];
+
   logic four_i;
   logic two_i;
   logic four_q;
   logic two_q;
-
-  assign four_i = (loading == 3'd3) || (loading == 3'd4);
-  assign two_i = (loading == 3'd1) || (loading == 3'd2);
-  assign four_q = (loading == 3'd4);
-  assign two_q = (loading == 3'd2) || (loading == 3'd3);
-
-  // WINDOW PLACEMENT
-  // Each slot of an axis takes one of two neighbouring grid positions, base or base + 1.
-  // Three wide, the window starts one up when the decision is positive (upper); two wide, it
-  // holds positions p and p xor 2, picked by the low position bit (odd). Axes with fewer levels
-  // keep the start at zero, so their levels at positions 1 and 2 land in fixed slots.
   logic upper_i;
   logic upper_q;
   logic odd_q;
 
-  assign upper_i = four_i && !decision_i[2];
-  assign upper_q = four_q && !decision_q[2];
-  assign odd_q = four_q && decision_q[1];
+  always_ff @(posedge pipeline_clk) begin
+    four_i <= four_i_next;
+    two_i <= two_i_next;
+    four_q <= four_q_next;
+    two_q <= two_q_next;
+    upper_i <= upper_i_next;
+    upper_q <= upper_q_next;
+    odd_q <= odd_q_next;
+  end
 
   function automatic int slot_base(input int window, input int slot);
     slot_base = (window == 2) ? 2 * slot : slot;
@@ -99,10 +117,8 @@ module dmap_llr #(
       logic [1:0]        position_q;
       logic [11:0]       centroid;
       logic              used;
-      logic signed [6:0] center_i;       // in steps of 8 LSB
-      logic signed [6:0] center_q;
-      logic signed [8:0] coarse_i;
-      logic signed [8:0] coarse_q;
+      logic [8:0]        coarse_i;       // d / 8, rounded down
+      logic [8:0]        coarse_q;
 
       assign position_i = step_i[iw] ? 2'(NEXT_I) : 2'(BASE_I);
       assign position_q = step_q[qw] ? 2'(NEXT_Q) : 2'(BASE_Q);
@@ -121,10 +137,10 @@ module dmap_llr #(
 
       // DIFFERENCE
       // The centroid sits on a multiple of 8 LSB, so only the upper bits are subtracted.
-      assign center_i = nominal(position_i, !four_i && !two_i) + 7'(signed'(centroid[3:0]));
-      assign center_q = nominal(position_q, !four_q && !two_q) + 7'(signed'(centroid[7:4]));
-      assign coarse_i = 9'(signed'(corrected_i[10:3])) - 9'(center_i);
-      assign coarse_q = 9'(signed'(corrected_q[10:3])) - 9'(center_q);
+      assign coarse_i = 9'(signed'(corrected_i[10:3])) - 9'(nominal(position_i, !four_i && !two_i))
+                      - 9'(signed'(centroid[3:0]));
+      assign coarse_q = 9'(signed'(corrected_q[10:3])) - 9'(nominal(position_q, !four_q && !two_q))
+                      - 9'(signed'(centroid[7:4]));
 
       // An unused slot gets d = 2047 on both axes and e = 0, farther than any real point.
       always_ff @(posedge pipeline_clk) begin
@@ -145,17 +161,18 @@ module dmap_llr #(
   end
 
   // CONTROL PIPELINE
-  // Window placement for the bit classes in S9 and the loading for S10.
-  logic [3:0]      upper_i_stage;
-  logic [3:0]      upper_q_stage;
-  logic [3:0]      odd_q_stage;
-  logic [4:0][2:0] loading_stage;
+  // Window placement for the bit classes in S9, and the carried bits for S10: I sign, Q sign,
+  // I magnitude and Q magnitude. A four-wide window has no placement to carry.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]      place_i_stage;
+  logic [3:0]      place_q_stage;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [4:0][3:0] carried_stage;
 
   always_ff @(posedge pipeline_clk) begin
-    upper_i_stage <= {upper_i_stage[2:0], upper_i};
-    upper_q_stage <= {upper_q_stage[2:0], upper_q};
-    odd_q_stage <= {odd_q_stage[2:0], odd_q};
-    loading_stage <= {loading_stage[3:0], loading};
+    place_i_stage <= {place_i_stage[2:0], upper_i};
+    place_q_stage <= {place_q_stage[2:0], (WINDOW_Q == 2) ? odd_q : upper_q};
+    carried_stage <= {carried_stage[3:0], {four_q, four_i, four_q || two_q, four_i || two_i}};
   end
 
   // S8 LINE MINIMA
@@ -222,10 +239,10 @@ module dmap_llr #(
 
     assign lower_pair = smaller(column_minimum[0], column_minimum[1]);
     assign upper_pair = smaller(column_minimum[1], column_minimum[2]);
-    assign class_i[0] = upper_i_stage[3] ? column_minimum[0] : lower_pair;
-    assign class_i[1] = upper_i_stage[3] ? upper_pair : column_minimum[2];
-    assign class_i[2] = upper_i_stage[3] ? column_minimum[2] : column_minimum[0];
-    assign class_i[3] = upper_i_stage[3] ? lower_pair : upper_pair;
+    assign class_i[0] = place_i_stage[3] ? column_minimum[0] : lower_pair;
+    assign class_i[1] = place_i_stage[3] ? upper_pair : column_minimum[2];
+    assign class_i[2] = place_i_stage[3] ? column_minimum[2] : column_minimum[0];
+    assign class_i[3] = place_i_stage[3] ? lower_pair : upper_pair;
   end
 
   if (WINDOW_Q == 4) begin : gen_class_q_full
@@ -240,16 +257,16 @@ module dmap_llr #(
 
     assign lower_pair = smaller(row_minimum[0], row_minimum[1]);
     assign upper_pair = smaller(row_minimum[1], row_minimum[2]);
-    assign class_q[0] = upper_q_stage[3] ? row_minimum[0] : lower_pair;
-    assign class_q[1] = upper_q_stage[3] ? upper_pair : row_minimum[2];
-    assign class_q[2] = upper_q_stage[3] ? row_minimum[2] : row_minimum[0];
-    assign class_q[3] = upper_q_stage[3] ? lower_pair : upper_pair;
+    assign class_q[0] = place_q_stage[3] ? row_minimum[0] : lower_pair;
+    assign class_q[1] = place_q_stage[3] ? upper_pair : row_minimum[2];
+    assign class_q[2] = place_q_stage[3] ? row_minimum[2] : row_minimum[0];
+    assign class_q[3] = place_q_stage[3] ? lower_pair : upper_pair;
   end
   else begin : gen_class_q_two
     assign class_q[0] = row_minimum[0];
     assign class_q[1] = row_minimum[1];
-    assign class_q[2] = odd_q_stage[3] ? row_minimum[1] : row_minimum[0];
-    assign class_q[3] = odd_q_stage[3] ? row_minimum[0] : row_minimum[1];
+    assign class_q[2] = place_q_stage[3] ? row_minimum[1] : row_minimum[0];
+    assign class_q[3] = place_q_stage[3] ? row_minimum[0] : row_minimum[1];
   end
 
   // Fields 0 to 3 are I sign, Q sign, I magnitude and Q magnitude.
@@ -276,18 +293,10 @@ module dmap_llr #(
       llr_field = scaled[4:0];
   endfunction
 
-  logic [2:0] tone_loading;
-  logic [3:0] carried;
   logic [3:0][4:0] field;
 
-  assign tone_loading = loading_stage[4];
-  assign carried[0] = (tone_loading >= 3'd1) && (tone_loading <= 3'd4);
-  assign carried[1] = (tone_loading >= 3'd2) && (tone_loading <= 3'd4);
-  assign carried[2] = (tone_loading == 3'd3) || (tone_loading == 3'd4);
-  assign carried[3] = (tone_loading == 3'd4);
-
   for (genvar f = 0; f < 4; f++) begin : gen_field
-    assign field[f] = carried[f] ? llr_field(distance_one[f], distance_zero[f], shift) : 5'd0;
+    assign field[f] = carried_stage[4][f] ? llr_field(distance_one[f], distance_zero[f], shift) : 5'd0;
   end
 
   always_ff @(posedge pipeline_clk) begin

@@ -31,6 +31,46 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; the RTL ties scan_out low"
 
+# SHIFT-MODE AND SCAN PORT BUDGETS
+# In shift mode the functional ports keep their func budgets, and the tester takes 40% of
+# the 10 ns period on the scan and test ports. In func the scan ports are timed against
+# their chain's clock with the same 40% share.
+[[timing.port]]
+name = ["bin_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = ["llr_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.49]
+
+[[timing.port]]
+name = ["h*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["rst_n", "scan_en", "test_mode", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_pct = [0.0, 40.0]
+
 # SIZE
 # The specification plans about 50,000 cells, so synthesis is held to 1.5 times that.
 [[goal]]

@@ -390,7 +390,7 @@ Resets
    * - ``hresetn``
      - 4 ``hclk`` cycles
      - used as received in ``hclk`` (AHB releases it in step with ``hclk``); into ``clk``
-       through two stages
+       through one ``hclk`` register and two ``clk`` stages
 
 Both edges of each reset pass a two-stage synchroniser before the flip-flops that it
 clears, because those flip-flops reset through their D inputs and must all see the reset
@@ -421,8 +421,11 @@ rises.
   symbol start; symbols in flight finish, and the tables and bit loading are kept.
 
 Both together act as each alone. The 16-cycle minimum of ``rst_n`` covers the three
-``hclk`` cycles the fabric side needs to see it, and the 4-cycle minimum of ``hresetn``
-covers the three ``clk`` cycles of its copy and the third-edge pointer clear.
+``hclk`` cycles the fabric side needs to see it. The core's copy of ``hresetn`` is taken
+from an ``hclk`` register, because the port's AHB input delay leaves no room in a
+one-period crossing bound. That copy stops queue reads at most three ``clk`` cycles
+(2.9 ns) after the first ``hclk`` edge of the reset, and the write pointer clears two
+``hclk`` cycles (5 ns) after that edge, which the 4-cycle minimum of ``hresetn`` covers.
 
 Clocks
 ------

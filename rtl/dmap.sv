@@ -53,10 +53,18 @@ module dmap #(
     .reset     (core_reset)
   );
 
+  // The hresetn port carries the AHB input delay, which leaves no room in a one-period
+  // crossing bound, so its copy into clk starts from an hclk register.
+  logic hresetn_registered;
+
+  always_ff @(posedge hclk) begin
+    hresetn_registered <= hresetn;
+  end
+
   dmap_reset_sync u_reset_sync_fabric_core (
     .clk       (clk),
     .test_mode (test_mode),
-    .reset_n   (hresetn),
+    .reset_n   (hresetn_registered),
     .reset     (fabric_reset_core)
   );
 

@@ -1,20 +1,20 @@
 // Weighted squared distance of one candidate slot, (dI^2 + dQ^2) >> e, over two stages.
 module dmap_lane_distance (
   input  logic          pipeline_clk,
-  input  logic [11:0]   difference_i,         // S5 registers, two's complement LSB
+  input  logic [11:0]   difference_i,         // S5 registers, sign and folded magnitude
   input  logic [11:0]   difference_q,
   input  logic [3:0]    exponent,
   output logic [22:0]   weighted              // S7 register
 );
 
   // SQUARE ROWS
-  // A negative d is squared as (v + 1)^2 = v^2 + 2v + 1 with v = ~d, so only an 11-bit
-  // magnitude enters the partial products. The rows of v^2 for bits i and i + 6 do not overlap
-  // and share one row.
+  // A negative d arrives as v = ~d and is squared as (v + 1)^2 = v^2 + 2v + 1, so only an
+  // 11-bit magnitude enters the partial products. The rows of v^2 for bits i and i + 6 do not
+  // overlap and share one row.
   function automatic logic [6:0][22:0] square_rows(input logic [11:0] value);
     logic [10:0]        magnitude;
     logic [10:0][22:0]  single;
-    magnitude = value[10:0] ^ {11{value[11]}};
+    magnitude = value[10:0];
     for (int i = 0; i < 11; i++) begin
       single[i] = magnitude[i] ? ((23'(magnitude >> (i + 1)) << (2 * i + 2)) | (23'(1) << (2 * i))) : '0;
     end

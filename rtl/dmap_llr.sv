@@ -99,6 +99,12 @@ module dmap_llr #(
     position_used = four || (two && (position[1] ^ position[0])) || (!four && !two && position == 2'd2);
   endfunction
 
+  // A negative difference d is registered as ~d on its low bits, so that S6 squares an
+  // 11-bit magnitude without a row of XOR gates in front of its adder tree.
+  function automatic logic [11:0] fold(input logic [11:0] difference);
+    fold = {difference[11], difference[10:0] ^ {11{difference[11]}}};
+  endfunction
+
   // S5 SLOTS
   logic [SLOTS-1:0][11:0] difference_i;
   logic [SLOTS-1:0][11:0] difference_q;
@@ -144,8 +150,8 @@ module dmap_llr #(
 
       // An unused slot gets d = 2047 on both axes and e = 0, farther than any real point.
       always_ff @(posedge pipeline_clk) begin
-        difference_i[SLOT] <= used ? {coarse_i, corrected_i[2:0]} : 12'h7ff;
-        difference_q[SLOT] <= used ? {coarse_q, corrected_q[2:0]} : 12'h7ff;
+        difference_i[SLOT] <= used ? fold({coarse_i, corrected_i[2:0]}) : 12'h7ff;
+        difference_q[SLOT] <= used ? fold({coarse_q, corrected_q[2:0]}) : 12'h7ff;
         exponent[SLOT] <= used ? centroid[11:8] : 4'd0;
       end
 

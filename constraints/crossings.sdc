@@ -1,0 +1,39 @@
+set core_period 976.5625
+
+# RESETS
+# rst_n is asynchronous. It reaches only the first stages of its two synchronisers here, and
+# the bound keeps its skew between them within a core cycle.
+set reset_stages [get_pins {u_reset_sync_core/stage1*/D u_reset_sync_core_fabric/stage1*/D}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to $reset_stages
+set_false_path -hold -from [get_ports rst_n] -to $reset_stages
+
+# hresetn is registered on hclk and synchronised into clk. The synchroniser resolves the
+# arrival, so only the delay is bounded.
+set fabric_reset_stage [get_pins u_reset_sync_fabric_core/stage1*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to $fabric_reset_stage
+set_false_path -hold -from [get_clocks hclk] -to $fabric_reset_stage
+
+# QUEUE POINTERS
+# Gray pointers change one bit at a time, so their synchronisers need only a bounded skew.
+# They are named at the synchroniser, because synthesis renames the pointer registers.
+set write_pointer_stage [get_pins u_write_queue/u_sync_write_pointer/stage1*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to $write_pointer_stage
+set_false_path -hold -from [get_clocks hclk] -to $write_pointer_stage
+
+# The read pointer goes back to hclk the same way.
+set read_pointer_stage [get_pins u_write_queue/u_sync_read_pointer/stage1*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to $read_pointer_stage
+set_false_path -hold -from [get_clocks clk] -to $read_pointer_stage
+
+# QUEUE WORDS
+# An entry is read in clk only once the synchronised write pointer shows it, two clk edges after
+# it was written, so the word is stable when it is sampled.
+set queue_words [get_cells u_write_queue/gen_entry*word*]
+set_max_delay $core_period -ignore_clock_latency -from $queue_words -to [get_clocks clk]
+set_false_path -hold -from $queue_words -to [get_clocks clk]
+
+# STATUS
+# Page in use and the sticky stream errors are levels, read through a two-stage synchroniser.
+set status_stage [get_pins u_ahb/u_sync_status/stage1*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to $status_stage
+set_false_path -hold -from [get_clocks clk] -to $status_stage

@@ -65,7 +65,8 @@ First review
      - serious
      - Right shift by the variance exponent keeps distances to 23 bits. The minimum trees
        take two stages of at most two levels.
-     - Placed timing at SS with the SLVT share (runs/).
+     - Placed timing at SS with the SLVT share: place C in ``runs/place.rst`` meets setup
+       with 0.1% SLVT.
    * - DR-7
      - Reading output beat 0 at S0+38 reads beat 3 in its write cycle and gets an old
        word.
@@ -97,7 +98,8 @@ First review
        4,225 for the others.
      - minor
      - Lanes 0 to 2 about 38 um, lane 3 about 50 um.
-     - Placement run's density map (runs/).
+     - Placement picture in ``runs/place.rst``. Lane 3 gets the widest column, but the
+       lanes' logic does not yet keep to its columns.
    * - DR-12
      - 216 x 135 um less the keep-out gives 49.9%, not 52%.
      - minor
@@ -108,8 +110,8 @@ First review
        balanced chains split by domain.
      - minor
      - Chains 0 to 14 balanced in ``clk``, chain 15 the ``hclk`` domain.
-     - ``make check-floorplan`` (chain count and split), scan shift simulation (not
-       written yet).
+     - ``make check-floorplan`` (chain count and split; place C has 15 chains of 519 to
+       520 and one of 394), scan shift simulation (not written yet).
 
 Second review
 -------------

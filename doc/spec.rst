@@ -472,6 +472,30 @@ macros are not in the chains. The scan ports stand in the RTL with ``scan_out`` 
 - Mode ``func``: ``scan_en`` = 0 and ``test_mode`` = 0.
 - Mode ``shift``: both clocks at 10 ns, ``scan_en`` = 1 and ``test_mode`` = 1.
 
+Floorplan
+---------
+
+The outline is set from synthesis by ``flow/floorplan.tcl``. At six candidates the cells
+take 11,984 um2 and the 24 macros 6,596 um2, together 18,580 um2. At 52% of the core less
+the keep-out, and with the keep-out a tenth of the die, the core is about 251.6 x 156.6 um
+in a die of 253.7 x 158.8 um (1.6:1).
+
+- The keep-out is the north-east 80.2 x 50.1 um. It has a hard placement blockage,
+  routing blockages on M1 to M7 and no rows, so only the M8 and M9 mesh crosses it.
+- West strip: ``bin_*`` pins, the four input buffer macros in a column and the read
+  crossbar.
+- Four lane columns from west to east, about 47 um each for lanes 0 to 2 and 65 um for
+  lane 3, which lies under the keep-out. Each holds its four table macros stacked
+  (86.4 um) flush with the south core edge, pins facing the lane's logic.
+- East strip under the keep-out: the four output buffer macros, the output registers and
+  the ``llr_*`` pins.
+- South: the AHB slave, the queue and the table writer, with the ``h*`` pins between macro
+  columns. North, west of the keep-out: the test pins.
+- A gap under 14 um between a macro and an edge or another macro has a hard placement
+  blockage, because its rows would get no taps.
+- Power: M1 and M2 rails, M5 and M6 straps, M7, and an M8 and M9 mesh with the block's
+  supply pins on M9.
+
 Latency and throughput
 ----------------------
 

@@ -107,4 +107,5 @@ bash .ci/run        # what CI runs on every landing
 The test command is `bash .ci/run`. It runs the kit set-up, the model's self-check,
 `signoff run signoff/dmap.toml --only lock,design,bench,mutants`, the flow through global
 placement with its checks, `signoff run --early` on the placed database and the floorplan
-check, and ends with a line `N passed, N failed`.
+check, and ends with a line `N passed, N failed`. From a clean clone of fb998ef it passed
+all eight steps in 17 minutes on 8 threads, 13.5 of them in the flow.

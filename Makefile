@@ -1,3 +1,5 @@
+SHELL := /bin/bash
+
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 VARIANT ?= base
@@ -6,18 +8,24 @@ ORFS_WORK ?= build/orfs
 SDC ?= constraints/dmap.sdc
 RTL_FILES ?= $(shell test -f design.json && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+PYTHON_EXE ?= /opt/eda/bin/python3
+
 export FLOW_HOME
 export FLOW_BUILD
 export NUM_CORES
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: help setup synth floorplan place ci-flow early check-floorplan clean-flow
+.PHONY: help setup synth floorplan place cts route final gds ci-flow early check-floorplan clean-flow
 
 help:
 	@echo "make setup            remove the withdrawn memory shape from the installed kit"
 	@echo "make synth            synthesis (ORFS) into $(ORFS_WORK)"
 	@echo "make floorplan        floorplan, macros, pins, power grid and scan flops"
 	@echo "make place            global placement, scan chains, repair and detailed placement"
+	@echo "make cts              clock trees, memories' clocks and timing repair"
+	@echo "make route            global routing, fill and detailed routing"
+	@echo "make final            final database, netlist, DEF and SPEF per corner"
+	@echo "make gds              the GDS, with the memories as black boxes"
 	@echo "make ci-flow          through global placement and scan chains, with the CI checks"
 	@echo "make early            signoff --early on the placed database"
 	@echo "make check-floorplan  floorplan and scan targets on the placed database"
@@ -49,6 +57,7 @@ synth: $(SYNTH_ODB)
 $(SYNTH_ODB): $(RTL_FILES) flow/config.mk
 	$(ORFS) clean_synth
 	$(ORFS) synth
+	bash scripts/stage_stamp.sh record $@ $^
 
 # OWN STAGES
 # Each stage reads the database of the one before and writes its own, so a run restarts
@@ -60,7 +69,14 @@ define run_stage
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	INPUT_ODB=$(1) OUTPUT_ODB=$(2) /usr/bin/time -f "$(3): %e s elapsed, %M kB" \
 		openroad -exit -no_init -threads $(NUM_CORES) -log $(FLOW_BUILD)/logs/$(3).log flow/$(3).tcl
+	$(if $(filter %.odb,$@),bash scripts/stage_stamp.sh record $@ $^)
 endef
+
+# RESTARTS
+# A stage whose inputs have the same content as at its last run is dated ahead of them, so
+# that a fresh checkout of the same files restarts nothing.
+STAMPS = $(SYNTH_ODB).inputs $(sort $(wildcard $(FLOW_BUILD)/*.odb.inputs)) $(wildcard $(FLOW_BUILD)/*.gds.inputs)
+REFRESHED := $(shell bash scripts/stage_stamp.sh refresh $(STAMPS))
 
 $(FLOW_BUILD)/2_1_floorplan.odb: $(SYNTH_ODB) flow/floorplan.tcl $(STAGE_SCRIPTS)
 	$(call run_stage,$<,$@,floorplan)
@@ -86,6 +102,65 @@ $(FLOW_BUILD)/3_2_scan_chains.odb: $(FLOW_BUILD)/3_1_global_place.odb flow/scan_
 $(FLOW_BUILD)/3_3_detail_place.odb: $(FLOW_BUILD)/3_2_scan_chains.odb flow/detail_place.tcl $(TIMING_INPUTS)
 	$(call run_stage,$<,$@,detail_place)
 
+$(FLOW_BUILD)/4_1_clock_tree.odb: $(FLOW_BUILD)/3_3_detail_place.odb flow/clock_tree.tcl $(TIMING_INPUTS)
+	$(call run_stage,$<,$@,clock_tree)
+
+$(FLOW_BUILD)/4_2_macro_clocks.odb: $(FLOW_BUILD)/4_1_clock_tree.odb flow/macro_clocks.tcl $(TIMING_INPUTS)
+	$(call run_stage,$<,$@,macro_clocks)
+
+$(FLOW_BUILD)/4_3_cts_repair.odb: $(FLOW_BUILD)/4_2_macro_clocks.odb flow/cts_repair.tcl $(TIMING_INPUTS)
+	$(call run_stage,$<,$@,cts_repair)
+
+$(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_3_cts_repair.odb flow/global_route.tcl $(TIMING_INPUTS)
+	$(call run_stage,$<,$@,global_route)
+
+# Fill and decaps go in before detailed routing, so that the router sees their shapes.
+$(FLOW_BUILD)/5_2_fill.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/fill.tcl $(TIMING_INPUTS)
+	$(call run_stage,$<,$@,fill)
+
+$(FLOW_BUILD)/5_3_detail_route.odb: $(FLOW_BUILD)/5_2_fill.odb flow/detail_route.tcl $(TIMING_INPUTS)
+	$(call run_stage,$<,$@,detail_route)
+
+# The final stage writes 6_final.odb, .v, .def and one SPEF per corner beside it.
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_detail_route.odb flow/final.tcl $(TIMING_INPUTS)
+	$(call run_stage,$<,,final)
+
+# GDS
+# The layout is streamed from the DEF with the cells' own GDS. The memories have no layout in
+# the kit, so they stay empty cells (black boxes), which GDS_ALLOW_EMPTY admits. The technology
+# file's LEF paths count from the DEF's folder.
+$(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.def: $(FLOW_BUILD)/6_final.odb
+	test -f $@
+
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+	$(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(FLOW_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(GDS_LEFS) --reference-dir $(FLOW_BUILD)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' /usr/bin/time -f "gds: %e s elapsed, %M kB" klayout -zz \
+		-rd design_name=dmap -rd in_def=$(FLOW_BUILD)/6_final.def -rd in_files="$(GDS_CELLS)" \
+		-rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/gds.log 2>&1 || \
+		{ tail -20 $(FLOW_BUILD)/logs/gds.log; rm -f $@; exit 1; }
+	grep -E "ERROR|WARNING" $(FLOW_BUILD)/logs/gds.log || true
+	bash scripts/stage_stamp.sh record $@ $^
+
+cts: $(FLOW_BUILD)/4_3_cts_repair.odb
+
+route: $(FLOW_BUILD)/5_3_detail_route.odb
+
+final: $(FLOW_BUILD)/6_final.odb
+
+gds: $(FLOW_BUILD)/6_final.gds
+
 floorplan: $(FLOW_BUILD)/2_5_scan_flops.odb
 
 place: $(FLOW_BUILD)/3_3_detail_place.odb
@@ -103,6 +178,86 @@ early: $(PLACED_ODB)
 check-floorplan: $(PLACED_ODB)
 	INPUT_ODB=$(PLACED_ODB) openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
+# Own checks of the specification's targets. Each bad target passes only when its check ran
+# and failed on the bad input, with status 1.
+.PHONY: check-reset-x check-reset-x-bad check-slvt check-slvt-bad check-withdrawn check-withdrawn-bad
+
+SLVT_ODB ?= $(FLOW_BUILD)/6_final.odb
+SLVT_SHARE = openroad -exit -no_init -no_splash -threads 1 scripts/slvt_share.tcl
+WITHDRAWN_FILES ?= $(wildcard $(SYNTH_RESULTS)/*.v $(SYNTH_RESULTS)/*.odb $(FLOW_BUILD)/*.v $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.gds)
+
+check-reset-x:
+	bash scripts/reset_x.sh
+
+check-reset-x-bad:
+	for case in tests/cases/reset_x_bad/*/; do \
+		bash scripts/reset_x.sh $$case; test $$? -eq 1 || exit 1; \
+	done
+	@echo "check-reset-x-bad: the check failed every bad case, as it must"
+
+check-slvt: $(SLVT_ODB)
+	INPUT_ODB=$(SLVT_ODB) $(SLVT_SHARE)
+
+check-slvt-bad: $(SLVT_ODB)
+	mkdir -p build/checks/slvt
+	INPUT_ODB=$(SLVT_ODB) OUTPUT_ODB=build/checks/slvt/slvt_bad.odb \
+		openroad -exit -no_init -no_splash -threads 1 tests/cases/slvt_bad/damage.tcl
+	INPUT_ODB=build/checks/slvt/slvt_bad.odb $(SLVT_SHARE); test $$? -eq 1
+	@echo "check-slvt-bad: the check failed the damaged database, as it must"
+
+check-withdrawn:
+	bash scripts/withdrawn_search.sh $(WITHDRAWN_FILES)
+
+check-withdrawn-bad:
+	mkdir -p build/checks/withdrawn_bad
+	OUTPUT_ODB=build/checks/withdrawn_bad/withdrawn.odb \
+		openroad -exit -no_init -no_splash -threads 1 tests/cases/withdrawn_bad/make_odb.tcl
+	$(PYTHON_EXE) tests/cases/withdrawn_bad/make_gds.py build/checks/withdrawn_bad/withdrawn.gds
+	for file in tests/cases/withdrawn_bad/dmap_table_ram.v build/checks/withdrawn_bad/withdrawn.odb \
+		build/checks/withdrawn_bad/withdrawn.gds; do \
+		bash scripts/withdrawn_search.sh $$file; test $$? -eq 1 || exit 1; \
+	done
+	@echo "check-withdrawn-bad: the search found the shape in every bad file, as it must"
+
+# Every chain of a gate-level netlist must shift in shift mode, with the length and inversions
+# traced in that netlist. Chain 7 of the bad copy traces cleanly, so it must fail in simulation.
+.PHONY: check-scan check-scan-bad
+
+SCAN_NETLIST ?= $(FLOW_BUILD)/6_final.v
+SCAN_BUILD ?= build/scan_sim
+
+check-scan: $(SCAN_NETLIST)
+	bash scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_BUILD)/check
+
+check-scan-bad: $(SCAN_NETLIST)
+	mkdir -p $(SCAN_BUILD)
+	SCAN_NETLIST=$(SCAN_NETLIST) DAMAGED_NETLIST=$(SCAN_BUILD)/scan_bad.v \
+		openroad -exit -no_init -no_splash -threads 1 tests/cases/scan_bad/damage.tcl
+	bash scripts/scan_shift.sh $(SCAN_BUILD)/scan_bad.v $(SCAN_BUILD)/bad; test $$? -eq 1
+	grep -q '^chain  7 .*FAIL' $(SCAN_BUILD)/bad/simulation.log
+	@echo "check-scan-bad: the check failed the damaged netlist, as it must"
+
+# SIGN-OFF
+# The sign-off command judges the final layout, then the project's own checks run, each one
+# whatever the others gave. Both verdicts are printed, and either failing fails the target.
+OWN_CHECKS = check-floorplan-final check-floorplan-bad check-scan check-scan-bad check-reset-x \
+	check-reset-x-bad check-slvt check-slvt-bad check-withdrawn check-withdrawn-bad
+
+.PHONY: signoff own-checks check-floorplan-final
+
+signoff: $(FLOW_BUILD)/6_final.gds
+	signoff run signoff/dmap.toml -j $(NUM_CORES) 2>&1 | tee $(FLOW_BUILD)/signoff.out; \
+		signoff_status=$${PIPESTATUS[0]}; \
+		$(MAKE) --no-print-directory own-checks; own_status=$$?; \
+		tail -n 1 $(FLOW_BUILD)/signoff.out; \
+		test $$signoff_status -eq 0 -a $$own_status -eq 0
+
+own-checks:
+	bash scripts/own_checks.sh $(OWN_CHECKS)
+
+check-floorplan-final: $(FLOW_BUILD)/6_final.odb
+	INPUT_ODB=$(FLOW_BUILD)/6_final.odb openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
 clean-flow:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 
@@ -117,7 +272,7 @@ cases:
 check-cases:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/gen_cases.py --output build/cases
-	diff -r --exclude=floorplan_bad tests/cases build/cases
+	diff -r --exclude='*_bad' tests/cases build/cases
 
 # The floorplan check must fail on a damaged copy of the placed database.
 check-floorplan-bad: $(PLACED_ODB)
@@ -131,7 +286,6 @@ check-floorplan-bad: $(PLACED_ODB)
 	fi
 
 # LAYOUT PICTURE
-PYTHON_EXE ?= /opt/eda/bin/python3
 PICTURE_ODB ?= $(FLOW_BUILD)/3_3_detail_place.odb
 PICTURE ?= runs/placed.png
 

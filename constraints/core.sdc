@@ -11,8 +11,13 @@ set_output_delay {*}$core -max 490 $llrs
 set_output_delay {*}$core -min 0 $llrs
 
 # RESET
-# rst_n is asynchronous. Its delay against clk gives its paths a start. In func the
-# set_max_delay in crossings.sdc bounds them, and in shift, where the synchronisers are
-# bypassed, it has the test inputs' 40% of the period.
-set_input_delay {*}$core -max [expr {0.4 * $clk_period}] [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
+# rst_n is asynchronous. In func its paths start at the pin, without the tree's latency, and
+# the set_max_delay in crossings.sdc bounds them. In shift, where the synchronisers are
+# bypassed, it has the test inputs' 40% of the period from the registers' mean arrival.
+if {$mode eq "shift"} {
+    set_input_delay {*}$core -max [expr {0.4 * $clk_period}] [get_ports rst_n]
+    set_input_delay {*}$core -min 0 [get_ports rst_n]
+} else {
+    set_input_delay -clock clk -max 0 [get_ports rst_n]
+    set_input_delay -clock clk -min 0 [get_ports rst_n]
+}

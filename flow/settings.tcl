@@ -61,7 +61,39 @@ set fabric_chain 15
 # PLACEMENT
 set placement_density 0.65
 
+# CLOCK TREE
+# A BUFx12 tree estimated on M5 keeps the insertion delay near 300 ps at this size.
+set clock_estimate_layer M5
+set clock_buffers BUFx12_ASAP7_75t_L
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+
+# MEMORY CLOCKS
+# Each memory gets its own buffer on the free-running tree, placed to lead the registers that
+# drive its inputs by 55 ps at FF. The specification asks for at least 40.
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_clock_advance 55
+set macro_clock_advance_min 40
+set macro_clock_advance_max 80
+set macro_clock_rounds 10
+set macro_buffer_delay 30
+set macro_wire_factor 1.7e-3
+
+# TIMING REPAIR
+# Hold is repaired with a small margin at FF. Setup gets some margin before routing, which
+# the detailed route usually gives back.
+set setup_margin 10
+set hold_margin 5
+
 # ROUTING
 # M1 holds the cells' own pins and rails, so signals start on M2.
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
+set routing_adjustment 0.25
+set antenna_iterations 5
+set detail_route_iterations 64
+
+# FILL
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# EXTRACTION
+set extraction_rules $platform_dir/rcx_patterns.rules

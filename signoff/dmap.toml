@@ -24,6 +24,36 @@ model = ["sim/fakeram7_128x64.sv"]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.sv"]
 
+# CLOCK-DOMAIN CROSSINGS
+# Synthesis merges the read pointer's top bit with its binary form, so read_binary[2] is the
+# same register as the Gray pointer's top bit.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_write_queue.write_gray", "u_write_queue.read_gray", "u_write_queue.read_binary[2]"]
+reason = "write queue pointers in Gray code, one bit changing per push or pop, through two-stage synchronisers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_schedule.group_page", "u_table_writer.error_overrun", "u_table_writer.error_short", "u_table_writer.error_stray"]
+reason = "STATUS levels from the core, each read on its own through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_write_queue.gen_entry[*].word"]
+reason = "queue words are written a push ahead of the write pointer that covers them, and read only once the synchronised pointer shows them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset, into a two-stage reset synchroniser in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn_registered"]
+modes = ["func"]
+reason = "fabric reset, registered on hclk, into a two-stage reset synchroniser on clk"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,1 @@
+s/ || (|valid) || core_reset;/ || (|valid);/

@@ -1,0 +1,1 @@
+/^      read_active <= 1'b0;$/d

@@ -435,10 +435,16 @@ Clocks
 - Clock gates (``dmap_clock_gate``, the kit's ICG with SE from ``scan_en``) cover each
   lane's pipeline, the reorder buffers' registers, the bit-loading table and the queue
   words.
-- The table and buffer macros hang on their lanes' register tree, clocked at least 40 ps
-  ahead of their registers at FF (about 70 ps at SS), to meet their 50 ps input hold
-  without a buffer chain per pin. Their reads keep about 700 ps of slack, an estimate,
-  since the macros have a typical view only.
+- The table and buffer macros are clocked at least 40 ps ahead of the registers that drive
+  their inputs at FF (about 70 ps at SS), to meet their 50 ps input hold without a buffer
+  chain per pin. Their reads keep about 700 ps of slack, an estimate, since the macros have
+  a typical view only.
+- The tree builder would put the macros on a macro tree of their own, far ahead of every
+  register. Their clock pins are therefore taken off before the tree is built. Each macro
+  then gets a buffer of its own beside its pins, fed from the free-running part of the
+  ``clk`` tree (never behind a gate, since table writes come while a lane is idle). The
+  tap is chosen by measured arrival so that the macro leads its launching registers by 40
+  to 80 ps at FF (``flow/macro_clocks.tcl``).
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -204,6 +204,54 @@ LLR_SHIFT ignored, CTRL kept through ``hresetn``, a byte write accepted, writes 
 no CTRL forwarding) and corrupted copies of a case (one LLR bit, one beat's cycle, the
 status bits, the candidate count, a short or missing file). Each made some run fail.
 
+Checks on the netlist and layout
+--------------------------------
+
+The sign-off command judges function, timing and layout. We add short scripts for what it
+does not measure. ``make own-checks`` runs them all, each whatever the others give, and
+``make signoff`` runs them after the command. Each was seen to fail on the bad input named
+in the table, which its ``-bad`` target asserts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+     - bad input
+   * - ``check-scan``
+     - Icarus shifts a pseudo-random sequence through every one of the 16 chains of the
+       final netlist, with ``scan_en`` and ``test_mode`` high, and compares ``scan_out``
+       after the chain's length. Lengths and inversions are traced in the same netlist
+       before the simulation.
+     - ``tests/cases/scan_bad``: two chains' scan inputs swapped and one flop's scan
+       enable tied low
+   * - ``check-reset-x``
+     - Icarus runs the RTL from unknown state through both resets at their minimum length.
+       ``llr_valid``, ``llr_sos``, ``hreadyout`` and ``hresp`` must be known from the third
+       ``clk`` edge (first ``hclk`` edge) of the reset on, and every clock gate's enable from
+       the fourth (DR-2).
+     - ``tests/cases/reset_x_bad``: an output flag and a lane gate's enable without reset
+   * - ``check-slvt``
+     - SLVT cells at most 28% of the standard cells (taps, fill and decaps not counted)
+     - ``tests/cases/slvt_bad``: every other LVT cell swapped to SLVT
+   * - ``check-withdrawn``
+     - no fakeram7_64x256 in the synthesis netlist, the final netlist, any database or the
+       GDS
+     - ``tests/cases/withdrawn_bad``: a netlist, a database and a GDS that name it
+   * - ``check-floorplan-final``
+     - outline ratio, utilization, keep-out (no cell, row or M1 to M7 shape in it), pin
+       sides, macro count and orientation, chains, and signal layers on the final database
+     - ``tests/cases/floorplan_bad``
+
+The scan simulation uses the kit's Verilog models under their RVT names, since the kit
+ships models for RVT only, and our own zero-delay models of the scan flip-flops
+(``sim/scan_flops.sv``). The kit's flip-flop model, at zero delay, lets a flop a few clock
+buffers down the tree take its neighbour's new value in the same time step. The simulation
+therefore checks the chains' connections, not shift timing, which the ``shift`` mode's
+timing sign-off covers. The reset simulation runs on the RTL, after a sed script that
+rewrites two constructs Icarus cannot compile in a copy of ``dmap_estimator.sv`` and
+``dmap_lane_minimum.sv`` (``scripts/reset_x_icarus.sed``).
+
 What the bench does not check
 -----------------------------
 

@@ -11,8 +11,6 @@ if {![grt::have_routes]} {
 detailed_route \
     -output_drc $reports/detail_route_drc.rpt \
     -output_maze $flow_build/logs/maze.log \
-    -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers 1] \
     -droute_end_iter $detail_route_iterations \
     -drc_report_iter_step 5 \
     -verbose 1

@@ -5,8 +5,8 @@ set_thread_count $threads
 # The kit's libraries time some output pins, and both corners read the memories' one view.
 suppress_message STA 1212
 suppress_message STA 1140
-define_corners ss ff
-foreach corner {ss ff} {
+define_corners {*}$corners
+foreach corner $corners {
     foreach file $corner_files($corner) {
         read_liberty -corner $corner $file
     }

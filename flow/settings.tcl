@@ -3,6 +3,9 @@ set flow_build $::env(FLOW_BUILD)
 set threads [expr {[info exists ::env(NUM_CORES)] ? min($::env(NUM_CORES), 8) : 8}]
 
 # LIBRARIES
+# A timing view is written with one corner loaded, because with both the fast view takes the
+# slow corner's clock-to-output.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {ss ff}}]
 set lib_dir $platform_dir/lib/NLDM
 set macro_masters {fakeram7_128x64 fakeregfile_32x46}
 
@@ -93,7 +96,13 @@ set antenna_iterations 5
 set detail_route_iterations 64
 
 # FILL
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Fill must match its neighbours' implant, so both flavours are listed.
+set fill_cells {}
+foreach flavour {L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
 
 # EXTRACTION
 set extraction_rules $platform_dir/rcx_patterns.rules

@@ -50,18 +50,18 @@ proc put_macro {inst x y orientation} {
 # crossbar. The column splits at the middle of the edge, where clk and the bins come in.
 set entry_gap [expr {$macro_gap_min + 2.16}]
 set middle [expr {$core_bottom + $core_height / 2}]
-set lower_start [expr {$middle - $entry_gap / 2 - 2 * $buffer_height}]
+set lower_start [expr {$middle - $entry_gap / 2 - 2 * $buffer_height - $macro_stack_gap}]
 set upper_start [expr {$middle + $entry_gap / 2}]
 put_macro $input_buffer(0) $core_left $lower_start MY
-put_macro $input_buffer(1) $core_left [expr {$lower_start + $buffer_height}] MY
+put_macro $input_buffer(1) $core_left [expr {$lower_start + $buffer_height + $macro_stack_gap}] MY
 put_macro $input_buffer(2) $core_left $upper_start MY
-put_macro $input_buffer(3) $core_left [expr {$upper_start + $buffer_height}] MY
+put_macro $input_buffer(3) $core_left [expr {$upper_start + $buffer_height + $macro_stack_gap}] MY
 
 # OUTPUT BUFFERS
-# A column flush with the east and south core edges under the keep-out, pins west towards the
+# A column from the east and south core edges under the keep-out, pins west towards the
 # lanes and the output registers.
 for {set bank 0} {$bank < 4} {incr bank} {
-    put_macro $output_buffer($bank) [expr {$core_right - $buffer_width}] [expr {$core_bottom + $bank * $buffer_height}] R0
+    put_macro $output_buffer($bank) [expr {$core_right - $buffer_width}] [expr {$core_bottom + $bank * ($buffer_height + $macro_stack_gap)}] R0
 }
 
 # LANE COLUMNS
@@ -92,11 +92,11 @@ for {set lane 0} {$lane < 4} {incr lane} {
     }
     puts [format "macros: lane %d column %.2f to %.2f um" $lane $column_left $high]
 
-    # Four table macros stacked flush with the south core edge, pins east towards the lane.
+    # Four table macros stacked from the south core edge, pins east towards the lane.
     for {set table 0} {$table < 4} {incr table} {
-        put_macro $table_macro($lane,$table) $column_left [expr {$core_bottom + $table * $table_height}] MY
+        put_macro $table_macro($lane,$table) $column_left [expr {$core_bottom + $table * ($table_height + $macro_stack_gap)}] MY
     }
-    if {$table_height * 4 > $keepout_bottom - $core_bottom && $column_left + $table_width > $keepout_left} {
+    if {4 * $table_height + 3 * $macro_stack_gap > $keepout_bottom - $core_bottom && $column_left + $table_width > $keepout_left} {
         error "macros: the table stack of lane $lane runs into the keep-out"
     }
     set column_left $high

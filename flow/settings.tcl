@@ -46,6 +46,10 @@ set keepout_fraction 0.10
 # MACROS
 # Rows in a gap under this width get no tap, so such a gap is blocked.
 set macro_gap_min 14.0
+
+# Abutted memories put the lowest pin of the upper one within M4 spacing of the lower one's
+# obstruction, so stacked memories stand four rows apart.
+set macro_stack_gap 1.08
 set west_strip 22.0
 set east_strip 22.0
 set tap_distance 25

@@ -90,6 +90,7 @@ set macro_wire_factor 1.7e-3
 # the detailed route usually gives back.
 set setup_margin 10
 set hold_margin 5
+set eco_hold_margin 5
 
 # ROUTING
 # M1 holds the cells' own pins and rails, so signals start on M2.

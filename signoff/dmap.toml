@@ -24,6 +24,18 @@ model = ["sim/fakeram7_128x64.sv"]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.sv"]
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["hrdata[7]", "hrdata[13]", "hrdata[14]", "hrdata[15]", "hrdata[17]", "hrdata[20]", "hrdata[21]",
+         "hrdata[23]", "hrdata[24]", "hrdata[25]", "hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[31]"]
+reason = "read-data bits that are zero in every register: reserved CTRL and STATUS bits, and the zero bits of ID 0x444D0106"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite: a slave tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY) by htrans[1] alone"
+
 # CLOCK-DOMAIN CROSSINGS
 # Synthesis merges the read pointer's top bit with its binary form, so read_binary[2] is the
 # same register as the Gray pointer's top bit.

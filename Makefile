@@ -26,6 +26,8 @@ help:
 	@echo "make route            global routing, fill and detailed routing"
 	@echo "make final            final database, netlist, DEF and SPEF per corner"
 	@echo "make gds              the GDS, with the memories as black boxes"
+	@echo "make views            abstract, Liberty per corner, netlist, SPEF and SDC in $(VIEWS)"
+	@echo "make pins             the pin order, from the final database"
 	@echo "make ci-flow          through global placement and scan chains, with the CI checks"
 	@echo "make early            signoff --early on the placed database"
 	@echo "make check-floorplan  floorplan and scan targets on the placed database"
@@ -121,8 +123,12 @@ $(FLOW_BUILD)/5_2_fill.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/fill.tcl $(T
 $(FLOW_BUILD)/5_3_detail_route.odb: $(FLOW_BUILD)/5_2_fill.odb flow/detail_route.tcl $(TIMING_INPUTS)
 	$(call run_stage,$<,$@,detail_route)
 
+# The last timing misses are repaired on the routed database with extracted parasitics.
+$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_detail_route.odb flow/eco.tcl $(TIMING_INPUTS)
+	$(call run_stage,$<,$@,eco)
+
 # The final stage writes 6_final.odb, .v, .def and one SPEF per corner beside it.
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_detail_route.odb flow/final.tcl $(TIMING_INPUTS)
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_4_eco.odb flow/final.tcl $(TIMING_INPUTS)
 	$(call run_stage,$<,,final)
 
 # GDS
@@ -164,6 +170,49 @@ gds: $(FLOW_BUILD)/6_final.gds
 floorplan: $(FLOW_BUILD)/2_5_scan_flops.odb
 
 place: $(FLOW_BUILD)/3_3_detail_place.odb
+
+# HAND-OFF VIEWS
+# The views come from the final database and its extracted parasitics. Each corner's timing
+# model has a session of its own with only that corner's libraries loaded.
+VIEWS_ODB ?= $(FLOW_BUILD)/6_final.odb
+VIEWS ?= build/views
+VIEWS_STEM = $(basename $(VIEWS_ODB))
+VIEW_SESSION = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
+VIEW_FILES = $(VIEWS)/dmap.lef $(VIEWS)/dmap_ss.lib $(VIEWS)/dmap_ff.lib $(VIEWS)/dmap.v \
+	$(VIEWS)/dmap_ss.spef $(VIEWS)/dmap_ff.spef $(addprefix $(VIEWS)/,$(wildcard constraints/*.sdc))
+
+.PHONY: views pins
+
+views: $(VIEW_FILES)
+
+pins: $(VIEWS)/dmap_pins.csv
+
+$(VIEWS_STEM)_ss.spef $(VIEWS_STEM)_ff.spef: $(VIEWS_ODB)
+	test -f $@
+
+$(VIEWS)/logs:
+	mkdir -p $@
+
+$(VIEWS)/dmap.lef: $(VIEWS_ODB) flow/abstract.tcl flow/settings.tcl | $(VIEWS)/logs
+	INPUT_ODB=$(VIEWS_ODB) VIEWS=$(VIEWS) $(VIEW_SESSION) -log $(VIEWS)/logs/abstract.log flow/abstract.tcl
+
+$(VIEWS)/dmap_%.lib: $(VIEWS_ODB) $(VIEWS_STEM)_%.spef flow/timing_views.tcl $(TIMING_INPUTS) | $(VIEWS)/logs
+	CORNERS=$* SPEF_FILE=$(VIEWS_STEM)_$*.spef INPUT_ODB=$(VIEWS_ODB) VIEWS=$(VIEWS) \
+		$(VIEW_SESSION) -log $(VIEWS)/logs/timing_$*.log flow/timing_views.tcl
+
+$(VIEWS)/dmap.v: $(VIEWS_STEM).v | $(VIEWS)/logs
+	cp $< $@
+
+$(VIEWS)/dmap_%.spef: $(VIEWS_STEM)_%.spef | $(VIEWS)/logs
+	cp $< $@
+
+# The constraints read the clocks' mean arrival through the sign-off's sdc.tcl.
+$(VIEWS)/constraints/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/dmap_pins.csv: $(VIEWS_ODB) flow/pin_order.tcl | $(VIEWS)/logs
+	INPUT_ODB=$(VIEWS_ODB) OUTPUT_PINS=$@ $(VIEW_SESSION) -log $(VIEWS)/logs/pin_order.log flow/pin_order.tcl
 
 # CHECKS
 

@@ -3,15 +3,27 @@ set core_period 976.5625
 # RESETS
 # rst_n is asynchronous. It reaches only the first stages of its two synchronisers here, and
 # the bound keeps its skew between them within a core cycle.
+# In shift the synchronisers are bypassed and rst_n is a test input with its own budget.
 set reset_stages [get_pins {u_reset_sync_core/stage1*/D u_reset_sync_core_fabric/stage1*/D}]
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to $reset_stages
-set_false_path -hold -from [get_ports rst_n] -to $reset_stages
+if {$mode ne "shift"} {
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to $reset_stages
+    set_false_path -hold -from [get_ports rst_n] -to $reset_stages
+}
 
 # hresetn is registered on hclk and synchronised into clk. The synchroniser resolves the
 # arrival, so only the delay is bounded.
 set fabric_reset_stage [get_pins u_reset_sync_fabric_core/stage1*/D]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to $fabric_reset_stage
 set_false_path -hold -from [get_clocks hclk] -to $fabric_reset_stage
+
+# In shift the bypass takes the registered hresetn straight to the core's reset logic. Those
+# paths end at D inputs, which shift does not capture, and no chain crosses clocks, so they
+# get the same bound as the crossing.
+if {$mode eq "shift"} {
+    set fabric_reset [get_cells hresetn_registered*]
+    set_max_delay $core_period -ignore_clock_latency -from $fabric_reset -to [get_clocks clk]
+    set_false_path -hold -from $fabric_reset -to [get_clocks clk]
+}
 
 # QUEUE POINTERS
 # Gray pointers change one bit at a time, so their synchronisers need only a bounded skew.

@@ -34,6 +34,9 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+set_dont_use $fast_cells
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+unset_dont_use $fast_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin 0 -skip_buffering
 

@@ -19,7 +19,7 @@ foreach {corner side check} {ss max setup ff min hold} {
 }
 
 set_dont_use $fast_cells
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 unset_dont_use $fast_cells
 global_route -start_incremental
 detailed_placement

@@ -92,6 +92,11 @@ set setup_margin 10
 set hold_margin 5
 set eco_hold_margin 5
 
+# Slew and capacitance are repaired 10% inside the Liberty limits, because routed wires come
+# out longer than the estimates.
+set slew_margin 10
+set cap_margin 10
+
 # ROUTING
 # M1 holds the cells' own pins and rails, so signals start on M2.
 set signal_layers {M2 M7}

@@ -12,19 +12,30 @@ Hand-off views
 
    * - view
      - made by
+     - file
    * - GDS
      - ``make gds``
+     - ``build/flow/6_final.gds``
    * - final netlist
-     - ``make netlist``
-   * - block abstract (LEF) and Liberty per corner
-     - ``make views``
+     - ``make final``, copied by ``make views``
+     - ``build/views/dmap.v``
    * - SPEF per corner
+     - ``make final``, copied by ``make views``
+     - ``build/views/dmap_ss.spef``, ``build/views/dmap_ff.spef``
+   * - block abstract (LEF)
      - ``make views``
+     - ``build/views/dmap.lef``
+   * - Liberty timing model per corner, mode ``func``
+     - ``make views``
+     - ``build/views/dmap_ss.lib``, ``build/views/dmap_ff.lib``
    * - SDC for ``func`` and ``shift``
-     - ``constraints/`` (committed)
+     - committed, copied by ``make views``
+     - ``build/views/constraints/dmap.sdc``
    * - pin order
-     - ``make pins`` writes it from the placed pins
+     - ``make pins``, from the final database
+     - ``build/views/dmap_pins.csv``
    * - set-up script
+     - committed
      - ``scripts/setup_platform.sh``
 
 The README says which of these have been built and from which commit.

@@ -294,8 +294,11 @@ OWN_CHECKS = check-floorplan-final check-floorplan-bad check-scan check-scan-bad
 
 .PHONY: signoff own-checks check-floorplan-final
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, to be committed.
+SIGNOFF_ARGS ?=
+
 signoff: $(FLOW_BUILD)/6_final.gds
-	signoff run signoff/dmap.toml -j $(NUM_CORES) 2>&1 | tee $(FLOW_BUILD)/signoff.out; \
+	signoff run signoff/dmap.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $(FLOW_BUILD)/signoff.out; \
 		signoff_status=$${PIPESTATUS[0]}; \
 		$(MAKE) --no-print-directory own-checks; own_status=$$?; \
 		tail -n 1 $(FLOW_BUILD)/signoff.out; \

@@ -123,12 +123,8 @@ $(FLOW_BUILD)/5_2_fill.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/fill.tcl $(T
 $(FLOW_BUILD)/5_3_detail_route.odb: $(FLOW_BUILD)/5_2_fill.odb flow/detail_route.tcl $(TIMING_INPUTS)
 	$(call run_stage,$<,$@,detail_route)
 
-# The last timing misses are repaired on the routed database with extracted parasitics.
-$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_detail_route.odb flow/eco.tcl $(TIMING_INPUTS)
-	$(call run_stage,$<,$@,eco)
-
 # The final stage writes 6_final.odb, .v, .def and one SPEF per corner beside it.
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_4_eco.odb flow/final.tcl $(TIMING_INPUTS)
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_detail_route.odb flow/final.tcl $(TIMING_INPUTS)
 	$(call run_stage,$<,,final)
 
 # GDS

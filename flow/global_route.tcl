@@ -25,9 +25,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
+# Routed and extracted, the design came out 2.8 ps short of hold at FF and 2.3 ps of setup
+# at SS against these estimates, so repair here keeps wider margins.
+set route_setup_margin 10
+set route_hold_margin 15
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $route_hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt

@@ -90,7 +90,6 @@ set macro_wire_factor 1.7e-3
 # the detailed route usually gives back.
 set setup_margin 10
 set hold_margin 5
-set eco_hold_margin 5
 
 # Slew and capacitance are repaired 10% inside the Liberty limits, because routed wires come
 # out longer than the estimates.

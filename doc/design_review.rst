@@ -84,9 +84,10 @@ First review
      - 50 ps of macro clock advance at SS is about 29 ps at FF, leaving 0 to 12 ps of hold
        margin at the macro pins.
      - minor
-     - At least 40 ps at FF (about 70 ps at SS), macros on their lanes' register tree,
-       hold judged at SS and FF.
-     - Routed timing run at SS and FF (not run yet).
+     - At least 40 ps at FF (about 70 ps at SS), each macro on its own buffer from the
+       free-running tree, hold judged at SS and FF.
+     - ``flow/macro_clocks.tcl`` (44 to 74 ps at FF) and the routed sign-off run, whose
+       worst listed hold at a memory pin is +57.3 ps at FF (``runs/full_pass.rst``).
    * - DR-10
      - With every AHB input registered first, a byte write gets OKAY before it is decoded.
      - minor

@@ -3,8 +3,10 @@ Runs
 
 One row per run that decided something. Slack is at SS in mode ``func`` (setup) and at FF
 (hold), with 5% OCV, 10% on the macros and the specification's uncertainty, ideal clocks
-before the clock tree. Area is standard-cell area without macros. Overflow is the global
-placer's routing overflow. DRC is counted only after detailed routing.
+before the clock tree. From the full passes on it is the sign-off command's worst over both
+modes. Area is standard-cell area without macros, fill, decaps or taps. Overflow is the
+global placer's routing overflow before routing, and the global router's after. DRC is the
+router's checker after detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +71,23 @@ placer's routing overflow. DRC is counted only after detailed routing.
      - not run
      - 12,631
      - ``place.rst``
+   * - pass E
+     - 98e08bb, stages mended by hand
+     - GDS, sign-off run
+     - -3,606.8 (shift, ``rst_n``); func -2.3
+     - -7,212 (shift)
+     - -243.3 (shift); func -0.27
+     - 0
+     - 12
+     - 13,274
+     - ``full_pass.rst``
+   * - pass F
+     - da3ce4c, ``make signoff`` from a clean clone
+     - GDS, sign-off run, own checks
+     - -2.3 (func SS)
+     - -2.3
+     - -63.3 (shift SS); func -5.4 (FF)
+     - 0
+     - 0
+     - 13,569
+     - ``full_pass.rst``

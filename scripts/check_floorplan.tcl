@@ -89,6 +89,14 @@ foreach name {M1 M2 M3 M4 M5 M6 M7} {
     lappend low_layers [$tech findLayer $name]
 }
 set shapes_inside 0
+# Opcodes of the wire decoder (dbWireCodec.h). Path, junction, short and virtual wire (0 to 3)
+# set the layer.
+set wire_layer_last 3
+set wire_point 4
+set wire_tech_via 7
+set wire_point_ext 5
+set wire_end 12
+
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
@@ -109,10 +117,18 @@ foreach net [$block getNets] {
             }
         }
     }
+    # Signal wires run on M2 to M7 only, and the keep-out reaches the die's corner, so a
+    # wire enters it only if one of its points lies inside.
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[$shape getTechLayer] in $low_layers && [overlaps $shape $kx1 $ky1 $kx2 $ky2]} {
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        for {set opcode [$decoder next]} {$opcode != $wire_end} {set opcode [$decoder next]} {
+            if {$opcode != $wire_point && $opcode != $wire_point_ext} {
+                continue
+            }
+            lassign [$decoder getPoint] x y
+            if {$x > $kx1 && $x < $kx2 && $y > $ky1 && $y < $ky2} {
                 incr shapes_inside
             }
         }
@@ -423,11 +439,20 @@ foreach net [$block getNets] {
         continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] in {M8 M9 Pad}} {
-                incr high_wires
-            }
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    for {set opcode [$decoder next]} {$opcode != $wire_end} {set opcode [$decoder next]} {
+        set layer NULL
+        if {$opcode <= $wire_layer_last} {
+            set layer [$decoder getLayer]
+        } elseif {$opcode == $wire_tech_via} {
+            set layer [[$decoder getTechVia] getTopLayer]
+        }
+        if {$layer ne "NULL" && [$layer getName] in {M8 M9 Pad}} {
+            incr high_wires
         }
     }
 }

@@ -187,6 +187,7 @@ workload's throughput.
      - 0.27
      - 75
 
+CI runs the bench with its mutants and coverage on every landing, since the RTL is frozen.
 With these runs the RTL reaches 100% of its lines and 99.5% of its branches (the one arm
 missed is the ``test_mode`` bypass of a reset synchroniser), and the runs catch 30 of 30
 drawn mutants and 20 of 20 in control logic.

@@ -198,5 +198,7 @@ it passes on pass F's final database (outline 1.599, keep-out 10.0% with no cell
 wire in it, utilization 51.9% at the floorplan, 24 macros, pins on their sides, 16 chains).
 The wire part of the keep-out check has not yet been seen to fail on a bad input.
 
-Not run: a timing-model check of the hand-off views against flat timing, and the views
-themselves on pass F's database.
+After the run, ``make views pins`` built the abstract (254.718 x 159.3 um), the ss and ff
+Liberty models and the pin order (300 ports: west 92, east 82, south 92, north 34) from pass
+F's database. Not run: a check of the views against flat timing, or their use at a top
+level.

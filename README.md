@@ -82,7 +82,8 @@ Open (also in `signoff/pending`):
   (`runs/synth_candidates.rst`). The locked limits give a planned size of 100,000 cells
   where the requirements say about 50,000, so `signoff/dmap.toml` adds its own goal of
   75,000.
-- The hand-off views were built from pass E's database and need rebuilding from pass F's.
+- The hand-off views (`make views pins`) have been built from pass F's database but not yet
+  tried at a top level.
 - The FEC decoder's LLR sign convention must be confirmed by its owner
   (`doc/integration.rst`).
 

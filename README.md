@@ -131,5 +131,5 @@ The test command is `bash .ci/run`. It runs the kit set-up, the model's self-che
 `signoff run signoff/dmap.toml --only lock,design,bench,mutants,coverage`, the four-state
 reset simulation, the flow through global placement with its checks, `signoff run --early`
 on the placed database, the floorplan, SLVT and withdrawn-shape checks with their bad
-inputs, and ends with a line `N passed, N failed`. From a clean clone of 9df810e it passed
-all 14 steps in 28 minutes on 8 threads, with a flow run beside it.
+inputs, and ends with a line `N passed, N failed`. From a clean clone of 2b29b7c it passed
+all 14 steps in 17 minutes on 8 threads.

@@ -23,7 +23,7 @@ help:
 	@echo "make floorplan        floorplan, macros, pins, power grid and scan flops"
 	@echo "make place            global placement, scan chains, repair and detailed placement"
 	@echo "make cts              clock trees, memories' clocks and timing repair"
-	@echo "make route            global routing, fill and detailed routing"
+	@echo "make route            global routing, fill, detailed routing and the routed repair"
 	@echo "make final            final database, netlist, DEF and SPEF per corner"
 	@echo "make gds              the GDS, with the memories as black boxes"
 	@echo "make views            abstract, Liberty per corner, netlist, SPEF and SDC in $(VIEWS)"
@@ -113,7 +113,11 @@ $(FLOW_BUILD)/4_2_macro_clocks.odb: $(FLOW_BUILD)/4_1_clock_tree.odb flow/macro_
 $(FLOW_BUILD)/4_3_cts_repair.odb: $(FLOW_BUILD)/4_2_macro_clocks.odb flow/cts_repair.tcl $(TIMING_INPUTS)
 	$(call run_stage,$<,$@,cts_repair)
 
-$(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_3_cts_repair.odb flow/global_route.tcl $(TIMING_INPUTS)
+# Shift's hold misses, which func's constraints waive, are repaired in a session of their own.
+$(FLOW_BUILD)/4_4_shift_hold.odb: $(FLOW_BUILD)/4_3_cts_repair.odb flow/shift_hold.tcl $(TIMING_INPUTS)
+	$(call run_stage,$<,$@,shift_hold)
+
+$(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_4_shift_hold.odb flow/global_route.tcl $(TIMING_INPUTS)
 	$(call run_stage,$<,$@,global_route)
 
 # Fill and decaps go in before detailed routing, so that the router sees their shapes.
@@ -123,8 +127,13 @@ $(FLOW_BUILD)/5_2_fill.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/fill.tcl $(T
 $(FLOW_BUILD)/5_3_detail_route.odb: $(FLOW_BUILD)/5_2_fill.odb flow/detail_route.tcl $(TIMING_INPUTS)
 	$(call run_stage,$<,$@,detail_route)
 
+# Setup and hold are repaired once more on the extracted wires, in func and in shift, and the
+# changed nets routed again.
+$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_detail_route.odb flow/eco.tcl $(TIMING_INPUTS)
+	$(call run_stage,$<,$@,eco)
+
 # The final stage writes 6_final.odb, .v, .def and one SPEF per corner beside it.
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_detail_route.odb flow/final.tcl $(TIMING_INPUTS)
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_4_eco.odb flow/final.tcl $(TIMING_INPUTS)
 	$(call run_stage,$<,,final)
 
 # GDS
@@ -155,9 +164,9 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/klayout.lyt
 	grep -E "ERROR|WARNING" $(FLOW_BUILD)/logs/gds.log || true
 	bash scripts/stage_stamp.sh record $@ $^
 
-cts: $(FLOW_BUILD)/4_3_cts_repair.odb
+cts: $(FLOW_BUILD)/4_4_shift_hold.odb
 
-route: $(FLOW_BUILD)/5_3_detail_route.odb
+route: $(FLOW_BUILD)/5_4_eco.odb
 
 final: $(FLOW_BUILD)/6_final.odb
 

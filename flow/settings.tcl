@@ -113,5 +113,13 @@ foreach flavour {L SL} {
     }
 }
 
+# Plain fill has no metal, so it can close gaps after routing.
+set plain_fill_cells {}
+foreach flavour {L SL} {
+    foreach cell {FILLERxp5 FILLER} {
+        lappend plain_fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+
 # EXTRACTION
 set extraction_rules $platform_dir/rcx_patterns.rules

@@ -107,7 +107,7 @@ $(FLOW_BUILD)/3_3_detail_place.odb: $(FLOW_BUILD)/3_2_scan_chains.odb flow/detai
 $(FLOW_BUILD)/4_1_clock_tree.odb: $(FLOW_BUILD)/3_3_detail_place.odb flow/clock_tree.tcl $(TIMING_INPUTS)
 	$(call run_stage,$<,$@,clock_tree)
 
-$(FLOW_BUILD)/4_2_macro_clocks.odb: $(FLOW_BUILD)/4_1_clock_tree.odb flow/macro_clocks.tcl $(TIMING_INPUTS)
+$(FLOW_BUILD)/4_2_macro_clocks.odb: $(FLOW_BUILD)/4_1_clock_tree.odb flow/macro_clocks.tcl flow/port_clocks.tcl $(TIMING_INPUTS)
 	$(call run_stage,$<,$@,macro_clocks)
 
 $(FLOW_BUILD)/4_3_cts_repair.odb: $(FLOW_BUILD)/4_2_macro_clocks.odb flow/cts_repair.tcl $(TIMING_INPUTS)

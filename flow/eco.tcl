@@ -136,6 +136,7 @@ detailed_route \
     -output_drc $reports/eco_drc.rpt \
     -droute_end_iter $detail_route_iterations \
     -verbose 1
+check_antennas -report_file $reports/eco_antennas.txt
 
 filler_placement $plain_fill_cells
 check_placement -verbose

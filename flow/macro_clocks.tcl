@@ -216,4 +216,6 @@ dict for {name memory} $memories {
 close $report
 puts "macro_clocks: $short memories lead their registers by less than $macro_clock_advance_min ps at FF"
 
+source flow/port_clocks.tcl
+
 write_db $::env(OUTPUT_ODB)

@@ -1,0 +1,280 @@
+# PORT REGISTERS
+# Port budgets count from the mean clock arrival of every clk register, which the large gated
+# lane trees set. The tree builder instead balances the free-running registers against its
+# latest gated branch, so the free-running port registers come late. Each group of them that
+# sits outside the window gets a buffer of its own on the free-running net that brings it
+# nearest the mean at SS. Gated port registers stay behind their own clock gate.
+set port_clock_name clk
+set port_clock_window 15.0
+set port_clock_buffer BUFx6f_ASAP7_75t_L
+set port_buffer_delay 25.0
+set port_wire_factor 3.0e-3
+set port_tap_distance 60.0
+set port_clock_rounds 6
+
+set port_inputs {}
+foreach port [get_ports -quiet *] {
+    if {[get_property $port direction] ne "input"} {
+        continue
+    }
+    if {[sta::is_clock_src [sta::get_port_pin $port]]} {
+        continue
+    }
+
+    # Both are held low in func, so no data path starts at them.
+    if {[get_full_name $port] in {scan_en test_mode}} {
+        continue
+    }
+    lappend port_inputs $port
+}
+
+set port_pins {}
+foreach end [find_timing_paths -from $port_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {[$end is_path_delay] || ![$end is_check]} {
+        continue
+    }
+    dict set port_pins [get_full_name [[$end target_clk_path] pin]] 1
+}
+foreach pin [get_fanin -to [get_ports -quiet * -filter "direction == output"] -flat -startpoints_only] {
+    if {![get_property $pin is_port]} {
+        dict set port_pins [get_full_name $pin] 1
+    }
+}
+
+# Latency midway between early and late at each corner, as the port budgets take it
+proc clock_latencies {} {
+    global port_clock_name
+    set all [::clock_arrival::latencies [::clock_arrival::macros]]
+    set found {}
+    dict for {pin corners} [dict get $all $port_clock_name] {
+        dict set found [get_full_name $pin] [dict map {corner seconds} $corners {sta::time_sta_ui $seconds}]
+    }
+    return $found
+}
+
+proc mean_latency {latencies corner} {
+    set sum 0.0
+    dict for {pin corners} $latencies {
+        set sum [expr {$sum + [dict get $corners $corner]}]
+    }
+    return [expr {$sum / [dict size $latencies]}]
+}
+
+proc tap_arrival {pin corner} {
+    global port_clock_name
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+    return [sta::time_sta_ui [dict get $times $port_clock_name $corner]]
+}
+
+# Free-running port registers by leaf net
+set free_root [[$block findBTerm $port_clock_name] getNet]
+set groups {}
+set gated_over 0
+set latencies [clock_latencies]
+set mean_slow [mean_latency $latencies ss]
+foreach pin [dict keys $port_pins] {
+    if {![dict exists $latencies $pin]} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    set net [$iterm getNet]
+    set free 1
+    while {$net ne $free_root} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|CKBUF)} [[[$driver getInst] getMaster] getName]]} {
+            set free 0
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set offset [expr {[dict get $latencies $pin ss] - $mean_slow}]
+    if {$free} {
+        dict lappend groups [[$iterm getNet] getName] [list $pin $iterm $offset]
+    } elseif {abs($offset) > $port_clock_window} {
+        incr gated_over
+    }
+}
+puts "port_clocks: $gated_over gated port registers outside $port_clock_window ps of the mean at SS, left behind their gates"
+
+set port_master [[ord::get_db] findMaster $port_clock_buffer]
+set port_groups {}
+set emptied {}
+dict for {leaf members} $groups {
+    set offsets [lmap member $members {lindex $member 2}]
+    if {max(abs([tcl::mathfunc::min {*}$offsets]), abs([tcl::mathfunc::max {*}$offsets])) <= $port_clock_window} {
+        continue
+    }
+    set x 0
+    set y 0
+    foreach member $members {
+        set box [[lindex $member 1] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members]}]
+
+    set old_net [[lindex $members 0 1] getNet]
+    set old_driver [$old_net getFirstOutput]
+    set old_parent [expr {$old_driver eq "NULL" ? $old_net : [[[$old_driver getInst] findITerm A] getNet]}]
+    set name "port_clock_[string map {/ _ . _ [ _ ] _ \\ {}} $leaf]"
+    set buffer [odb::dbInst_create $block $port_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach member $members {
+        set iterm [lindex $member 1]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set port_groups $name [dict create buffer $buffer x $x y $y offset $port_buffer_delay tap "" \
+        leaf $old_net registers [lmap member $members {lindex $member 0}]]
+
+    # A leaf left with no load is removed.
+    if {[llength [$old_net getITerms]] == 1} {
+        set old_buffer [[$old_net getFirstOutput] getInst]
+        lappend emptied $old_net
+        dict set port_groups $name leaf $old_parent
+        odb::dbInst_destroy $old_buffer
+        odb::dbNet_destroy $old_net
+    }
+}
+puts "port_clocks: [dict size $port_groups] groups of free-running port registers outside $port_clock_window ps of the mean at SS, [llength $emptied] leaves emptied"
+
+# TAPS
+# The free-running nets that macro_clocks found, less those removed above.
+set port_taps {}
+foreach tap $taps {
+    lassign $tap net pin points
+    if {[lsearch -exact $emptied $net] < 0} {
+        lappend port_taps $tap
+    }
+}
+
+# Each round picks, for every group outside the window, the tap whose modelled arrival is
+# nearest the mean, then measures and corrects the model as the memory taps do.
+set port_placed 0
+for {set round 1} {$round <= $port_clock_rounds && [dict size $port_groups]} {incr round} {
+    set latencies [clock_latencies]
+    set mean_slow [mean_latency $latencies ss]
+    set changed 0
+    dict for {name group} $port_groups {
+        if {[dict exists $group arrival] && abs([dict get $group arrival] - $mean_slow) <= $port_clock_window} {
+            continue
+        }
+        set best ""
+        foreach tap $port_taps {
+            lassign $tap net pin points
+            set distance [distance_to $points [dict get $group x] [dict get $group y]]
+            if {$distance > $port_tap_distance} {
+                continue
+            }
+            set estimate [expr {[tap_arrival $pin ss] + [dict get $group offset] + $port_wire_factor * $distance * $distance}]
+            if {$best eq "" || abs($estimate - $mean_slow) < abs([lindex $best 0] - $mean_slow)} {
+                set best [list $estimate $net $distance $pin]
+            }
+        }
+        # With no tap in reach, the group stays on its own leaf behind its new buffer.
+        if {$best eq ""} {
+            set leaf_net [dict get $group leaf]
+            set best [list 0 $leaf_net 0 [[dict get $group buffer] getName]/A]
+        }
+        lassign $best estimate net distance pin
+        if {[dict get $group tap] ne $net} {
+            set input [[dict get $group buffer] findITerm A]
+            if {[$input getNet] ne "NULL"} {
+                $input disconnect
+            }
+            $input connect $net
+            dict set port_groups $name tap $net
+            incr changed
+        }
+        dict set port_groups $name distance $distance
+        dict set port_groups $name tap_pin $pin
+    }
+
+    if {!$port_placed} {
+        detailed_placement
+        check_placement -verbose
+        set port_placed 1
+    }
+    estimate_parasitics -placement
+
+    # Measure and correct
+    set latencies [clock_latencies]
+    set mean_slow [mean_latency $latencies ss]
+    set mean_fast [mean_latency $latencies ff]
+    set misses 0
+    dict for {name group} $port_groups {
+        set slow 0.0
+        set fast 0.0
+        foreach pin [dict get $group registers] {
+            set slow [expr {$slow + [dict get $latencies $pin ss]}]
+            set fast [expr {$fast + [dict get $latencies $pin ff]}]
+        }
+        set slow [expr {$slow / [llength [dict get $group registers]]}]
+        set fast [expr {$fast / [llength [dict get $group registers]]}]
+        set distance [dict get $group distance]
+        set tap_delay [tap_arrival [dict get $group tap_pin] ss]
+        dict set port_groups $name offset [expr {$slow - $tap_delay - $port_wire_factor * $distance * $distance}]
+        dict set port_groups $name arrival $slow
+        dict set port_groups $name fast $fast
+        if {abs($slow - $mean_slow) > $port_clock_window} {
+            incr misses
+        }
+    }
+    puts "port_clocks: round $round, $changed taps changed, $misses groups outside $port_clock_window ps of the mean at SS"
+    if {$misses == 0} {
+        break
+    }
+}
+
+# REPORT
+set latencies [clock_latencies]
+set mean_slow [mean_latency $latencies ss]
+set mean_fast [mean_latency $latencies ff]
+set report [open $reports/port_clocks.txt w]
+puts $report [format "%-48s %9s %9s %9s %9s  %s" group registers ss ff distance tap]
+dict for {name group} $port_groups {
+    set slow 0.0
+    set fast 0.0
+    foreach pin [dict get $group registers] {
+        set slow [expr {$slow + [dict get $latencies $pin ss]}]
+        set fast [expr {$fast + [dict get $latencies $pin ff]}]
+    }
+    set count [llength [dict get $group registers]]
+    puts $report [format "%-48s %9d %+9.1f %+9.1f %9.1f  %s" $name $count [expr {$slow / $count - $mean_slow}] \
+        [expr {$fast / $count - $mean_fast}] [dict get $group distance] [[dict get $group tap] getName]]
+}
+
+set worst_slow 0.0
+set worst_fast 0.0
+foreach pin [dict keys $port_pins] {
+    if {[dict exists $latencies $pin]} {
+        set worst_slow [expr {max($worst_slow, abs([dict get $latencies $pin ss] - $mean_slow))}]
+        set worst_fast [expr {max($worst_fast, abs([dict get $latencies $pin ff] - $mean_fast))}]
+    }
+}
+puts $report [format "mean %.1f ps at SS, %.1f ps at FF; port registers at most %.1f and %.1f ps from it" $mean_slow $mean_fast $worst_slow $worst_fast]
+close $report
+puts [format "port_clocks: port registers at most %.1f ps from the mean at SS, %.1f ps at FF" $worst_slow $worst_fast]
+
+# The memories must still lead the registers that drive them.
+set short 0
+dict for {name memory} $memories {
+    set launch ""
+    foreach pin [get_fanin -to [get_pins -of_objects [get_cells [dict get $memory memory]] -filter "direction == input"] -startpoints_only -flat] {
+        if {[string match */CLK [get_full_name $pin]]} {
+            set arrival [arrival_at [get_full_name $pin]]
+            if {$launch eq "" || $arrival < $launch} {
+                set launch $arrival
+            }
+        }
+    }
+    if {$launch - [memory_arrival $name] < $macro_clock_advance_min} {
+        incr short
+    }
+}
+puts "port_clocks: $short memories lead their registers by less than $macro_clock_advance_min ps at FF"

@@ -336,11 +336,14 @@ check-floorplan-bad: $(PLACED_ODB)
 	INPUT_ODB=$(PLACED_ODB) OUTPUT_ODB=$(FLOW_BUILD)/floorplan_bad.odb \
 		openroad -exit -no_init tests/cases/floorplan_bad/damage.tcl
 	if INPUT_ODB=$(FLOW_BUILD)/floorplan_bad.odb openroad -exit -no_init -threads $(NUM_CORES) \
-		scripts/check_floorplan.tcl; then \
+		scripts/check_floorplan.tcl | tee $(FLOW_BUILD)/floorplan_bad.txt; \
+		test $${PIPESTATUS[0]} -eq 0; then \
 		echo "check-floorplan-bad: the check passed a damaged database"; exit 1; \
-	else \
-		echo "check-floorplan-bad: the check failed the damaged database, as it must"; \
 	fi
+	grep -Eq '^cells in keep-out +1 .*MISS$$' $(FLOW_BUILD)/floorplan_bad.txt
+	grep -Eq '^M1-M7 shapes in keep-out +3 .*MISS$$' $(FLOW_BUILD)/floorplan_bad.txt
+	grep -Eq '^signal wires above M7 +1 .*MISS$$' $(FLOW_BUILD)/floorplan_bad.txt
+	@echo "check-floorplan-bad: the check failed the damaged database on each damage, as it must"
 
 # LAYOUT PICTURE
 PICTURE_ODB ?= $(FLOW_BUILD)/3_3_detail_place.odb

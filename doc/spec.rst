@@ -445,6 +445,15 @@ Clocks
   ``clk`` tree (never behind a gate, since table writes come while a lane is idle). The
   tap is chosen by measured arrival so that the macro leads its launching registers by 40
   to 80 ps at FF (``flow/macro_clocks.tcl``).
+- After the tree is built, a leaf whose pins span more than 30 um is cut in two, each half
+  with its own copy of the leaf buffer at the centre of its pins, and a register hung
+  straight on a branch far from its driver gets a leaf buffer of its own
+  (``flow/clock_tree.tcl``). This keeps the clock-pin slew at registers under 60 ps.
+- The port budgets count from the mean clock arrival, which the gated lane trees set. The
+  free-running port registers that sit more than 15 ps from it at SS get a buffer per leaf
+  group, fed from the free-running tap that brings them nearest the mean
+  (``flow/port_clocks.tcl``), so that every port register stays within 5% of the period
+  (48.8 ps) of the mean.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -499,8 +508,12 @@ in a die of 253.7 x 158.8 um (1.6:1).
   columns. North, west of the keep-out: the test pins.
 - A gap under 14 um between a macro and an edge or another macro has a hard placement
   blockage, because its rows would get no taps.
-- Power: M1 and M2 rails, M5 and M6 straps, M7, and an M8 and M9 mesh with the block's
-  supply pins on M9.
+- Power: M1 and M2 rails; M5 and M6 straps at 5.4 um; M7 at 10.8 um; M8 at 7.2 um; M9
+  with the block's supply pins, at a pitch that puts one VDD and VSS pair over each column of
+  reorder buffer macros, at both edges of the die (about 22.4 um). Each memory has a grid of
+  its own over it that joins its M4 supply pins to M7: M5 at 1.44 um and M6 at 2.16 um over
+  a fakeregfile_32x46, M5 at 4.32 um and M6 at 2.7 um over a fakeram7_128x64. All vias from
+  M6 up are spread to the pitches that the design rules allow.
 
 Latency and throughput
 ----------------------

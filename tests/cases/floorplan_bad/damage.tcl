@@ -32,4 +32,44 @@ foreach iterm [$input getITerms] {
     }
 }
 
+# WIRES IN THE KEEP-OUT AND ABOVE M7
+# One M3 supply shape and one M3 signal wire of two points inside the keep-out (three shapes),
+# and one signal wire on M8 at the middle of the die, outside the keep-out.
+set tech [ord::get_db_tech]
+set m3 [$tech findLayer M3]
+set m8 [$tech findLayer M8]
+set kx [expr {([$keepout xMin] + [$keepout xMax]) / 2}]
+set ky [expr {([$keepout yMin] + [$keepout yMax]) / 2}]
+set supply [$block findNet VDD]
+set swire [odb::dbSWire_create $supply ROUTED]
+odb::dbSBox_create $swire $m3 $kx $ky [expr {$kx + 1000}] [expr {$ky + 72}] STRIPE
+puts "damage: an M3 shape of VDD in the keep-out"
+
+set wired 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] < 2} {
+        continue
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    if {$wired == 0} {
+        $encoder newPath $m3 ROUTED
+        $encoder addPoint $kx [expr {$ky + 1000}]
+        $encoder addPoint [expr {$kx + 2000}] [expr {$ky + 1000}]
+        puts "damage: an M3 wire of [$net getName] in the keep-out"
+    } else {
+        set die [$block getDieArea]
+        set cx [expr {([$die xMin] + [$die xMax]) / 2}]
+        set cy [expr {([$die yMin] + [$die yMax]) / 2}]
+        $encoder newPath $m8 ROUTED
+        $encoder addPoint $cx $cy
+        $encoder addPoint $cx [expr {$cy + 2000}]
+        puts "damage: an M8 wire of [$net getName] at the middle of the die"
+    }
+    $encoder end
+    if {[incr wired] == 2} {
+        break
+    }
+}
+
 write_db $::env(OUTPUT_ODB)

@@ -46,15 +46,14 @@ remove_fillers
 # REPAIR
 # Repair on extracted wires keeps a little margin, since sign-off's extraction and the flow's
 # differ by a few picoseconds.
-set eco_setup_margin 5
-set eco_hold_margin 8
+set eco_setup_margin 8
+set eco_hold_margin 12
 
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
 report_slack "after repair"
@@ -79,12 +78,11 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-
 # ROUTES
-# The incremental global route has given the changed nets new guides. A detailed route over the
-# old wires lost pins that no guide reached and crashed, so every signal net is routed
-# again from its guides, as in the first detailed route.
+# An incremental global route in a session that read the routed database stopped with
+# congestion (GRT-0116), and a detailed route over the old wires of the other nets lost pins
+# and crashed. Every signal wire is therefore taken out and the design routed again from pin
+# access on, as in the first global route, with the same layer adjustments.
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -97,6 +95,12 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: wires of $rerouted nets taken out, [llength $changed] cells changed"
+
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_eco.rpt -verbose
+estimate_parasitics -global_routing
+report_slack "global route, estimated"
 
 # FILL BACK
 # Fill and decaps return to their places, except where a new or moved cell now stands.

@@ -129,7 +129,7 @@ $(FLOW_BUILD)/5_3_detail_route.odb: $(FLOW_BUILD)/5_2_fill.odb flow/detail_route
 
 # Setup and hold are repaired once more on the extracted wires, in func and in shift, and the
 # changed nets routed again.
-$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_detail_route.odb flow/eco.tcl $(TIMING_INPUTS)
+$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_detail_route.odb flow/eco.tcl flow/gap_fill.tcl $(TIMING_INPUTS)
 	$(call run_stage,$<,$@,eco)
 
 # The final stage writes 6_final.odb, .v, .def and one SPEF per corner beside it.

@@ -33,7 +33,7 @@ report_slack "before repair"
 # FILL
 # Fill and decaps come out for the repair and go back where nothing new stands, so that the
 # router sees the same shapes as before. Plain fill closes the gaps after routing, since it
-# has no metal.
+# has no metal (flow/gap_fill.tcl).
 set fill_before {}
 foreach inst [$block getInsts] {
     if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0} {
@@ -50,8 +50,14 @@ set eco_setup_margin 8
 set eco_hold_margin 12
 
 set masters [dict create]
+set old_spans [dict create]
 foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+    set master_name [[$inst getMaster] getName]
+    dict set masters [$inst getName] $master_name
+    if {![[$inst getMaster] isBlock] && [regexp {_ASAP7_75t_([A-Z]+)$} $master_name -> flavour]} {
+        set box [$inst getBBox]
+        dict set old_spans [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] $flavour]
+    }
 }
 
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -76,6 +82,19 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+
+# Rows that a changed cell left, or that lost fill below, are filled again after routing.
+set gap_spans {}
+dict for {name span} $old_spans {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        set box [$inst getBBox]
+        if {[list [$box xMin] [$box yMin] [$box xMax]] eq [lrange $span 0 2]} {
+            continue
+        }
+    }
+    lappend gap_spans $span
 }
 
 # ROUTES
@@ -124,6 +143,8 @@ foreach entry $fill_before {
         }
     }
     if {!$free} {
+        regexp {_ASAP7_75t_([A-Z]+)$} $master_name -> flavour
+        lappend gap_spans [list $x $y $x_max $flavour]
         continue
     }
     set inst [odb::dbInst_create $block $master $name]
@@ -141,8 +162,12 @@ detailed_route \
     -droute_end_iter $detail_route_iterations \
     -verbose 1
 check_antennas -report_file $reports/eco_antennas.txt
+# The routed state is kept, so that a failure below can restart from it by hand.
+write_db $flow_build/5_4_eco_routed.odb
 
-filler_placement $plain_fill_cells
+# GAPS
+source flow/gap_fill.tcl
+puts "eco: [gap_fill $gap_spans $plain_fill_cells ECO_FILL_] plain fill cells in [llength $gap_spans] gaps"
 check_placement -verbose
 global_connect
 

@@ -81,10 +81,7 @@ foreach net [$block getNets] {
     # which puts it at the depth of its neighbours.
     lassign [pin_centre $driver] driver_x driver_y
     foreach iterm $sinks {
-        # Only registers: a clock gate or a clock inverter heads a tree that the builder has
-        # balanced from where it stands, and a buffer in front of it delays that whole tree.
-        set sink_master [[$iterm getInst] getMaster]
-        if {[$sink_master getType] ne "CORE" || ![$sink_master isSequential] || [regexp {^(BUF|ICG|INV|CKINV)} [$sink_master getName]] || [string match clkload* [[$iterm getInst] getName]]} {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]] || [[[$iterm getInst] getMaster] getType] ne "CORE" || [string match clkload* [[$iterm getInst] getName]]} {
             continue
         }
         lassign [pin_centre $iterm] x y

@@ -202,3 +202,171 @@ After the run, ``make views pins`` built the abstract (254.718 x 159.3 um), the 
 Liberty models and the pin order (300 ports: west 92, east 82, south 92, north 34) from pass
 F's database. Not run: a check of the views against flat timing, or their use at a top
 level.
+
+Pass G: closure
+---------------
+
+Pass G ran from synthesis in a clean clone of commit e0abeb1 (new memory grids, denser M8,
+the shift hold stage 4_4 and the routed ECO stage 5_4), with 8 threads through detailed
+placement. The clock stages 4_1 to 4_4 ran with 7 threads in a second clone that held the
+leaf and port register steps (commit cc87f62), and their databases were carried into the
+first. Global routing, fill and detailed routing then ran with 8 threads. The ECO failed
+twice on this routed database and was mended each time (commits 35c0a97 and 09c862b); its
+third run, by hand with 8 threads and commit 09c862b's ``flow/eco.tcl`` and
+``flow/gap_fill.tcl``, wrote ``5_4_eco.odb``. The final stage, the GDS, ``signoff run`` and
+the own checks then ran with ``make signoff NUM_CORES=7 SIGNOFF_ARGS=--record`` in a clone
+of commit 83e7193 holding those two ECO files, which are the flow of commit fbd2d6d.
+
+.. list-table:: Pass G stages
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis to detailed placement
+     - about 20 min
+     - grid stage 74 s; global placement 404 s
+   * - clock tree
+     - 73 s
+     - 1,769 tree cells; 64 leaf buffers added, 95 moved
+   * - memory and port clocks
+     - 240 s
+     - 6 groups of free-running port registers retapped; port registers within 34.7 ps of
+       the mean at SS and 20.8 ps at FF (placement estimate)
+   * - repair after the tree, shift hold
+     - 274 s, 50 s
+     - setup +10.0 ps at SS, hold +4.6 ps at FF with 6,269 hold buffers; shift hold +1.8 ps
+   * - global route
+     - 2,195 s
+     - no overflow, 19.4% of the tracks used; setup +4.2 ps, hold +12.0 ps (38 hold buffers)
+   * - detailed route
+     - 1,362 s
+     - 0 violations after 7 iterations, 17.8 GB
+   * - ECO
+     - about 30 min
+     - before: setup -3.8 ps at SS, hold -9.6 ps at FF on the extracted wires; 215 cells
+       changed; after the new route: setup +16.7 ps, hold +0.1 ps; 0 violations, 19.8 GB
+
+The ECO's faults, in the order they showed:
+
+- In a session that read the routed database, ``global_route -end_incremental`` stopped
+  with ``GRT-0116`` (congestion). The ECO now takes out every signal wire and routes again
+  from pin access with the first global route's layer adjustments.
+- ``filler_placement`` took the fill and decaps put back for the router for spacers and
+  placed new fill over them (``DPL-0033``, after a 28 minute detailed route).
+  ``flow/gap_fill.tcl`` fills only the rows that changed cells left or that lost fill, with
+  plain fill of the flavour that stood there (863 cells in 267 gaps), and the ECO writes
+  its routed state before the fill.
+
+Pass G before the ECO (``make signoff`` with the final stage reading ``5_3``, as a fallback)
+failed slack by -3.8 ps of setup at SS and -9.6 ps of hold at FF, and port skew by 48.862 ps
+against 48.828 (two lane 3 port registers at SS), and passed IR drop (1.36%) and clock slew
+(27.7 ps).
+
+.. code-block:: text
+
+   eco: before repair, setup at ss: worst -3.8 ps, total -3.8 ps
+   eco: before repair, hold at ff: worst -9.6 ps, total -107.6 ps
+   eco: wires of 109075 nets taken out, 215 cells changed
+   eco: 863 plain fill cells in 267 gaps
+   eco: routed, setup at ss: worst 16.7 ps, total 0.0 ps
+   eco: routed, hold at ff: worst 0.1 ps, total 0.0 ps
+   SIGNOFF FAIL dmap (not signed off): 23 passed; failed: ir, slack, clocks; open: goals
+
+The sign-off run after the ECO failed only because the pending list still named misses that
+no longer occur: each failing item was ``nothing fails under the pending row ...: remove the
+row``, for slack, clocks and IR drop. Those rows were removed (commit 2205e3e) and
+``signoff run signoff/dmap.toml -j 8 --record`` ran again on the same layout, in the same
+clone with that pending list (its figures are in ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   OPEN  goals        2 of 3 items passed, 0 s
+   SIGNOFF OPEN dmap (not signed off): 26 passed; open: goals; not applicable: lock, frozen,
+   antenna, rebuilt, levels, faults, record
+
+The lock was not applicable only because the clone had no locked limits beside it. The one
+open item is the cell-count goal, 90,840 logic cells against 75,000.
+
+.. list-table:: Slack from pass G's sign-off run after the ECO (ps)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+   * - func SS
+     - +16.7
+     - +5.3
+   * - func TT
+     - +221.3
+     - +5.3
+   * - func FF
+     - +287.0
+     - +0.1
+   * - shift SS
+     - +451.0
+     - +5.3
+   * - shift TT
+     - +599.5
+     - +5.3
+   * - shift FF
+     - +682.9
+     - +0.1
+
+.. list-table:: Other figures, pass G after the ECO
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells placed, cell area, utilization
+     - 108,665; 13,800 um2; 51.8%
+   * - global route overflow, router violations, DRC
+     - 0; 0; 0 judged (84 of 416 windows, 66,299 markers in rules that stock blocks break)
+   * - wire length
+     - 531,167 um, none on M1, M8 or M9
+   * - power at TT on the workload
+     - 168.6 mW, of which 147.4 mW in the memories
+   * - static IR drop
+     - 1.36% VDD, 1.23% VSS (at a table memory of lane 1)
+   * - clock latency, port skew, clock slew at TT
+     - 504 ps mean at SS; 44.9 ps at SS (48.8 allowed), 43.3 at TT, 41.4 at FF; 26.1 ps
+   * - SLVT share
+     - 0.58%
+
+Own checks in the same run: all 10 pass. Scan shift through 16 chains (1,032 shift cycles),
+SLVT share 0.58%, no fakeram7_64x256 in 22 files, the final floorplan check (outline 1.599,
+keep-out 80.57 x 50.35 um with no cell, row or M1-M7 shape in it, 24 macros, pins on their
+sides, 16 chains holding all 8,191 scan flip-flops), and every bad input failing as it must.
+
+The hold margin is thin: +0.1 ps at FF. The hold repair in the ECO works to 12 ps on the
+wires before the new route, which moved the worst path back to +0.1 ps.
+
+Before the grid was committed, the flow's KLayout deck ran over the whole die on a GDS of
+the floorplan with the power grid alone (``2_4_power.odb``): it found only via enclosure
+markers (``V4.M5.AUX.2`` to ``V7.M8.AUX.2``) that stock blocks also break, none on M4 to M9
+otherwise.
+
+Pass H: clock gates kept off the split leaves
+---------------------------------------------
+
+In pass G the leaf step put a buffer in front of four clock gates (it took them for
+registers hung on a branch), which delays each gate's whole tree. Pass H (commit 35c0a97
+for the clock stages, 09c862b for the ECO, 7 threads from the clock tree on, from pass G's
+placed database) kept clock gates and inverters off that step. Its ECO ran first time (80
+cells changed, 352 plain fill cells in 110 gaps), and its sign-off run (commit 2205e3e's
+pending list) gave:
+
+.. code-block:: text
+
+   fail hold/func/SS: -0.002239 ns (at least 0), u_in_reorder/gen_bank[2].u_buffer_ram/u_macro/rdata_out[42]
+        to u_in_reorder/edge_first[20]$_DFF_P_/D; 1 of 18002 endpoints miss
+   fail slew/func/SS: 4 pins over; worst macro_clock_u_out_reorder_gen_bank_3__u_buffer_ram_u_macro/A
+        0.3242 ns (at most 0.32)
+   SIGNOFF FAIL dmap (not signed off): 24 passed; failed: slack, electrical; open: goals
+
+Port skew was better (41.4 ps at SS) and setup the same (+16.7 ps at SS), but hold at SS
+from an input buffer memory and the slew into four memory clock buffers missed, neither
+of which the ECO mended: its reports follow hold at FF only, and it does not repair slew.
+Why the memory path's hold at SS fell is not yet known. The flow went
+back to pass G's leaf step (commit fbd2d6d); the clock gates' extra buffer stays a known
+weakness.

@@ -91,3 +91,33 @@ router's checker after detailed routing.
      - 0
      - 13,569
      - ``full_pass.rst``
+   * - pass G, before the ECO
+     - e0abeb1, clock stages cc87f62
+     - GDS, sign-off run, own checks
+     - -3.8 (func SS)
+     - -3.8
+     - -9.6 (FF, both modes)
+     - 0
+     - 0
+     - 13,785
+     - ``full_pass.rst``
+   * - pass G
+     - e0abeb1, clock stages cc87f62, ECO 09c862b (the flow of fbd2d6d)
+     - ECO, GDS, sign-off run, own checks
+     - +16.7 (func SS)
+     - 0.0
+     - +0.1 (FF)
+     - 0
+     - 0
+     - 13,800
+     - ``full_pass.rst``
+   * - pass H
+     - clock stages 35c0a97, ECO 09c862b
+     - ECO, GDS, sign-off run, own checks
+     - +16.7 (func SS)
+     - 0.0
+     - -2.2 (SS, memory read data)
+     - 0
+     - 0
+     - 13,719
+     - ``full_pass.rst``

@@ -1,7 +1,9 @@
 SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+# Every stage runs with eight threads, because routing and repair repeat exactly only at one
+# thread count. A command-line NUM_CORES is ignored.
+override NUM_CORES := 8
 VARIANT ?= base
 FLOW_BUILD ?= build/flow
 ORFS_WORK ?= build/orfs
@@ -69,7 +71,7 @@ TIMING_INPUTS = $(STAGE_SCRIPTS) $(wildcard constraints/*.sdc)
 
 define run_stage
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
-	INPUT_ODB=$(1) OUTPUT_ODB=$(2) /usr/bin/time -f "$(3): %e s elapsed, %M kB" \
+	INPUT_ODB=$(1) OUTPUT_ODB=$(2) $(4) /usr/bin/time -f "$(3): %e s elapsed, %M kB" \
 		openroad -exit -no_init -threads $(NUM_CORES) -log $(FLOW_BUILD)/logs/$(3).log flow/$(3).tcl
 	$(if $(filter %.odb,$@),bash scripts/stage_stamp.sh record $@ $^)
 endef
@@ -110,7 +112,8 @@ $(FLOW_BUILD)/4_1_clock_tree.odb: $(FLOW_BUILD)/3_3_detail_place.odb flow/clock_
 $(FLOW_BUILD)/4_2_macro_clocks.odb: $(FLOW_BUILD)/4_1_clock_tree.odb flow/macro_clocks.tcl flow/port_clocks.tcl $(TIMING_INPUTS)
 	$(call run_stage,$<,$@,macro_clocks)
 
-$(FLOW_BUILD)/4_3_cts_repair.odb: $(FLOW_BUILD)/4_2_macro_clocks.odb flow/cts_repair.tcl $(TIMING_INPUTS)
+$(FLOW_BUILD)/4_3_cts_repair.odb: $(FLOW_BUILD)/4_2_macro_clocks.odb flow/cts_repair.tcl flow/scan_order.tcl \
+		$(TIMING_INPUTS)
 	$(call run_stage,$<,$@,cts_repair)
 
 # Shift's hold misses, which func's constraints waive, are repaired in a session of their own.
@@ -127,14 +130,23 @@ $(FLOW_BUILD)/5_2_fill.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/fill.tcl $(T
 $(FLOW_BUILD)/5_3_detail_route.odb: $(FLOW_BUILD)/5_2_fill.odb flow/detail_route.tcl $(TIMING_INPUTS)
 	$(call run_stage,$<,$@,detail_route)
 
-# Setup and hold are repaired once more on the extracted wires, in func and in shift, and the
-# changed nets routed again.
-$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_detail_route.odb flow/eco.tcl flow/gap_fill.tcl $(TIMING_INPUTS)
-	$(call run_stage,$<,$@,eco)
+# Setup, hold and the electrical limits are repaired once more on the extracted wires at SS,
+# TT and FF, and the design routed again, in up to two rounds. Each mode is then reported on
+# the ECO's own extraction.
+ALL_CORNERS = ss tt ff
+
+MODE_REPORT = CORNERS="$(ALL_CORNERS)" REPORT_STEM=eco SPEF_FILE=$(FLOW_BUILD)/5_4_eco.spef \
+	INPUT_ODB=$(FLOW_BUILD)/5_4_eco.odb openroad -exit -no_init -threads $(NUM_CORES)
+
+$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_detail_route.odb flow/eco.tcl flow/gap_fill.tcl \
+		flow/mode_report.tcl $(TIMING_INPUTS)
+	$(call run_stage,$<,$@,eco,CORNERS="$(ALL_CORNERS)")
+	REPORT_MODE=func $(MODE_REPORT) -log $(FLOW_BUILD)/logs/eco_func.log flow/mode_report.tcl
+	REPORT_MODE=shift $(MODE_REPORT) -log $(FLOW_BUILD)/logs/eco_shift.log flow/mode_report.tcl
 
 # The final stage writes 6_final.odb, .v, .def and one SPEF per corner beside it.
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_4_eco.odb flow/final.tcl $(TIMING_INPUTS)
-	$(call run_stage,$<,,final)
+	$(call run_stage,$<,,final,CORNERS="$(ALL_CORNERS)")
 
 # GDS
 # The layout is streamed from the DEF with the cells' own GDS. The memories have no layout in

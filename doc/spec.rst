@@ -481,11 +481,60 @@ Test
 
 Full scan with 16 chains. Chain 15 holds the ``hclk`` domain (about 300 flip-flops) and
 chains 0 to 14 the ``clk`` domain, balanced among themselves, so no chain crosses clocks.
-Chains are stitched by placement and none ends on a synchroniser's first stage. The
+Chains are stitched by placement, and after the clock tree each chain is ordered again so
+that it visits each of its clock leaves once, which removes most of the hold buffers that
+hops between leaves would need. No chain ends on a synchroniser's first stage. The
 macros are not in the chains. The scan ports stand in the RTL with ``scan_out`` tied low.
 
 - Mode ``func``: ``scan_en`` = 0 and ``test_mode`` = 0.
 - Mode ``shift``: both clocks at 10 ns, ``scan_en`` = 1 and ``test_mode`` = 1.
+
+Size
+----
+
+The planned size is 100,000 cells. The first estimate of about 50,000 assumed some
+6,500 um2 of logic, but trial synthesis at six candidates, the smallest count that the
+candidate window allows, gives 96,406 cells and about 12,000 um2 (``runs/synth_candidates.rst``).
+The estimate was low because it counted the weighted distances as a few adders per slot.
+Each candidate slot in fact holds two 12-bit squares, a 23-bit sum and a shift, in carry-save
+form, for 24 slots over four lanes, and these trees make up over half the design.
+
+.. list-table:: Cells at synthesis by unit, six candidates (frozen RTL)
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - cells
+   * - weighted distances (``dmap_lane_carry_save``, ``dmap_lane_distance``)
+     - 64, 24
+     - 45,564
+   * - LLR selection (``dmap_llr``, ``dmap_lane_minimum``)
+     - 4, 20
+     - 25,300
+   * - kernel sums (``dmap_lane_kernel_sum``)
+     - 16
+     - 6,396
+   * - input reorder (``dmap_in_reorder``)
+     - 1
+     - 4,762
+   * - estimator (``dmap_estimator``)
+     - 4
+     - 4,508
+   * - decision loop (``dmap_cancel_loop``)
+     - 4
+     - 3,334
+   * - output reorder, table writer, queue, AHB slave, schedule, lane glue, clock gates,
+       synchronisers
+     - 
+     - 6,542
+   * - total, without the 24 memories
+     - 
+     - 96,406
+
+Synthesis is held to 1.5 times the planned size. The distances can be formed exactly with
+shared terms: with the centroid at 128 l + 8 o on each axis, (y - x)^2 expands into y^2 and
+level terms common to a window row or column, and only a 4-bit offset product per slot.
+That is the first area-recovery step after release 1.0, and it is not in the frozen RTL.
 
 Floorplan
 ---------

@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source flow/load.tcl
+source flow/scan_order.tcl
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_wire_rc -clock -layer $clock_estimate_layer

@@ -8,171 +8,258 @@ if {![grt::have_routes]} {
 }
 
 # PARASITICS
-# The routed wires are extracted, so that repair sees the slack that sign-off will see.
+# The routed wires are extracted, so that repair sees the slack that sign-off will see. The
+# stage loads SS, TT and FF, as sign-off judges hold at all three.
+set extraction_corner_defined 0
 proc extract_routed {spef} {
-    global corners extraction_rules
-    define_process_corner -ext_model_index 0 X
+    global corners extraction_rules extraction_corner_defined
+    if {!$extraction_corner_defined} {
+        define_process_corner -ext_model_index 0 X
+        set extraction_corner_defined 1
+    }
     extract_parasitics -ext_model_file $extraction_rules
     write_spef $spef
     foreach corner $corners {
         read_spef -corner $corner $spef
     }
 }
-extract_routed $flow_build/5_4_eco_routed.spef
 
-proc report_slack {when} {
-    foreach {corner side check} {ss max setup ff min hold} {
+# FIGURES
+# sta::max_fanout_violation_count crashed here, so the violators are counted from the report.
+proc electrical_violations {} {
+    global flow_build
+    set file $flow_build/reports/eco_electrical_count.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+    set stream [open $file]
+    set count [regexp -all -line {\(VIOLATED\)$} [read $stream]]
+    close $stream
+    return $count
+}
+
+# Setup is judged at SS, hold at every corner, and the electrical limits over all corners.
+# The worst of each goes back to the caller, so a round that leaves less than the targets
+# below is followed by another.
+proc report_figures {when} {
+    global corners
+    set worst_setup 1e9
+    set worst_hold 1e9
+    foreach corner $corners {
         set scene [sta::find_scene $corner]
-        puts [format "eco: %s, %s at %s: worst %.1f ps, total %.1f ps" $when $check $corner \
-            [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+        foreach {side check} {max setup min hold} {
+            set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+            puts [format "eco: %s, %s at %s: worst %.1f ps, total %.1f ps" $when $check $corner $worst $total]
+            if {$check eq "hold"} {
+                set worst_hold [expr {min($worst_hold, $worst)}]
+            } elseif {$corner eq "ss"} {
+                set worst_setup [expr {min($worst_setup, $worst)}]
+            }
+        }
     }
+    set electrical [electrical_violations]
+    puts [format "eco: %s, slew, capacitance and fanout: %d violations" $when $electrical]
+    return [list $worst_setup $worst_hold $electrical]
 }
-report_slack "before repair"
 
-# FILL
-# Fill and decaps come out for the repair and go back where nothing new stands, so that the
-# router sees the same shapes as before. Plain fill closes the gaps after routing, since it
-# has no metal (flow/gap_fill.tcl).
-set fill_before {}
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0} {
-        lappend fill_before [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-}
-puts "eco: [llength $fill_before] fill and decap cells taken out"
-remove_fillers
-
-# REPAIR
-# Repair on extracted wires keeps a little margin, since sign-off's extraction and the flow's
-# differ by a few picoseconds.
+# TARGETS
+# Repair keeps a margin over the targets, because the new route moves every wire a little.
+# In pass G the first route after repair lost 12 ps of hold at FF, against a repair margin
+# of 12 ps, while the flow's extraction and sign-off's agreed to 0.1 ps.
 set eco_setup_margin 8
 set eco_hold_margin 12
+set eco_setup_target 5
+set eco_hold_target 3
+set eco_rounds 2
 
-set masters [dict create]
-set old_spans [dict create]
-foreach inst [$block getInsts] {
-    set master_name [[$inst getMaster] getName]
-    dict set masters [$inst getName] $master_name
-    if {![[$inst getMaster] isBlock] && [regexp {_ASAP7_75t_([A-Z]+)$} $master_name -> flavour]} {
-        set box [$inst getBBox]
-        dict set old_spans [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] $flavour]
-    }
-}
+extract_routed $flow_build/5_4_eco_routed.spef
+report_figures "before repair"
 
-repair_timing -hold -hold_margin $eco_hold_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
-report_slack "after repair"
+for {set round 1} {$round <= $eco_rounds} {incr round} {
 
-# LEGALISATION
-# Unchanged cells are locked, so that only new and resized cells move.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+    # FILL
+    # Fill and decaps come out for the repair and go back where nothing new stands, so that the
+    # router sees the same shapes as before. Plain fill closes the gaps after routing, since it
+    # has no metal (flow/gap_fill.tcl).
+    set fill_before {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0} {
+            lappend fill_before [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
         }
-    } else {
-        lappend changed $inst
     }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+    puts "eco: [llength $fill_before] fill and decap cells taken out"
+    remove_fillers
+    if {$round > 1} {
+        global_route -start_incremental
+    }
 
-# Rows that a changed cell left, or that lost fill below, are filled again after routing.
-set gap_spans {}
-dict for {name span} $old_spans {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
+    # REPAIR
+    set masters [dict create]
+    set old_spans [dict create]
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        dict set masters [$inst getName] $master_name
+        if {![[$inst getMaster] isBlock] && [regexp {_ASAP7_75t_([A-Z]+)$} $master_name -> flavour]} {
+            set box [$inst getBBox]
+            dict set old_spans [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] $flavour]
+        }
+    }
+
+    set_dont_use $fast_cells
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    unset_dont_use $fast_cells
+    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal
+    report_figures "round $round, after repair"
+
+    # LEGALISATION
+    # Unchanged cells are locked, so that only new and resized cells move.
+    set changed {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } else {
+            lappend changed $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Rows that a changed cell left, or that lost fill below, are filled again after routing.
+    set gap_spans {}
+    dict for {name span} $old_spans {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            set box [$inst getBBox]
+            if {[list [$box xMin] [$box yMin] [$box xMax]] eq [lrange $span 0 2]} {
+                continue
+            }
+        }
+        lappend gap_spans $span
+    }
+
+    # ROUTES
+    # In the first round every signal wire is taken out and the design routed again from pin
+    # access on, as in the first global route, because an incremental global route in a
+    # session that read the routed database stopped with congestion (GRT-0116). That new route
+    # moved hold by up to 12 ps, mostly through the clock nets. A later round runs in the same
+    # session as that global route, so it routes again only the nets of changed cells.
+    if {$round == 1} {
+        set rerouted 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} {
+                continue
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr rerouted
+            }
+        }
+        set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+        pin_access
+        global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_eco.rpt -verbose
+    } else {
+        global_route -end_incremental -congestion_report_file $reports/congestion_eco_$round.rpt
+        set rerouted 0
+        foreach inst $changed {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} {
+                    continue
+                }
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                    incr rerouted
+                }
+            }
+        }
+    }
+    puts "eco: round $round, wires of $rerouted nets taken out, [llength $changed] cells changed"
+
+    # FILL BACK
+    # Fill and decaps return to their places, except where a new or moved cell now stands.
+    set changed_boxes {}
+    foreach inst $changed {
         set box [$inst getBBox]
-        if {[list [$box xMin] [$box yMin] [$box xMax]] eq [lrange $span 0 2]} {
+        lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set restored 0
+    foreach entry $fill_before {
+        lassign $entry name master_name x y orient
+        set master [[ord::get_db] findMaster $master_name]
+        set x_max [expr {$x + [$master getWidth]}]
+        set y_max [expr {$y + [$master getHeight]}]
+        set free 1
+        foreach box $changed_boxes {
+            lassign $box bx1 by1 bx2 by2
+            if {$x < $bx2 && $x_max > $bx1 && $y < $by2 && $y_max > $by1} {
+                set free 0
+                break
+            }
+        }
+        if {!$free} {
+            regexp {_ASAP7_75t_([A-Z]+)$} $master_name -> flavour
+            lappend gap_spans [list $x $y $x_max $flavour]
             continue
         }
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr restored
     }
-    lappend gap_spans $span
-}
+    puts "eco: $restored of [llength $fill_before] fill and decap cells back in place"
+    global_connect
 
-# ROUTES
-# An incremental global route in a session that read the routed database stopped with
-# congestion (GRT-0116), and a detailed route over the old wires of the other nets lost pins
-# and crashed. Every signal wire is therefore taken out and the design routed again from pin
-# access on, as in the first global route, with the same layer adjustments.
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-    }
-}
-puts "eco: wires of $rerouted nets taken out, [llength $changed] cells changed"
-
-set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
-pin_access
-global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_eco.rpt -verbose
-estimate_parasitics -global_routing
-report_slack "global route, estimated"
-
-# FILL BACK
-# Fill and decaps return to their places, except where a new or moved cell now stands.
-set changed_boxes {}
-foreach inst $changed {
-    set box [$inst getBBox]
-    lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set restored 0
-foreach entry $fill_before {
-    lassign $entry name master_name x y orient
-    set master [[ord::get_db] findMaster $master_name]
-    set x_max [expr {$x + [$master getWidth]}]
-    set y_max [expr {$y + [$master getHeight]}]
-    set free 1
-    foreach box $changed_boxes {
-        lassign $box bx1 by1 bx2 by2
-        if {$x < $bx2 && $x_max > $bx1 && $y < $by2 && $y_max > $by1} {
-            set free 0
-            break
+    # ROUTING
+    # A detailed route over kept wires can stop on a pin without access (DRT-1231). Every
+    # signal wire then goes, and the design is routed again along the same guides.
+    if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $detail_route_iterations \
+            -verbose 1} message]} {
+        if {$round == 1} {
+            error $message
         }
+        puts "eco: round $round, detailed route stopped ($message), so every signal net is routed again from its guides"
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
     }
-    if {!$free} {
-        regexp {_ASAP7_75t_([A-Z]+)$} $master_name -> flavour
-        lappend gap_spans [list $x $y $x_max $flavour]
-        continue
+    check_antennas -report_file $reports/eco_antennas.txt
+    # The routed state is kept, so that a failure below can restart from it by hand.
+    write_db $flow_build/5_4_eco_routed.odb
+
+    # GAPS
+    source flow/gap_fill.tcl
+    puts "eco: [gap_fill $gap_spans $plain_fill_cells ECO_FILL_${round}_] plain fill cells in [llength $gap_spans] gaps"
+    check_placement -verbose
+    global_connect
+
+    extract_routed $flow_build/5_4_eco.spef
+    lassign [report_figures "round $round, routed"] worst_setup worst_hold electrical
+    if {$worst_setup >= $eco_setup_target && $worst_hold >= $eco_hold_target && $electrical == 0} {
+        break
     }
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
 }
-puts "eco: $restored of [llength $fill_before] fill and decap cells back in place"
-global_connect
-
-# ROUTING
-detailed_route \
-    -output_drc $reports/eco_drc.rpt \
-    -droute_end_iter $detail_route_iterations \
-    -verbose 1
-check_antennas -report_file $reports/eco_antennas.txt
-# The routed state is kept, so that a failure below can restart from it by hand.
-write_db $flow_build/5_4_eco_routed.odb
-
-# GAPS
-source flow/gap_fill.tcl
-puts "eco: [gap_fill $gap_spans $plain_fill_cells ECO_FILL_] plain fill cells in [llength $gap_spans] gaps"
-check_placement -verbose
-global_connect
+if {$round > $eco_rounds} {
+    puts "eco: the targets (setup $eco_setup_target ps, hold $eco_hold_target ps) are not met after $eco_rounds rounds"
+}
 
 write_db $::env(OUTPUT_ODB)
 
 # REPORTS
-extract_routed $flow_build/5_4_eco.spef
-report_slack "routed"
+foreach corner $corners {
+    report_checks -path_delay min -scenes $corner -group_path_count 3 > $reports/eco_hold_$corner.txt
+}
+report_checks -path_delay max -scenes ss -group_path_count 3 > $reports/eco_setup_ss.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt

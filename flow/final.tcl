@@ -18,13 +18,13 @@ write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $final.v
 write_def $final.def
 
 # PARASITICS
-# The kit has one set of extraction rules, so both corners' files come from one extraction.
+# The kit has one set of extraction rules, so every corner's file comes from one extraction.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules
-foreach corner {ss ff} {
+foreach corner $corners {
     write_spef ${final}_$corner.spef
 }
-foreach corner {ss ff} {
+foreach corner $corners {
     read_spef -corner $corner ${final}_$corner.spef
 }
 
@@ -34,9 +34,11 @@ report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
 report_clock_skew > $reports/final_skew.txt
 report_power -scene ss > $reports/final_power_ss.txt
-foreach {corner side check} {ss max setup ff min hold} {
-    set scene [sta::find_scene $corner]
-    puts [format "final: %s at %s: worst %.1f ps, total %.1f ps" $check $corner \
-        [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+foreach corner $corners {
+    foreach {side check} {max setup min hold} {
+        set scene [sta::find_scene $corner]
+        puts [format "final: %s at %s: worst %.1f ps, total %.1f ps" $check $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
 }

@@ -10,23 +10,20 @@ set lib_dir $platform_dir/lib/NLDM
 set macro_masters {fakeram7_128x64 fakeregfile_32x46}
 
 # The standard cells come first, because the first library sets the units (ps, fF).
-set corner_files(ss) {}
-set corner_files(ff) {}
-foreach flavour {LVT SLVT} {
-    foreach family {AO INVBUF OA SIMPLE SEQ} {
-        lappend corner_files(ss) {*}[glob $lib_dir/asap7sc7p5t_${family}_${flavour}_SS_nldm_*]
-        lappend corner_files(ff) {*}[glob $lib_dir/asap7sc7p5t_${family}_${flavour}_FF_nldm_*]
+# The ports' driver in the constraints is an RVT buffer. Nothing in the block uses RVT. The
+# memories have a typical view only, which serves every corner.
+foreach corner {ss tt ff} {
+    set kit_corner [string toupper $corner]
+    set corner_files($corner) {}
+    foreach flavour {LVT SLVT} {
+        foreach family {AO INVBUF OA SIMPLE SEQ} {
+            lappend corner_files($corner) {*}[glob $lib_dir/asap7sc7p5t_${family}_${flavour}_${kit_corner}_nldm_*]
+        }
     }
-}
-
-# The ports' driver in the constraints is an RVT buffer. Nothing in the block uses RVT.
-lappend corner_files(ss) {*}[glob $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_*]
-lappend corner_files(ff) {*}[glob $lib_dir/asap7sc7p5t_INVBUF_RVT_FF_nldm_*]
-
-# The memories have a typical view only, which serves both corners.
-foreach master $macro_masters {
-    lappend corner_files(ss) $lib_dir/$master.lib
-    lappend corner_files(ff) $lib_dir/$master.lib
+    lappend corner_files($corner) {*}[glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${kit_corner}_nldm_*]
+    foreach master $macro_masters {
+        lappend corner_files($corner) $lib_dir/$master.lib
+    }
 }
 
 # CELLS

@@ -112,9 +112,3 @@ input_pct = [0.0, 40.0]
 name = ["scan_out*"]
 modes = ["func"]
 output_pct = [0.0, 40.0]
-
-# SIZE
-# The specification plans about 50,000 cells, so synthesis is held to 1.5 times that.
-[[goal]]
-figure = "logic_cells"
-max = 75000

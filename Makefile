@@ -28,8 +28,9 @@ help:
 	@echo "make route            global routing, fill, detailed routing and the routed repair"
 	@echo "make final            final database, netlist, DEF and SPEF per corner"
 	@echo "make gds              the GDS, with the memories as black boxes"
-	@echo "make views            abstract, Liberty per corner, netlist, SPEF and SDC in $(VIEWS)"
+	@echo "make views            abstract, Liberty and SPEF per corner, netlists and SDC per mode in $(VIEWS)"
 	@echo "make pins             the pin order, from the final database"
+	@echo "make check-views      the abstract and timing models against the DEF and flat timing"
 	@echo "make ci-flow          through global placement and scan chains, with the CI checks"
 	@echo "make early            signoff --early on the placed database"
 	@echo "make check-floorplan  floorplan and scan targets on the placed database"
@@ -190,46 +191,79 @@ place: $(FLOW_BUILD)/3_3_detail_place.odb
 
 # HAND-OFF VIEWS
 # The views come from the final database and its extracted parasitics. Each corner's timing
-# model has a session of its own with only that corner's libraries loaded.
+# model and each mode's constraints have a session of their own.
 VIEWS_ODB ?= $(FLOW_BUILD)/6_final.odb
 VIEWS ?= build/views
 VIEWS_STEM = $(basename $(VIEWS_ODB))
-VIEW_SESSION = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
-VIEW_FILES = $(VIEWS)/dmap.lef $(VIEWS)/dmap_ss.lib $(VIEWS)/dmap_ff.lib $(VIEWS)/dmap.v \
-	$(VIEWS)/dmap_ss.spef $(VIEWS)/dmap_ff.spef $(addprefix $(VIEWS)/,$(wildcard constraints/*.sdc))
+VIEW_CORNERS = ss tt ff
+VIEW_MODES = func shift
+VIEW_FILES = $(VIEWS)/dmap.lef $(VIEWS)/dmap.v $(VIEWS)/dmap_powered.v \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dmap_$(corner).lib $(VIEWS)/dmap_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/dmap_$(mode).sdc)
 
-.PHONY: views pins
+# Timing models and abstracts come out the same at any thread count, so the views may take
+# fewer threads than the stages.
+VIEW_THREADS ?= $(NUM_CORES)
+view_session = NUM_CORES=$(VIEW_THREADS) /usr/bin/time -f "$(1): %e s elapsed, %M kB" \
+	openroad -exit -no_init -no_splash -threads $(VIEW_THREADS) -log $(VIEWS)/logs/$(1).log
+
+.PHONY: views pins check-views check-views-bad
 
 views: $(VIEW_FILES)
 
 pins: $(VIEWS)/dmap_pins.csv
 
-$(VIEWS_STEM)_ss.spef $(VIEWS_STEM)_ff.spef: $(VIEWS_ODB)
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_STEM)_$(corner).spef): $(VIEWS_ODB)
 	test -f $@
 
 $(VIEWS)/logs:
 	mkdir -p $@
 
 $(VIEWS)/dmap.lef: $(VIEWS_ODB) flow/abstract.tcl flow/settings.tcl | $(VIEWS)/logs
-	INPUT_ODB=$(VIEWS_ODB) VIEWS=$(VIEWS) $(VIEW_SESSION) -log $(VIEWS)/logs/abstract.log flow/abstract.tcl
+	INPUT_ODB=$(VIEWS_ODB) VIEWS=$(VIEWS) $(call view_session,abstract) flow/abstract.tcl
 
+# The constraints' port drivers are left out of the timing models, which the top drives itself.
 $(VIEWS)/dmap_%.lib: $(VIEWS_ODB) $(VIEWS_STEM)_%.spef flow/timing_views.tcl $(TIMING_INPUTS) | $(VIEWS)/logs
 	CORNERS=$* SPEF_FILE=$(VIEWS_STEM)_$*.spef INPUT_ODB=$(VIEWS_ODB) VIEWS=$(VIEWS) \
-		$(VIEW_SESSION) -log $(VIEWS)/logs/timing_$*.log flow/timing_views.tcl
+		$(call view_session,timing_$*) flow/timing_views.tcl
 
 $(VIEWS)/dmap.v: $(VIEWS_STEM).v | $(VIEWS)/logs
 	cp $< $@
 
+$(VIEWS)/dmap_powered.v: $(VIEWS_ODB) flow/netlist_views.tcl | $(VIEWS)/logs
+	INPUT_ODB=$(VIEWS_ODB) OUTPUT_NETLIST=$@ $(call view_session,netlist_powered) flow/netlist_views.tcl
+
 $(VIEWS)/dmap_%.spef: $(VIEWS_STEM)_%.spef | $(VIEWS)/logs
 	cp $< $@
 
-# The constraints read the clocks' mean arrival through the sign-off's sdc.tcl.
-$(VIEWS)/constraints/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Each mode's constraints are written out whole, as a top reads them, from the slow and fast
+# corners' parasitics.
+$(VIEWS)/dmap_%.sdc: $(VIEWS_ODB) $(VIEWS_STEM)_ss.spef $(VIEWS_STEM)_ff.spef flow/constraint_views.tcl \
+		$(TIMING_INPUTS) | $(VIEWS)/logs
+	MODE=$* SPEF_STEM=$(VIEWS_STEM) INPUT_ODB=$(VIEWS_ODB) VIEWS=$(VIEWS) \
+		$(call view_session,constraints_$*) flow/constraint_views.tcl
 
 $(VIEWS)/dmap_pins.csv: $(VIEWS_ODB) flow/pin_order.tcl | $(VIEWS)/logs
-	INPUT_ODB=$(VIEWS_ODB) OUTPUT_PINS=$@ $(VIEW_SESSION) -log $(VIEWS)/logs/pin_order.log flow/pin_order.tcl
+	INPUT_ODB=$(VIEWS_ODB) OUTPUT_PINS=$@ $(call view_session,pin_order) flow/pin_order.tcl
+
+# VIEW CHECK
+# The abstract and the timing models are read as a top reads them, and compared with the final
+# DEF's pins and with flat timing of the block's netlist and parasitics at SS and FF.
+VIEW_DEF ?= $(VIEWS_STEM).def
+VIEW_CHECK = VIEW_THREADS=$(VIEW_THREADS) tclsh scripts/check_views.tcl
+
+check-views: $(VIEW_FILES) $(VIEW_DEF)
+	$(VIEW_CHECK) $(VIEWS) $(VIEW_DEF) $(VIEWS)/check
+
+# A copy of the views gets one LEF pin moved and one Liberty arc changed. The check must fail
+# with status 1 and name both.
+check-views-bad: $(VIEW_FILES) $(VIEW_DEF)
+	rm -rf $(VIEWS)/bad
+	tclsh tests/cases/views_bad/damage.tcl $(VIEWS) $(VIEWS)/bad
+	$(VIEW_CHECK) $(VIEWS)/bad $(VIEW_DEF) $(VIEWS)/bad/check; test $$? -eq 1
+	grep -Eq '^pin llr_valid: .*MISS$$' $(VIEWS)/bad/check/report.txt
+	grep -Eq '^ss +bin_data\[5\] +setup +rise .*MISS$$' $(VIEWS)/bad/check/report.txt
+	@echo "check-views-bad: the check failed the damaged views on both damages, as it must"
 
 # CHECKS
 
@@ -250,7 +284,8 @@ check-floorplan: $(PLACED_ODB)
 
 SLVT_ODB ?= $(FLOW_BUILD)/6_final.odb
 SLVT_SHARE = openroad -exit -no_init -no_splash -threads 1 scripts/slvt_share.tcl
-WITHDRAWN_FILES ?= $(wildcard $(SYNTH_RESULTS)/*.v $(SYNTH_RESULTS)/*.odb $(FLOW_BUILD)/*.v $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.gds)
+WITHDRAWN_FILES ?= $(wildcard $(SYNTH_RESULTS)/*.v $(SYNTH_RESULTS)/*.odb $(FLOW_BUILD)/*.v $(FLOW_BUILD)/*.odb \
+	$(FLOW_BUILD)/*.gds $(VIEWS)/*.v)
 
 check-reset-x:
 	bash scripts/reset_x.sh
@@ -303,18 +338,33 @@ check-scan-bad: $(SCAN_NETLIST)
 	grep -q '^chain  7 .*FAIL' $(SCAN_BUILD)/bad/simulation.log
 	@echo "check-scan-bad: the check failed the damaged netlist, as it must"
 
+# HOLD BUFFER CENSUS
+# Counts the hold buffers of a routed database by the class of pin that they serve, with
+# their area and power at FF.
+.PHONY: hold-census
+
+HOLD_ODB ?= $(FLOW_BUILD)/6_final.odb
+HOLD_SPEF ?= $(FLOW_BUILD)/6_final_ff.spef
+HOLD_THREADS ?= 4
+
+hold-census: $(HOLD_ODB) $(HOLD_SPEF)
+	INPUT_ODB=$(HOLD_ODB) SPEF_FILE=$(HOLD_SPEF) CORNERS=ff \
+		openroad -exit -no_init -no_splash -threads $(HOLD_THREADS) scripts/hold_census.tcl
+
 # SIGN-OFF
 # The sign-off command judges the final layout, then the project's own checks run, each one
 # whatever the others gave. Both verdicts are printed, and either failing fails the target.
 OWN_CHECKS = check-floorplan-final check-floorplan-bad check-scan check-scan-bad check-reset-x \
-	check-reset-x-bad check-slvt check-slvt-bad check-withdrawn check-withdrawn-bad
+	check-reset-x-bad check-slvt check-slvt-bad check-withdrawn check-withdrawn-bad check-views \
+	check-views-bad
 
 .PHONY: signoff own-checks check-floorplan-final
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, to be committed.
 SIGNOFF_ARGS ?=
 
-signoff: $(FLOW_BUILD)/6_final.gds
+# The views are built first, because the sign-off run compares the committed ones with them.
+signoff: $(FLOW_BUILD)/6_final.gds $(VIEW_FILES) $(VIEWS)/dmap_pins.csv
 	signoff run signoff/dmap.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $(FLOW_BUILD)/signoff.out; \
 		signoff_status=$${PIPESTATUS[0]}; \
 		$(MAKE) --no-print-directory own-checks; own_status=$$?; \

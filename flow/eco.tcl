@@ -145,42 +145,32 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
 
     # ROUTES
-    # In the first round every signal wire is taken out and the design routed again from pin
-    # access on, as in the first global route, because an incremental global route in a
-    # session that read the routed database stopped with congestion (GRT-0116). That new route
-    # moved hold by up to 12 ps, mostly through the clock nets. A later round runs in the same
-    # session as that global route, so it routes again only the nets of changed cells.
-    if {$round == 1} {
-        set rerouted 0
-        foreach net [$block getNets] {
-            if {[$net isSpecial]} {
-                continue
-            }
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr rerouted
-            }
+    # Every signal wire is taken out and the design routed again. In the first round the route
+    # starts again from pin access, as in the first global route, because an incremental
+    # global route in a session that read the routed database stopped with congestion
+    # (GRT-0116). That new route moved hold by up to 12 ps, mostly through the clock nets. A
+    # later round runs in the same session as that global route, so it keeps its guides and
+    # routes only the changed nets again globally. A detailed route over kept wires left short
+    # stubs without end extension on untouched nets, over 25,000 enclosure and minimum-area
+    # errors in all, so no wire is kept.
+    if {$round > 1} {
+        global_route -end_incremental -congestion_report_file $reports/congestion_eco_$round.rpt
+    }
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
         }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+    if {$round == 1} {
         set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
         pin_access
         global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_eco.rpt -verbose
-    } else {
-        global_route -end_incremental -congestion_report_file $reports/congestion_eco_$round.rpt
-        set rerouted 0
-        foreach inst $changed {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial]} {
-                    continue
-                }
-                set wire [$net getWire]
-                if {$wire ne "NULL"} {
-                    odb::dbWire_destroy $wire
-                    incr rerouted
-                }
-            }
-        }
     }
     puts "eco: round $round, wires of $rerouted nets taken out, [llength $changed] cells changed"
 
@@ -220,21 +210,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     global_connect
 
     # ROUTING
-    # A detailed route over kept wires can stop on a pin without access (DRT-1231). Every
-    # signal wire then goes, and the design is routed again along the same guides.
-    if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $detail_route_iterations \
-            -verbose 1} message]} {
-        if {$round == 1} {
-            error $message
-        }
-        puts "eco: round $round, detailed route stopped ($message), so every signal net is routed again from its guides"
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
-    }
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
     check_antennas -report_file $reports/eco_antennas.txt
     # The routed state is kept, so that a failure below can restart from it by hand.
     write_db $flow_build/5_4_eco_routed.odb

@@ -36,15 +36,23 @@ foreach term [$block getBTerms] {
 }
 
 # ORDER
+# Pins are counted along each edge from its south or west end, starting at 1.
 set rows [lsort -real -index 4 $rows]
 set rows [lsort -integer -index 5 $rows]
 
 set output $::env(OUTPUT_PINS)
 set stream [open $output w]
-puts $stream "port,direction,edge,layer,position_um"
+puts $stream "port,direction,edge,order,layer,position_um"
+set order 0
+set previous_edge {}
 foreach row $rows {
     lassign $row name direction edge layer position
-    puts $stream [format "%s,%s,%s,%s,%.3f" $name $direction $edge $layer $position]
+    if {$edge ne $previous_edge} {
+        set order 0
+        set previous_edge $edge
+    }
+    incr order
+    puts $stream [format "%s,%s,%s,%d,%s,%.3f" $name $direction $edge $order $layer $position]
 }
 close $stream
 

@@ -238,7 +238,9 @@ of commit 83e7193 holding those two ECO files, which are the flow of commit fbd2
      - setup +10.0 ps at SS, hold +4.6 ps at FF with 6,269 hold buffers; shift hold +1.8 ps
    * - global route
      - 2,195 s
-     - no overflow, 19.4% of the tracks used; setup +4.2 ps, hold +12.0 ps (38 hold buffers)
+     - no overflow, 19.4% of the tracks used; setup +4.2 ps, hold +12.0 ps; the log's 38 hold buffers (``RSZ-0032``) count
+       only the repair's last pass, and the database holds 4,392 more than after the tree
+       (``runs/closure.rst``)
    * - detailed route
      - 1,362 s
      - 0 violations after 7 iterations, 17.8 GB

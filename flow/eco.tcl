@@ -150,9 +150,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # global route in a session that read the routed database stopped with congestion
     # (GRT-0116). That new route moved hold by up to 12 ps, mostly through the clock nets. A
     # later round runs in the same session as that global route, so it keeps its guides and
-    # routes only the changed nets again globally. A detailed route over kept wires left short
-    # stubs without end extension on untouched nets, over 25,000 enclosure and minimum-area
-    # errors in all, so no wire is kept.
+    # routes only the changed nets again globally. No wire is kept, because the extraction
+    # before each round has rewritten them without the router's patches.
     if {$round > 1} {
         global_route -end_incremental -congestion_report_file $reports/congestion_eco_$round.rpt
     }
@@ -221,6 +220,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     check_placement -verbose
     global_connect
 
+    # Extraction rewrites every wire in its own order, which drops the router's patches and
+    # leaves ends without extension (25,565 V1 enclosure errors), so the database is written
+    # before it.
+    write_db $::env(OUTPUT_ODB)
     extract_routed $flow_build/5_4_eco.spef
     lassign [report_figures "round $round, routed"] worst_setup worst_hold electrical
     if {$worst_setup >= $eco_setup_target && $worst_hold >= $eco_hold_target && $electrical == 0} {
@@ -230,8 +233,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 if {$round > $eco_rounds} {
     puts "eco: the targets (setup $eco_setup_target ps, hold $eco_hold_target ps) are not met after $eco_rounds rounds"
 }
-
-write_db $::env(OUTPUT_ODB)
 
 # REPORTS
 foreach corner $corners {

@@ -121,3 +121,23 @@ router's checker after detailed routing.
      - 0
      - 13,719
      - ``full_pass.rst``
+   * - closure run A
+     - 5e0f4cf, ``make signoff`` from a clean clone
+     - ECO, GDS, sign-off run
+     - +8.0 (func SS)
+     - 0.0
+     - +8.3 (FF)
+     - 0
+     - 25,603 enclosure, 22,028 minimum area (ECO round 2)
+     - 13,542
+     - ``closure.rst``
+   * - closure run B
+     - 5e0f4cf to detailed routing, 84cdf84 from the ECO, same clone
+     - ECO, GDS, views, sign-off run, own checks
+     - +4.1 (func SS)
+     - 0.0
+     - +6.7 (SS), +7.8 (FF)
+     - 0
+     - 25,565 enclosure (patches lost in the ECO's extraction)
+     - 13,542
+     - ``closure.rst``

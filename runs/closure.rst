@@ -1,0 +1,372 @@
+Closure
+=======
+
+Pass G (``runs/full_pass.rst``) passed every sign-off check but the cell goal, but it was put
+together from stages run in three clones at 7 and 8 threads, and its hold at FF was +0.1 ps.
+Closure makes it one run of one commit that a rebuild repeats. Before that run we measured
+pass G and pass H again, one corner per session with the flow's own loading
+(``flow/load.tcl``) and the flow's extraction.
+
+How far the flow lies from sign-off
+-----------------------------------
+
+The flow's SPEF and the sign-off command's own extraction of pass G have the same content
+(the headers and the escaping of eight net names aside), so the parasitics add nothing.
+
+.. list-table:: Pass G, the flow's figures against sign-off's (ps)
+   :header-rows: 1
+
+   * - figure
+     - flow, one corner per session
+     - sign-off
+   * - func setup at SS
+     - +16.72
+     - +16.72
+   * - func hold at FF
+     - +0.09
+     - +0.09
+   * - func hold at SS, TT
+     - +5.34, +5.35
+     - +5.35, +5.35
+   * - shift hold at SS, TT, FF
+     - +29.8, +14.0, +3.5
+     - +5.3, +5.3, +0.1
+
+In func the flow and sign-off agree to 0.01 ps, so the ECO needs no margin for the
+difference between the two. In shift the flow's figures are optimistic and cannot stand in
+for sign-off's: with ``scan_en`` at 1 OpenSTA drops the conditional data hold checks of the
+scan flops, so the memory read path that sets sign-off's +5.3 ps is not timed. The same paths
+are timed in the flow's own mode, which leaves ``scan_en`` free, so the ECO repairs them
+there. The margin that the ECO needs comes instead from its own new route. After repair to
+12 ps on the extracted wires, pass G's new route ended at +0.1 ps at FF, and pass H's moved
+one memory read path at SS by -23.3 ps. The route of every wire, clock nets included, moves
+the clock arrivals by up to 19 ps.
+
+Pass H's misses
+---------------
+
+Pass H kept the clock gates off the leaf step and missed hold at SS by 2.2 ps on
+``u_in_reorder/gen_bank[2].u_buffer_ram/u_macro/rdata_out[42]`` to
+``u_in_reorder/edge_first[20]``, and slew at four memory clock buffers. Neither miss comes
+from the leaf step itself.
+
+.. list-table:: The memory read path in passes G and H (ps, SS unless named)
+   :header-rows: 1
+
+   * - database
+     - memory clock
+     - capture clock
+     - hold buffers
+     - slack at SS
+     - slack at FF
+   * - pass G, before the ECO
+     - 318.4
+     - 558.7
+     - 2
+     - +25.2
+     -
+   * - pass G, final
+     - 323.0
+     - 560.8
+     - 2
+     - +38.9
+     - +79.7
+   * - pass H, before the ECO
+     - 316.2
+     - 548.0
+     - 1
+     - +21.1
+     -
+   * - pass H, final
+     - 321.8
+     - 566.9
+     - 1
+     - -2.2
+     - +57.2
+
+- The memory takes the same tap in both passes, and no leaf-step buffer stands in front of
+  ``u_gate_edge_first`` in either. The path differs by one hold buffer that pass G's global
+  route added and pass H's did not.
+- Pass H's ECO saw +21.1 ps, above its 12 ps margin, and left the path alone. Its new route
+  of every wire then moved the capture clock by +18.9 ps and the memory clock by +5.6 ps, and
+  took 3.9 ps off the data, -23.3 ps in all. The ECO did not report hold at SS.
+- The read data sees the memory clock 157 ps ahead of its capture register at FF and 245 ps
+  at SS, since the memory's one typical view gives the same clock-to-output at every corner
+  while the tree slows down. SS therefore binds on every memory read path.
+- The slew misses (322.8 to 324.2 ps against 320) are at the four output-buffer memories'
+  clock buffers, which hang on the root net ``clknet_0_clk`` 151 to 205 um from its driver.
+  No tap was early enough for their 55 ps lead, so the memory clock step took the root. The
+  ECO's new route made that net 19% longer (62.5 fF against 52.4), and nothing repairs slew
+  on clock nets.
+
+So keeping the gates off the leaf step was not what failed. It left the rest of the tree as
+it was and improved port skew (41.4 ps against 44.9 at SS), but the closure run keeps pass
+G's leaf step, because its clock figures are the ones signed off and the change alone
+gives no hold or slew benefit. The two real causes are the ECO's new route and its blindness
+at SS, and the ECO now judges SS, TT and FF.
+
+Hold buffers
+------------
+
+Pass G holds 10,886 hold buffers (instances named ``hold`` by the repair, all BUFx2),
+counted from the database. The stage logs undercount them, since ``RSZ-0032`` reports only
+the repair's last pass: global routing printed 38 where it added 4,392.
+
+.. list-table:: Pass G's hold buffers by the endpoints they serve
+   :header-rows: 1
+
+   * - class
+     - buffers
+     - after the tree / global route / ECO
+     - area (um2)
+     - power (uW, TT)
+     - binding corner
+   * - scan inputs
+     - 4,745
+     - 1,825 / 2,761 / 156
+     - 345.9
+     - 258.1
+     - FF (96%)
+   * - memory inputs
+     - 0
+     -
+     -
+     -
+     -
+   * - memory read data
+     - 4,965
+     - 3,640 / 1,316 / 9
+     - 361.9
+     - 515.2
+     - SS (98%)
+   * - ports
+     - 948
+     - 768 / 177 / 0
+     - 69.1
+     - 368.2
+     - FF (92%)
+   * - functional logic
+     - 228
+     - 36 / 138 / 48
+     - 16.6
+     - 20.5
+     - FF (86%)
+   * - total
+     - 10,886
+     -
+     - 793.6 (5.8% of the cell area)
+     - 1,162 (5.5% of the cells' power)
+     -
+
+- Scan inputs. 4,626 of the 4,745 sit on hops between flops on different clock leaves.
+  The nominal skew of such a hop is small (median 0, 10% to 90% within 3.8 ps), but only the
+  common part of the two clock paths gets its pessimism removed, so the 5% derate on the rest
+  costs about 6 ps: unbuffered, a hop within one leaf has a median hold slack of 18.3 ps at FF
+  and a hop between leaves 11.9 ps. The chains were stitched by placement before the tree,
+  and 4,566 of their 8,175 hops changed leaf. ``flow/scan_order.tcl`` now stitches each chain
+  again after the tree so that it visits each of its leaves once (1,148 changes on pass G's
+  tree). On pass G's tree the repair after the tree then inserted 4,949 hold buffers instead
+  of 6,269, and the chains shifted in simulation on that netlist.
+- Memory read data. Each memory's clock is set to lead the registers that drive its inputs
+  by 55 ps at FF (at least 40, DR-9), but its read data is captured by lane registers on
+  gated trees 75 to 170 ps later. With the memories' single typical view, the read paths
+  bind at SS. Their inputs keep 73 to 120 ps of hold slack at FF, far above the 40 ps that
+  DR-9 asks, so choosing each memory's tap from the measured slack on both sides would remove
+  most of this class (about 4,900 buffers by a first-order model). That changes the rule that
+  DR-9 set and is not in the closure run.
+- Ports. 834 of the 948 are on ``bin_data``, whose minimum input delay is 0 against the
+  registers' mean clock arrival.
+- Margins. Global routing repairs hold to 15 ps. 96% of the scan buffers it added were on
+  hops that the estimate put between 5 and 15 ps, but lowering the margin is not safe while
+  the ECO routes every wire again. The hold cells HB1xp67 to HB4xp67 are barred by the
+  platform's ``*xp*`` pattern.
+
+The class figures come from an own script run on each final database (``make
+hold-census``); the split by stage and the causes come from instance lists of the stage
+databases and path reports.
+
+Closure run A
+-------------
+
+``make setup`` and ``make signoff`` ran in a clean clone of commit 5e0f4cf beside the locked
+limits, with eight threads for every stage. Placement and the tree came out as in pass G, and
+the new scan order then gave the repair after the tree 4,949 hold buffers instead of 6,269.
+
+.. list-table:: Stages of run A
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis to detailed placement
+     - about 17 min
+     - as pass G
+   * - clock tree, memory and port clocks
+     - 268 s
+     - port registers at most 34.7 ps from the mean at SS; no memory leads by less than 40 ps
+   * - repair after the tree, shift hold
+     - 211 s, 41 s
+     - scan order 4,566 to 1,148 leaf changes; 4,949 hold buffers; setup +10.3 ps, hold
+       +4.6 ps at FF; shift hold +1.8 ps at FF
+   * - global route
+     - 1,244 s
+     - setup -3.5 ps, hold +10.1 ps (estimated)
+   * - detailed route
+     - 1,289 s
+     - 0 violations, 17.8 GB
+   * - ECO
+     - 2,969 s
+     - before: setup -5.4 ps at SS, hold +5.5 at SS, +14.4 at TT, -6.2 at FF; round 1 (91
+       cells): setup +8.5, hold +3.5, +8.2, +1.5; round 2 (48 cells): setup +8.0, hold +12.5,
+       +14.6, +8.3; 23.9 GB
+
+The second round met its targets in the flow's own figures, which sign-off then confirmed for
+timing: setup +8.0 ps at SS and hold +8.3 ps at FF, +12.5 ps at SS, in func and shift.
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed, 675 s
+        fail port_skew/func/SS/clk: 0.049278 ns (at most 0.048828), u_in_reorder/beat_data[11]$_DFF_P_/CLK
+        at 0.574, mean 0.5247; 12 of 229 port registers over
+   FAIL  drc          2 of 7 items passed, 931 s
+        fail gds/wires: 8 wires, vias or pins of the database are missing from the GDS: on M2 at 46.734 40.077 um, ...
+        fail rule/V1.M2.EN.2: 25603 of 'enclosure of V1 by M2 on one side : 5nm' ...; stock blocks have none
+   FAIL  routing      4 of 19 items passed, 949 s
+        fail rules/Min_Area/M2: 22028 in .../routing/violations.txt ...
+   SIGNOFF FAIL dmap (not signed off): 25 passed; failed: routing, drc, lvs, clocks; not applicable:
+   frozen, antenna, rebuilt, levels, faults
+
+- The final database had lost the router's patches and held short stubs without end
+  extension (12,269 in the final DEF against 4,721 in pass G's). They broke V1 enclosure,
+  minimum area and corner spacing by the thousand, and KLayout streamed 8 of them without the
+  extension that the database gives them. We first took the second round's detailed route
+  over kept wires for the cause, and commit 84cdf84 takes out every signal wire in every
+  round. Run B showed that this was not the cause (below).
+- Port skew missed by 0.45 ps at SS. The ECO's new route of the clock nets moves the port
+  registers' arrivals by several picoseconds, and the placement stage leaves them 34.7 ps
+  from the mean against a limit of 48.8.
+- The own checks of run A were stopped after the first two passed, when run B began in the
+  same clone.
+
+Closure run B
+-------------
+
+Commit 84cdf84 was pulled into the same clone and ``make signoff`` ran again. The stages up
+to detailed routing were kept from run A, since their inputs had not changed, so run B is no
+clean run of one commit. Its ECO took 3,716 s: round 1 as in run A, round 2 (48 cells) with
+every wire routed again along the session's guides, ending at setup +4.1 ps at SS (under the
+5 ps target) and hold +6.7, +14.1 and +7.8 ps at SS, TT and FF.
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed, 825 s
+        fail port_skew/func/SS/clk: 0.049499 ns (at most 0.048828), u_in_reorder/beat_data[9]$_DFF_P_/CLK
+        at 0.5754, mean 0.5259; 22 of 229 port registers over
+   FAIL  drc          2 of 8 items passed, 885 s
+        fail rule/V1.M2.EN.2: 25565 of 'enclosure of V1 by M2 on one side : 5nm' ...; stock blocks have none
+   FAIL  routing      4 of 18 items passed, 1033 s
+   SIGNOFF FAIL dmap (not signed off): 25 passed; failed: routing, drc, lvs, clocks; not applicable:
+   frozen, antenna, rebuilt, levels, faults
+
+The same errors came back, so we read the databases. ``5_4_eco_routed.odb``, written right
+after the ECO's last detailed route, holds 168,263 patch rectangles and 4,771 ends without
+extension, as clean as the first detailed route (168,455 and 4,675). The same database after
+one ``extract_parasitics`` holds 337 and 12,204: OpenRCX orders every wire again in place and
+drops the router's patches. The new ECO extracts after its last route to judge the result,
+and wrote the database after that, while the old ECO and the final stage write it first.
+``flow/eco.tcl`` now writes the database before each extraction. This has not yet run.
+
+.. list-table:: Sign-off slack of run B (ps)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+   * - func SS
+     - +4.1
+     - +6.7
+   * - func FF
+     - +275.7
+     - +7.8
+   * - shift SS
+     - +443.6
+     - +6.7
+   * - shift FF
+     - +675.9
+     - +7.8
+
+.. code-block:: text
+
+   worst paths, run B (scripts/path_excerpt.py on the sign-off reports)
+   func SS setup   4.1  u_in_reorder/present_rotation[1]       -> gen_lane[2].u_lane/u_estimator/upper_i[1]
+                  14.3  gen_lane[1].u_lane/u_estimator/upper_i[0] -> gen_lane[1].u_lane/u_estimator/r3_i[10]
+                  15.0  gen_lane[1].u_lane/u_estimator/upper_i[0] -> gen_lane[1].u_lane/u_estimator/r3_i[12]
+   func SS hold    6.7  u_in_reorder/gen_bank[3].u_buffer_ram/u_macro -> u_in_reorder/hold_first[5]
+                   8.8  u_in_reorder/gen_bank[3].u_buffer_ram/u_macro -> u_in_reorder/hold_second[5]
+                  11.4  gen_lane[0].u_lane/u_llr/exponent[2]    -> u_in_reorder/loading_l[10]
+   func FF hold    7.8  gen_lane[1].u_lane/u_llr/llr_tone[8]    -> u_out_reorder/even_second[28]
+                   8.9  gen_lane[1].u_lane/u_llr/llr_tone[6]    -> u_out_reorder/even_second[26]
+                  11.2  gen_lane[1].u_lane/u_llr/llr_tone[6]    -> u_out_reorder/even_first[26]
+   func FF setup 275.7  bin_valid -> u_schedule/slot[5] (and two more from bin_valid)
+   shift SS setup 443.6, shift FF setup 675.9 (u_write_queue/gen_entry[2].word[64] -> u_write_queue/_1344_);
+   shift hold as func at SS and FF
+
+.. list-table:: Hold buffers, pass G against run B (``make hold-census``, FF, 0.1 toggles a cycle)
+   :header-rows: 1
+
+   * - class
+     - pass G
+     - run B
+     - area pass G, run B (um2)
+     - power pass G, run B (uW)
+   * - scan inputs
+     - 4,745
+     - 1,243
+     - 345.9, 90.6
+     - 484.6, 137.6
+   * - memory inputs
+     - 0
+     - 0
+     -
+     -
+   * - memory read data
+     - 4,965
+     - 4,895
+     - 361.9, 356.8
+     - 558.2, 550.1
+   * - ports
+     - 948
+     - 948
+     - 69.1, 69.1
+     - 105.8, 106.7
+   * - functional logic
+     - 228
+     - 269
+     - 16.6, 19.6
+     - 32.0, 36.6
+   * - total
+     - 10,886
+     - 7,355
+     - 793.6, 536.2
+     - 1,180.6, 831.1
+
+During the own checks, ``make check-views`` ran the final stage and the views again, because
+a dry run of ``make`` from another checkout had refreshed the stage stamps of this build
+folder and dated the ECO's database ahead of the final one. The final stage only reads the
+ECO's database, so its output is the same, but the views that the check read were built a
+second time. ``check-views`` passed (481 s).
+
+Cell area fell from 13,800 to 13,542 um2 and the power on the sign-off workload from 168.6
+to 168.5 mW. Timing, electrical limits, IR drop, crossings, equivalence, gate simulation,
+power and the record check passed. The own checks that ran (scan shift, reset, SLVT,
+withdrawn shape, floorplan, each with its bad input) passed.
+
+What is left for the next run:
+
+- One clean ``make signoff`` of the commit that writes the ECO's database before its
+  extraction, beside the locked limits.
+- Port skew: 49.5 ps at SS against 48.8. The port registers are placed within 34.7 ps of the
+  mean at SS, and the ECO's new route of the clock nets adds the rest. Tighter placement of
+  the port registers' taps (``flow/port_clocks.tcl`` works to 15 ps) or an ECO that keeps the
+  clock routes is the fix.
+- Setup at SS came to +4.1 ps after the second round's new route, under the 5 ps target.

@@ -354,12 +354,12 @@ During the own checks, ``make check-views`` ran the final stage and the views ag
 a dry run of ``make`` from another checkout had refreshed the stage stamps of this build
 folder and dated the ECO's database ahead of the final one. The final stage only reads the
 ECO's database, so its output is the same, but the views that the check read were built a
-second time. ``check-views`` passed (481 s).
+second time. ``check-views`` passed (481 s) and ``check-views-bad`` failed the damaged copy
+as it must (466 s): own checks 12 of 12 pass.
 
 Cell area fell from 13,800 to 13,542 um2 and the power on the sign-off workload from 168.6
 to 168.5 mW. Timing, electrical limits, IR drop, crossings, equivalence, gate simulation,
-power and the record check passed. The own checks that ran (scan shift, reset, SLVT,
-withdrawn shape, floorplan, each with its bad input) passed.
+power and the record check passed, and so did all 12 own checks.
 
 What is left for the next run:
 

@@ -93,7 +93,7 @@ Open:
 - The ECO routes every wire again, clock nets included, which moves hold by up to 12 ps and
   port skew by a few picoseconds.
 - Release 1.0: the views are built and checked inside `make signoff` (run B: `check-views`
-  passed), but they are not yet committed under `[[rebuilt]]`, and no `--release` run has
+  and its bad copy passed, 12 of 12 own checks), but they are not yet committed under `[[rebuilt]]`, and no `--release` run has
   been made. Both wait for a signed-off database.
 - The weighted distances in their exact shared-term form, the first area-recovery job after
   release 1.0 (`doc/spec.rst`, "Size").

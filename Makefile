@@ -213,6 +213,17 @@ views: $(VIEW_FILES)
 
 pins: $(VIEWS)/dmap_pins.csv
 
+# COMMITTED VIEWS
+# The abstract, the timing models and the pin order of the signed-off run are committed under
+# views/, and the sign-off run's [[rebuilt]] entries prove each equal to what the flow builds.
+# Run this only after a sign-off run passes, and commit its output with that run's record.
+COMMITTED_VIEWS = $(VIEWS)/dmap.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dmap_$(corner).lib) $(VIEWS)/dmap_pins.csv
+
+.PHONY: commit-views
+commit-views: $(COMMITTED_VIEWS)
+	mkdir -p views
+	cp $^ views/
+
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_STEM)_$(corner).spef): $(VIEWS_ODB)
 	test -f $@
 

@@ -453,7 +453,11 @@ Clocks
   free-running port registers that sit more than 15 ps from it at SS get a buffer per leaf
   group, fed from the free-running tap that brings them nearest the mean
   (``flow/port_clocks.tcl``), so that every port register stays within 5% of the period
-  (48.8 ps) of the mean.
+  (48.8 ps) of the mean. A clock gate whose registers are mostly port registers (the input
+  beat register's gate, 88 of 88) is itself moved to the free-running tap that brings its
+  group nearest the mean; gates that mostly clock other registers stay where the tree put
+  them. Routing moves the port registers by up to 15 ps from the placement estimate, so the
+  stage aims at 15 ps.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -84,4 +84,5 @@ foreach layer [$tech getLayers] {
 
 # A bloat factor of 0 keeps the writer from merging the covers across the openings.
 write_abstract_lef -bloat_factor 0 $::env(VIEWS)/dmap.lef
+mark_generated $::env(VIEWS)/dmap.lef "#" "" flow/abstract.tcl
 puts "abstract: [llength [$block getBTerms]] pins, [llength [$block getObstructions]] cover rectangles in $::env(VIEWS)/dmap.lef"

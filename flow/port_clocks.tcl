@@ -96,6 +96,82 @@ foreach pin [dict keys $port_pins] {
 }
 puts "port_clocks: $gated_over gated port registers outside $port_clock_window ps of the mean at SS, left behind their gates"
 
+# GATED PORT REGISTERS
+# A group of port registers behind one clock gate sits one gate and its subtree below the leaf
+# that feeds the gate, and so comes late. Where port registers are most of the gate's
+# registers and the group lies outside the window, the gate itself moves to the
+# free-running tap that brings the group nearest the mean, as the free groups' buffers do.
+# Gates that mostly clock other registers stay where the tree put them.
+proc gate_of {iterm} {
+    set net [$iterm getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return $inst
+        }
+        if {![regexp {^(BUF|CKBUF)} $master]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+proc gate_registers {gate} {
+    set count 0
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+set gated_groups {}
+foreach pin [dict keys $port_pins] {
+    if {![dict exists $latencies $pin]} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    set gate [gate_of $iterm]
+    if {$gate ne ""} {
+        dict lappend gated_groups [$gate getName] [list $pin $iterm [expr {[dict get $latencies $pin ss] - $mean_slow}]]
+    }
+}
+set gated_moves {}
+set gated_kept 0
+dict for {gate_name members} $gated_groups {
+    set offsets [lmap member $members {lindex $member 2}]
+    if {max(abs([tcl::mathfunc::min {*}$offsets]), abs([tcl::mathfunc::max {*}$offsets])) <= $port_clock_window} {
+        continue
+    }
+    set gate [$block findInst $gate_name]
+    set total [gate_registers $gate]
+    if {2 * [llength $members] < $total} {
+        puts "port_clocks: gate $gate_name clocks [llength $members] port registers of $total, left where it is"
+        incr gated_kept
+        continue
+    }
+    dict set gated_moves $gate_name [list $gate [lmap member $members {lindex $member 0}] $total]
+}
+puts "port_clocks: [dict size $gated_moves] clock gates of port registers outside $port_clock_window ps of the mean at SS to move, $gated_kept left"
+
 set port_master [[ord::get_db] findMaster $port_clock_buffer]
 set port_groups {}
 set emptied {}
@@ -129,7 +205,7 @@ dict for {leaf members} $groups {
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    dict set port_groups $name [dict create buffer $buffer x $x y $y offset $port_buffer_delay tap "" \
+    dict set port_groups $name [dict create buffer $buffer input A x $x y $y offset $port_buffer_delay tap "" \
         leaf $old_net registers [lmap member $members {lindex $member 0}]]
 
     # A leaf left with no load is removed.
@@ -151,6 +227,36 @@ foreach tap $taps {
     if {[lsearch -exact $emptied $net] < 0} {
         lappend port_taps $tap
     }
+}
+
+# The moved gates join the groups, each with its offset measured from the tap that feeds it.
+dict for {gate_name move} $gated_moves {
+    lassign $move gate registers total
+    set box [$gate getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set leaf [[$gate findITerm CLK] getNet]
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL"} {
+        error "port_clocks: the clock input of gate $gate_name has no driver"
+    }
+    set tap_pin [[$driver getInst] getName]/Y
+    set distance 0.0
+    foreach tap $port_taps {
+        if {[lindex $tap 0] eq $leaf} {
+            set distance [distance_to [lindex $tap 2] $x $y]
+        }
+    }
+    set slow 0.0
+    foreach pin $registers {
+        set slow [expr {$slow + [dict get $latencies $pin ss]}]
+    }
+    set slow [expr {$slow / [llength $registers]}]
+    set offset [expr {$slow - [tap_arrival $tap_pin ss] - $port_wire_factor * $distance * $distance}]
+    dict set port_groups "gate $gate_name" [dict create buffer $gate input CLK x $x y $y offset $offset tap $leaf \
+        leaf $leaf registers $registers arrival $slow distance $distance tap_pin $tap_pin]
+    puts [format "port_clocks: gate %s: %d port registers of %d, %+.1f ps from the mean at SS" $gate_name \
+        [llength $registers] $total [expr {$slow - $mean_slow}]]
 }
 
 # Each round picks, for every group outside the window, the tap whose modelled arrival is
@@ -179,11 +285,11 @@ for {set round 1} {$round <= $port_clock_rounds && [dict size $port_groups]} {in
         # With no tap in reach, the group stays on its own leaf behind its new buffer.
         if {$best eq ""} {
             set leaf_net [dict get $group leaf]
-            set best [list 0 $leaf_net 0 [[dict get $group buffer] getName]/A]
+            set best [list 0 $leaf_net 0 [[dict get $group buffer] getName]/[dict get $group input]]
         }
         lassign $best estimate net distance pin
         if {[dict get $group tap] ne $net} {
-            set input [[dict get $group buffer] findITerm A]
+            set input [[dict get $group buffer] findITerm [dict get $group input]]
             if {[$input getNet] ne "NULL"} {
                 $input disconnect
             }

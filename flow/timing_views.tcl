@@ -27,3 +27,4 @@ if {[info exists ::env(SPEF_FILE)]} {
 
 # TIMING MODEL
 write_timing_model -library_name dmap_$corner -cell_name dmap $::env(VIEWS)/dmap_$corner.lib
+mark_generated $::env(VIEWS)/dmap_$corner.lib "/*" " */" flow/timing_views.tcl

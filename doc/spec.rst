@@ -444,7 +444,11 @@ Clocks
   then gets a buffer of its own beside its pins, fed from the free-running part of the
   ``clk`` tree (never behind a gate, since table writes come while a lane is idle). The
   tap is chosen by measured arrival so that the macro leads its launching registers by 40
-  to 80 ps at FF (``flow/macro_clocks.tcl``).
+  to 80 ps at FF (``flow/macro_clocks.tcl``). The root net itself is no tap: a macro that
+  needs the earliest clock takes one of two root branches, a root buffer of its own beside
+  the tree's root on the ``clk`` port, one for the macros east of the root and one for those
+  west of it. On the root net, the far macros' buffers missed their 320 ps input slew limit
+  and their load slowed the whole tree.
 - After the tree is built, a leaf whose pins span more than 30 um is cut in two, each half
   with its own copy of the leaf buffer at the centre of its pins, and a register hung
   straight on a branch far from its driver gets a leaf buffer of its own

@@ -55,6 +55,48 @@ for {set index 0} {$index < [llength $free_nets]} {incr index} {
 }
 puts "macro_clocks: [llength $taps] free-running clk nets"
 
+# ROOT BRANCHES
+# A memory that no tap serves early enough used to hang on the root net itself, which then
+# ran from the root buffer to memories at both edges of the core: its far memory buffers saw
+# 330 to 332 ps at SS against their 320 ps input limit once routed (closure run D), and the
+# whole tree was about 34 ps slower for the load. The memories may instead take one of two
+# root branches, a root buffer of its own beside the root buffer on the clk port's net, one
+# for each side, and the root net itself is no tap for them. A branch that no memory takes is
+# removed after the rounds.
+set port_net [[$block findBTerm clk] getNet]
+set root_buffer ""
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|CKBUF)} [[[$iterm getInst] getMaster] getName]]} {
+        set root_buffer [$iterm getInst]
+    }
+}
+if {$root_buffer eq ""} {
+    error "macro_clocks: the clk port drives no root buffer"
+}
+set root_net [[$root_buffer findITerm Y] getNet]
+set root_box [$root_buffer getBBox]
+set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2}]
+set root_y [expr {([$root_box yMin] + [$root_box yMax]) / 2}]
+set root_master [[ord::get_db] findMaster $clock_root_buffer]
+set branches {}
+foreach side {east west} {
+    set branch "memory_root_$side"
+    set buffer [odb::dbInst_create $block $root_master $branch]
+    set net [odb::dbNet_create $block ${branch}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [$root_box xMin] [$root_box yMin]
+    $buffer setPlacementStatus PLACED
+    dict set branches $side [list $net $branch/Y [list $root_x $root_y]]
+}
+set memory_taps [list [dict get $branches east] [dict get $branches west]]
+foreach tap $taps {
+    if {[lindex $tap 0] ne $root_net} {
+        lappend memory_taps $tap
+    }
+}
+
 # MEMORY CLOCK PINS
 # Each memory's clock pins were left unconnected by the tree stage. Its clock must lead the
 # registers that drive its inputs by the advance at FF, so that its 50 ps input hold is met
@@ -127,7 +169,7 @@ proc distance_to {points x y} {
 set placed_once 0
 for {set round 1} {$round <= $macro_clock_rounds} {incr round} {
     set tap_arrival {}
-    foreach tap $taps {
+    foreach tap $memory_taps {
         dict set tap_arrival [lindex $tap 0] [arrival_at [lindex $tap 1]]
     }
 
@@ -142,8 +184,12 @@ for {set round 1} {$round <= $macro_clock_rounds} {incr round} {
         set target [dict get $memory target]
         set best ""
         set earliest_tap ""
-        foreach tap $taps {
+        set side [expr {[dict get $memory x] > $root_x ? "east" : "west"}]
+        foreach tap $memory_taps {
             lassign $tap net pin points
+            if {[string match memory_root_* $pin] && $pin ne "memory_root_$side/Y"} {
+                continue
+            }
             set distance [distance_to $points [dict get $memory x] [dict get $memory y]]
             set estimate [expr {[dict get $tap_arrival $net] + [dict get $memory offset] + $macro_wire_factor * $distance * $distance}]
             if {$earliest_tap eq "" || $estimate < [lindex $earliest_tap 0]} {
@@ -186,7 +232,7 @@ for {set round 1} {$round <= $macro_clock_rounds} {incr round} {
     dict for {name memory} $memories {
         set arrival [memory_arrival $name]
         set tap [dict get $memory tap]
-        set tap_delay [expr {[arrival_at [lindex [lsearch -index 0 -inline $taps $tap] 1]]}]
+        set tap_delay [expr {[arrival_at [lindex [lsearch -index 0 -inline $memory_taps $tap] 1]]}]
         set distance [dict get $memory distance]
         dict set memories $name offset [expr {$arrival - $tap_delay - $macro_wire_factor * $distance * $distance}]
         dict set memories $name arrival $arrival
@@ -196,9 +242,68 @@ for {set round 1} {$round <= $macro_clock_rounds} {incr round} {
         }
     }
     puts "macro_clocks: round $round, $changed taps changed, $misses memories outside $macro_clock_advance_min to $macro_clock_advance_max ps"
-    if {$misses == 0} {
+    # A round that changed no tap measures the same as the one before it, and so would the next.
+    if {$misses == 0 || ($round > 1 && $changed == 0)} {
         break
     }
+}
+
+# The wire model judges a long branch slower than it is, since the branch buffer drives
+# little else. A memory still short of the lead tries its side's branch once, and keeps it
+# only where the measured lead grows.
+set trials {}
+dict for {name memory} $memories {
+    set advance [expr {[dict get $memory launch] - [dict get $memory arrival]}]
+    set side [expr {[dict get $memory x] > $root_x ? "east" : "west"}]
+    set branch_net [lindex [dict get $branches $side] 0]
+    if {$advance >= $macro_clock_advance_min || [dict get $memory tap] eq $branch_net} {
+        continue
+    }
+    set input [[dict get $memory buffer] findITerm A]
+    $input disconnect
+    $input connect $branch_net
+    dict set trials $name [list [dict get $memory tap] $advance]
+}
+if {[dict size $trials]} {
+    estimate_parasitics -placement
+    set kept 0
+    dict for {name trial} $trials {
+        lassign $trial old_tap old_advance
+        set advance [expr {[dict get $memories $name launch] - [memory_arrival $name]}]
+        if {$advance > $old_advance} {
+            set side [expr {[dict get $memories $name x] > $root_x ? "east" : "west"}]
+            dict set memories $name tap [lindex [dict get $branches $side] 0]
+            dict set memories $name distance [distance_to [list $root_x $root_y] [dict get $memories $name x] [dict get $memories $name y]]
+            incr kept
+        } else {
+            set input [[dict get $memories $name buffer] findITerm A]
+            $input disconnect
+            $input connect $old_tap
+        }
+    }
+    estimate_parasitics -placement
+    dict for {name memory} $memories {
+        dict set memories $name arrival [memory_arrival $name]
+    }
+    puts "macro_clocks: [dict size $trials] memories short of the lead tried their root branch, $kept kept it"
+}
+
+# A branch that no memory took is removed.
+set used_branches {}
+dict for {side branch} $branches {
+    set net [lindex $branch 0]
+    if {[llength [$net getITerms]] > 1} {
+        lappend used_branches "$side [expr {[llength [$net getITerms]] - 1}]"
+        continue
+    }
+    set buffer [[$net getFirstOutput] getInst]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+}
+puts "macro_clocks: root branches kept (memories): [expr {[llength $used_branches] ? [join $used_branches {, }] : {none}}]; root net loads: [expr {[llength [$root_net getITerms]] - 1}]"
+if {[llength $used_branches] < [dict size $branches]} {
+    detailed_placement
+    estimate_parasitics -placement
 }
 
 # REPORT

@@ -207,6 +207,10 @@ dict for {leaf members} $groups {
     $buffer setPlacementStatus PLACED
     dict set port_groups $name [dict create buffer $buffer input A x $x y $y offset $port_buffer_delay tap "" \
         leaf $old_net registers [lmap member $members {lindex $member 0}]]
+    if {[llength [$old_net getITerms]] > 1} {
+        set mean_offset [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$offsets]] / [llength $offsets]}]
+        dict set port_groups $name original [list [expr {abs($mean_offset)}] $old_net]
+    }
 
     # A leaf left with no load is removed.
     if {[llength [$old_net getITerms]] == 1} {
@@ -331,10 +335,119 @@ for {set round 1} {$round <= $port_clock_rounds && [dict size $port_groups]} {in
             incr misses
         }
     }
+    # The best measured tap of each group is kept, since a round can make a group worse.
+    dict for {name group} $port_groups {
+        set error [expr {abs([dict get $group arrival] - $mean_slow)}]
+        if {![dict exists $group best] || $error < [lindex [dict get $group best] 0]} {
+            dict set port_groups $name best [list $error [dict get $group tap] [dict get $group tap_pin] [dict get $group distance]]
+        }
+    }
     puts "port_clocks: round $round, $changed taps changed, $misses groups outside $port_clock_window ps of the mean at SS"
     if {$misses == 0} {
         break
     }
+}
+
+# A free group that no round placed nearer the mean than its own leaf did goes back to that
+# leaf, and its buffer is removed.
+set reverted 0
+dict for {name group} $port_groups {
+    if {![dict exists $group original] || ![dict exists $group best]} {
+        continue
+    }
+    lassign [dict get $group original] original_error leaf_net
+    if {$original_error >= [lindex [dict get $group best] 0]} {
+        continue
+    }
+    foreach pin [dict get $group registers] {
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        $iterm disconnect
+        $iterm connect $leaf_net
+    }
+    set buffer [dict get $group buffer]
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set port_groups [dict remove $port_groups $name]
+    puts [format "port_clocks: group %s back on its own leaf, %.1f ps from the mean at SS there" $name $original_error]
+    incr reverted
+}
+
+# A group that ends worse than its best round goes back to that round's tap.
+set restored $reverted
+dict for {name group} $port_groups {
+    if {![dict exists $group best]} {
+        continue
+    }
+    lassign [dict get $group best] error tap tap_pin distance
+    if {$tap ne [dict get $group tap] && abs([dict get $group arrival] - $mean_slow) > $error} {
+        set input [[dict get $group buffer] findITerm [dict get $group input]]
+        $input disconnect
+        $input connect $tap
+        dict set port_groups $name tap $tap
+        dict set port_groups $name tap_pin $tap_pin
+        dict set port_groups $name distance $distance
+        incr restored
+    }
+}
+if {$restored} {
+    estimate_parasitics -placement
+    puts "port_clocks: $restored groups returned to the tap of their best round"
+}
+
+# A free group still late at its best tap tries its registers straight on that tap's net,
+# without its buffer's delay, and keeps that where the measured arrival is nearer the mean.
+set latencies [clock_latencies]
+set mean_slow [mean_latency $latencies ss]
+set direct_trials {}
+dict for {name group} $port_groups {
+    if {[dict get $group input] ne "A" || [dict get $group tap] eq "" || ![string match port_clock_* $name]} {
+        continue
+    }
+    set slow 0.0
+    foreach pin [dict get $group registers] {
+        set slow [expr {$slow + [dict get $latencies $pin ss]}]
+    }
+    set offset [expr {$slow / [llength [dict get $group registers]] - $mean_slow}]
+    if {$offset <= $port_clock_window} {
+        continue
+    }
+    foreach pin [dict get $group registers] {
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        $iterm disconnect
+        $iterm connect [dict get $group tap]
+    }
+    dict set direct_trials $name $offset
+}
+if {[dict size $direct_trials]} {
+    estimate_parasitics -placement
+    set latencies [clock_latencies]
+    set mean_slow [mean_latency $latencies ss]
+    dict for {name old_offset} $direct_trials {
+        set group [dict get $port_groups $name]
+        set slow 0.0
+        foreach pin [dict get $group registers] {
+            set slow [expr {$slow + [dict get $latencies $pin ss]}]
+        }
+        set offset [expr {$slow / [llength [dict get $group registers]] - $mean_slow}]
+        set buffer [dict get $group buffer]
+        set buffer_net [[$buffer findITerm Y] getNet]
+        if {abs($offset) < abs($old_offset)} {
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $buffer_net
+            set port_groups [dict remove $port_groups $name]
+            puts [format "port_clocks: group %s straight on %s: %+.1f ps from the mean at SS, against %+.1f behind its buffer" \
+                $name [[dict get $group tap] getName] $offset $old_offset]
+        } else {
+            foreach pin [dict get $group registers] {
+                set iterm [sta::sta_to_db_pin [get_pins $pin]]
+                $iterm disconnect
+                $iterm connect $buffer_net
+            }
+            puts [format "port_clocks: group %s stays behind its buffer (%+.1f ps; %+.1f straight on its tap)" $name $old_offset $offset]
+        }
+    }
+    estimate_parasitics -placement
 }
 
 # REPORT

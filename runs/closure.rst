@@ -370,3 +370,152 @@ What is left for the next run:
   the port registers' taps (``flow/port_clocks.tcl`` works to 15 ps) or an ECO that keeps the
   clock routes is the fix.
 - Setup at SS came to +4.1 ps after the second round's new route, under the 5 ps target.
+
+Port registers behind a clock gate
+----------------------------------
+
+Runs A and B missed port skew at SS by 0.45 and 0.7 ps, on ``u_in_reorder/beat_data``. These
+88 registers take ``bin_data`` and sit behind one clock gate, ``u_in_reorder/u_gate_beat``,
+that clocks nothing else. The port clock step moved only free-running port registers and left
+gated ones behind their gates: the beat group came 34.2 ps late at placement (the stage's
+worst port register, 34.7 ps), and routing added about 15 ps.
+
+``flow/port_clocks.tcl`` now treats a gate whose registers are mostly port registers as it
+treats a free group's buffer: it moves the gate's clock input to the free-running tap that
+brings the group nearest the mean at SS, then measures and corrects. Gates that mostly clock
+other registers stay (two lane pipeline gates, with 6 of 1,515 and 3 of 1,505 port
+registers). On the tree of closure run D (and of run C, the same at four threads):
+
+.. code-block:: text
+
+   port_clocks: gate u_in_reorder/u_gate_beat/u_macro: 88 port registers of 88, +34.2 ps from the mean at SS
+   port_clocks: round 1, 7 taps changed, 0 groups outside 15.0 ps of the mean at SS
+   port_clocks: port registers at most 21.5 ps from the mean at SS, 20.9 ps at FF
+   port_clocks: 0 memories lead their registers by less than 40 ps at FF
+
+The beat group now lies +7.5 ps from the mean at SS and +4.5 ps at FF, and the stage's worst
+port register 21.5 ps from it, against 34.7 ps before.
+
+Closure run C
+-------------
+
+A clean clone of commit 99d68fd (the ECO that writes its database before extracting) was
+started beside the locked limits on a new machine, and stopped in detailed routing once the
+port fix above made it a run that could not sign off, so that run D had the machine to
+itself. Its global route ended at setup -3.5 ps and hold +10.1 ps at FF (estimated), as in
+run A, and took 2,796 s, against 1,244 s for run A on the earlier machine; run D's took
+2,722 s, mostly alone, so the new machine is about half as fast on this stage.
+
+Closure run D
+-------------
+
+A clean clone of commit 08281ae (the port fix above) ran ``make setup`` and ``make signoff``
+beside the locked limits, with eight threads for every stage, and was stopped in the ECO's
+first detailed route: the ECO's first report showed four clock-net slew misses that no stage
+repairs, so the run could not sign off (below).
+
+.. list-table:: Stages of run D
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - floorplan to detailed placement
+     - 1,139 s (global placement 724 s)
+     - as run A
+   * - clock tree, memory and port clocks
+     - 152 s, 356 s
+     - port registers at most 21.5 ps from the mean at SS, 20.9 ps at FF
+   * - repair after the tree, shift hold
+     - 494 s, 81 s
+     - 4,807 hold buffers; setup +10.3 ps at SS, hold +2.6 ps at FF; shift hold +1.8 ps at FF
+   * - global route
+     - 2,722 s
+     - no overflow; setup +9.5 ps, hold +14.7 ps at FF (estimated)
+   * - detailed route
+     - 3,279 s
+     - 0 violations, 17.3 GB
+   * - ECO, before repair (extracted)
+     - 
+     - setup +20.3 ps at SS; hold -5.1 ps at SS, +7.3 at TT, -9.4 at FF; 4 slew misses
+   * - ECO round 1, after repair
+     - stopped in its detailed route
+     - 315 hold buffers and 6 others; setup +20.3, hold +12.0 at SS and FF, +17.5 at TT;
+       the same 4 slew misses
+
+The stage times are about twice run A's: the new machine is slower (run D ran alone from
+global routing on).
+
+The four misses are at the input of the clock buffers of the four output-buffer memories,
+which hung on the root net ``clknet_0_clk``. An own probe (OpenROAD, run D's routed database,
+its own extraction, all three corners loaded) read:
+
+.. code-block:: text
+
+   macro_clock_u_out_reorder_gen_bank_3__u_buffer_ram_u_macro/A  320.00  332.40  -12.40 (VIOLATED)
+   macro_clock_u_out_reorder_gen_bank_0__u_buffer_ram_u_macro/A  320.00  332.04  -12.04 (VIOLATED)
+   macro_clock_u_out_reorder_gen_bank_1__u_buffer_ram_u_macro/A  320.00  331.02  -11.02 (VIOLATED)
+   macro_clock_u_out_reorder_gen_bank_2__u_buffer_ram_u_macro/A  320.00  330.85  -10.84 (VIOLATED)
+
+The root net ran from its BUFx16f at (120.7, 96.9) um to six memory buffers at x = 9 um and
+x = 185 to 245 um, beside the tree's two first buffers. A BUFx24 in its place brought the
+worst only to 324.6 ps, so the wire, not the driver, is the cause. The same net was the slew
+cause of pass H's misses, and in runs A and B it stayed just under the limit.
+
+Root branches
+-------------
+
+The memory clock step no longer offers the root net as a tap. It adds two root branches
+instead, each a BUFx16f beside the tree's root on the ``clk`` port's net, one for memories
+east of the root and one for those west of it; a branch that no memory takes is removed. A
+memory still short of its lead after the rounds tries its branch once and keeps it only if
+the measured lead grows. The port clock step also keeps each group's best measured tap,
+since its rounds could leave a group worse than an earlier round (one group of 2 registers
+ended at -59.8 ps in a trial on run D's tree).
+
+A trial of the root branches on run D's tree (stage ``macro_clocks`` in a scratch folder at
+eight threads, then the following stages by hand from the same scripts) gave:
+
+.. code-block:: text
+
+   macro_clocks: 3 memories short of the lead tried their root branch, 3 kept it
+   macro_clocks: root branches kept (memories): east 4, west 1; root net loads: 2
+
+.. list-table:: Memory clock lead at FF, run D's tree against the trial (ps, 40 asked)
+   :header-rows: 1
+
+   * - memory
+     - run D (root net)
+     - trial (root branches)
+   * - ``u_out_reorder`` banks 0 to 3
+     - 0.3 to 0.9
+     - 35.7 to 40.0
+   * - lane 3 table 1
+     - 14.2
+     - 45.5
+   * - every other memory
+     - 42.9 to 77.0
+     - 42.6 to 76.3
+
+With its far loads gone the root net drives only the tree's two first buffers, and the mean
+clock arrival of the registers came 25 ps earlier at SS (514.2 ps against 539.3).
+
+The hold repair after the tree then added 3,191 hold buffers, against 4,807 in run D, with
+setup +10.3 ps at SS and hold +5.0 ps at FF (``cts_repair`` in the trial).
+
+The faster tree moved every free port group, and the port clock step, as it stood, left one
+group of 2 registers 34.8 ps from the mean at SS: no tap within reach brought it nearer with
+its buffer in front, and its rounds swung between +34.8 and -59.8 ps. Two more steps were
+added: a group goes back to its own leaf where that was nearer the mean than any round, and a
+group still late at its best tap tries its registers straight on that tap's net. Run again on
+the same tree (four threads):
+
+.. code-block:: text
+
+   port_clocks: 1 groups returned to the tap of their best round
+   port_clocks: group port_clock_clknet_leaf_22_clk_regs straight on clknet_2_3_0_clk_regs: +27.4 ps from the mean at SS, against +34.8 behind its buffer
+   port_clocks: port registers at most 23.7 ps from the mean at SS, 30.3 ps at FF
+
+That leaves 18.5 ps of the 48.8 ps limit for routing, which moved the port registers by up
+to 15 ps in runs A and B. The trial's later stages ran with the port step before these two
+additions.

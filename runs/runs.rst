@@ -141,3 +141,23 @@ router's checker after detailed routing.
      - 25,565 enclosure (patches lost in the ECO's extraction)
      - 13,542
      - ``closure.rst``
+   * - closure run C
+     - 99d68fd, ``make signoff`` from a clean clone
+     - stopped in detailed routing (superseded by run D)
+     - -3.5 (estimated, global route)
+     - 
+     - +10.1 (FF, estimated)
+     - 0
+     - not reached
+     - 
+     - ``closure.rst``
+   * - closure run D
+     - 08281ae, ``make signoff`` from a clean clone
+     - stopped in the ECO's first route: 4 clock-net slew misses (332.4 ps against 320)
+     - +20.3 (routed, before the ECO)
+     - 0.0
+     - -9.4 (FF, routed, before the ECO); +12.0 after its repair
+     - 0
+     - 0 (detailed route)
+     - 
+     - ``closure.rst``

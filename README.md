@@ -9,12 +9,15 @@ the reorder buffers on eight fakeregfile_32x46, in ASAP7.
 
 ![routed layout](runs/routed.png)
 
-The block is **not signed off**. Closure run B (`runs/closure.rst`) meets timing in both
+The block is **not signed off**. Closure run B (`runs/closure.rst`) met timing in both
 modes at every corner with margin (setup +4.1 ps at SS, hold +6.7 ps at SS and +7.8 ps at
-FF, against pass G's +0.1 ps), but sign-off fails routing, DRC and LVS, because the ECO wrote
-its database after an extraction that rewrites every wire without the router's patches, and
-port skew by 0.7 ps. The ECO now writes its database before extracting (this commit); that
-fix has not yet been through a run. No clean `make signoff` of one commit has passed yet.
+FF), but failed routing, DRC and LVS (the ECO wrote its database after an extraction that
+drops the router's patches; fixed since, not yet through a run) and port skew by 0.7 ps.
+Closure run D, a clean clone of commit 08281ae with the port skew fix, was stopped in its
+ECO: its routed database had four clock-net slew misses (330.9 to 332.4 ps against 320) at
+the output-buffer memories' clock buffers, which hung on the tree's root net. The memories
+now take root branches of their own (this commit); no run has been through that change. No
+clean `make signoff` of one commit has passed yet.
 
 The RTL is **frozen** at commit fb998ef: the bench, mutants and coverage pass on it, and no
 closure run called for an RTL change. A later RTL change needs a reason from a report, a
@@ -79,11 +82,19 @@ Closed:
 
 Open:
 
-- Sign-off: routing, DRC and LVS fail on run B's database, whose wires lost the router's
-  patches in the ECO's last extraction; `flow/eco.tcl` now writes the database before it.
-  A clean `make signoff` of this commit beside the locked limits is the next run.
-- Port skew of the clk port registers: 49.5 ps at SS against 48.8. Placement leaves them
-  within 34.7 ps, and the ECO's new route of the clock nets adds the rest.
+- Sign-off: one clean `make signoff` of this commit beside the locked limits. On the machine
+  of runs C and D the stages take about twice as long as for run A (global route 2,722 s,
+  detailed route 3,279 s), so such a run needs about five to six hours.
+- Routing, DRC and LVS: run B's database lost the router's patches in the ECO's last
+  extraction; `flow/eco.tcl` now writes the database before it. Run D was stopped before
+  that point, so the fix has still not been through a run.
+- Clock slew at the memories' clock buffers: run D's root net missed the 320 ps input limit
+  at four memory buffers (332.4 ps worst at SS). The root branches that replace it have been
+  tried only up to global routing on run D's tree (`runs/closure.rst`).
+- Port skew of the clk port registers: 49.5 ps at SS in run B against 48.8. The beat
+  register's clock gate now moves to a nearer tap (21.5 ps from the mean at placement in run
+  D, against 34.7); with the root branches the tree changes, and the worst port register
+  came to 34.8 ps at placement in the trial, so the margin is not yet shown after routing.
 - Hold buffers behind the memories' read data (4,895): each memory leads the registers that
   feed it by 55 ps at FF (DR-9 asks 40), but its read data is captured 75 to 170 ps later on
   gated trees. A tap chosen from both sides' slack would remove most of them and needs DR-9's
@@ -93,8 +104,11 @@ Open:
 - The ECO routes every wire again, clock nets included, which moves hold by up to 12 ps and
   port skew by a few picoseconds.
 - Release 1.0: the views are built and checked inside `make signoff` (run B: `check-views`
-  and its bad copy passed, 12 of 12 own checks), but they are not yet committed under `[[rebuilt]]`, and no `--release` run has
-  been made. Both wait for a signed-off database.
+  and its bad copy passed, 12 of 12 own checks). The LEF and Liberty views now name their
+  generator in their first line, and `make commit-views` copies the abstract, the three
+  timing models and the pin order to `views/`. They are to be committed, with their
+  `[[rebuilt]]` entries in `signoff/dmap.toml`, from the first run that signs off, and the
+  `--release` run is then a clean `make signoff` of that commit. Neither has been done.
 - The weighted distances in their exact shared-term form, the first area-recovery job after
   release 1.0 (`doc/spec.rst`, "Size").
 - The FEC decoder's LLR sign convention must be confirmed by its owner

@@ -92,9 +92,10 @@ Open:
   at four memory buffers (332.4 ps worst at SS). The root branches that replace it have been
   tried only up to global routing on run D's tree (`runs/closure.rst`).
 - Port skew of the clk port registers: 49.5 ps at SS in run B against 48.8. The beat
-  register's clock gate now moves to a nearer tap (21.5 ps from the mean at placement in run
-  D, against 34.7); with the root branches the tree changes, and the worst port register
-  came to 34.8 ps at placement in the trial, so the margin is not yet shown after routing.
+  register's clock gate now moves to a nearer tap, and each port group keeps its best
+  measured tap: on run D's tree with the root branches the worst port register lies 23.7 ps
+  from the mean at SS and 30.3 ps at FF at placement (34.7 ps in runs A and B), which leaves
+  18.5 ps for routing. Not yet shown after routing.
 - Hold buffers behind the memories' read data (4,895): each memory leads the registers that
   feed it by 55 ps at FF (DR-9 asks 40), but its read data is captured 75 to 170 ps later on
   gated trees. A tap chosen from both sides' slack would remove most of them and needs DR-9's

@@ -519,3 +519,20 @@ the same tree (four threads):
 That leaves 18.5 ps of the 48.8 ps limit for routing, which moved the port registers by up
 to 15 ps in runs A and B. The trial's later stages ran with the port step before these two
 additions.
+
+The trial's global route (1,891 s) ended with no overflow, setup +6.3 ps at SS and hold
++14.8 ps at FF after repair (run D: +9.5 and +14.7 ps), and its report of slew, capacitance
+and fanout violators (``reports/global_route_electrical.txt``, on the global route's
+parasitics) is empty. Run D's same report listed the four memory clock buffers at 324.2 to
+326.3 ps, which came to 330.9 to 332.4 ps once routed. The trial's detailed route was not
+finished in this session, so the root branches are not yet shown on routed wires.
+
+What is left for the next run:
+
+- One clean ``make signoff`` of the commit with the root branches, beside the locked limits.
+  On this machine it takes about five to six hours at eight threads (run D: global route
+  2,722 s, detailed route 3,279 s, the ECO about twice run A's 2,969 s), so it is to start
+  first in a session.
+- The ECO's database written before its extraction, the root branches on routed wires, and
+  port skew after routing (23.7 ps at SS and 30.3 ps at FF at placement) are each shown only
+  by that run.

@@ -89,8 +89,9 @@ Open:
   extraction; `flow/eco.tcl` now writes the database before it. Run D was stopped before
   that point, so the fix has still not been through a run.
 - Clock slew at the memories' clock buffers: run D's root net missed the 320 ps input limit
-  at four memory buffers (332.4 ps worst at SS). The root branches that replace it have been
-  tried only up to global routing on run D's tree (`runs/closure.rst`).
+  at four memory buffers (332.4 ps worst at SS; 326.3 ps at global route). With the root
+  branches that replace it, the global route of a trial on run D's tree has no slew,
+  capacitance or fanout violator; not yet shown on routed wires (`runs/closure.rst`).
 - Port skew of the clk port registers: 49.5 ps at SS in run B against 48.8. The beat
   register's clock gate now moves to a nearer tap, and each port group keeps its best
   measured tap: on run D's tree with the root branches the worst port register lies 23.7 ps

@@ -6,6 +6,10 @@
 # nearest the mean at SS. Gated port registers stay behind their own clock gate.
 set port_clock_name clk
 set port_clock_window 15.0
+# A group moved straight onto a tap's net must keep its clock pins' slew at SS, from the
+# placement estimate, below this. Sign-off allows 60 ps at TT, which lies below SS; closure
+# run E put two registers straight on a trunk net and they read 120 ps at TT once routed.
+set port_clock_direct_slew 45.0
 set port_clock_buffer BUFx6f_ASAP7_75t_L
 set port_buffer_delay 25.0
 set port_wire_factor 3.0e-3
@@ -396,7 +400,8 @@ if {$restored} {
 }
 
 # A free group still late at its best tap tries its registers straight on that tap's net,
-# without its buffer's delay, and keeps that where the measured arrival is nearer the mean.
+# without its buffer's delay, and keeps that where the measured arrival is nearer the mean and
+# the clock pins' slew stays within port_clock_direct_slew.
 set latencies [clock_latencies]
 set mean_slow [mean_latency $latencies ss]
 set direct_trials {}
@@ -432,19 +437,24 @@ if {[dict size $direct_trials]} {
         set offset [expr {$slow / [llength [dict get $group registers]] - $mean_slow}]
         set buffer [dict get $group buffer]
         set buffer_net [[$buffer findITerm Y] getNet]
-        if {abs($offset) < abs($old_offset)} {
+        set slew 0.0
+        foreach pin [dict get $group registers] {
+            set slew [expr {max($slew, [sta::time_sta_ui [get_property [get_pins $pin] slew_max]])}]
+        }
+        if {abs($offset) < abs($old_offset) && $slew <= $port_clock_direct_slew} {
             odb::dbInst_destroy $buffer
             odb::dbNet_destroy $buffer_net
             set port_groups [dict remove $port_groups $name]
-            puts [format "port_clocks: group %s straight on %s: %+.1f ps from the mean at SS, against %+.1f behind its buffer" \
-                $name [[dict get $group tap] getName] $offset $old_offset]
+            puts [format "port_clocks: group %s straight on %s: %+.1f ps from the mean at SS, against %+.1f behind its buffer, clock slew %.1f ps" \
+                $name [[dict get $group tap] getName] $offset $old_offset $slew]
         } else {
             foreach pin [dict get $group registers] {
                 set iterm [sta::sta_to_db_pin [get_pins $pin]]
                 $iterm disconnect
                 $iterm connect $buffer_net
             }
-            puts [format "port_clocks: group %s stays behind its buffer (%+.1f ps; %+.1f straight on its tap)" $name $old_offset $offset]
+            puts [format "port_clocks: group %s stays behind its buffer (%+.1f ps; %+.1f and a clock slew of %.1f ps straight on its tap)" \
+                $name $old_offset $offset $slew]
         }
     }
     estimate_parasitics -placement

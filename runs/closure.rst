@@ -536,3 +536,158 @@ What is left for the next run:
 - The ECO's database written before its extraction, the root branches on routed wires, and
   port skew after routing (23.7 ps at SS and 30.3 ps at FF at placement) are each shown only
   by that run.
+
+Closure run E
+-------------
+
+One ``make setup && make signoff`` from a clean clone of commit 92c66e2 beside the locked
+limits, at eight threads, started with an empty build folder: every stage from synthesis to
+the views, the sign-off run and the own checks, nothing carried from another run or run by
+hand. Its verdict is **SIGNOFF FAIL**, on two checks: ``clocks`` and ``record``.
+
+.. list-table:: Closure run E by stage
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - floorplan to detailed placement
+     - 1,032 s (global placement 661 s)
+     - as run D
+   * - clock tree, memory and port clocks
+     - 118 s, 684 s
+     - root branches east 4, west 1; 0 memories under 40 ps of lead at FF after the port
+       step; port registers at most 23.7 ps from the mean at SS, 30.3 ps at FF
+   * - repair after the tree, shift hold
+     - 378 s, 81 s
+     - 3,203 hold buffers (run D: 4,807); setup +10.3 ps at SS, hold +5.0 ps at FF
+   * - global route
+     - 1,924 s
+     - no overflow; setup +6.3 ps at SS, hold +14.8 ps at FF (estimated); no slew,
+       capacitance or fanout violator
+   * - detailed route
+     - 2,901 s
+     - 0 violations, 17.5 GB
+   * - ECO, before repair (extracted)
+     -
+     - setup +9.8 ps at SS; hold +3.8 ps at SS, +3.1 at TT, -0.2 at FF; 0 slew,
+       capacitance or fanout violations (run D: 4)
+   * - ECO round 1
+     -
+     - 68 hold buffers and 5 others; after its route setup +16.8 ps, hold +8.6 ps at SS and
+       -3.8 ps at FF
+   * - ECO round 2
+     - 7,200 s for both rounds
+     - 68 hold buffers and 2 others; after its route setup +15.2 ps at SS, hold +8.8 ps at
+       SS, +15.1 at TT, +10.3 at FF, 0 electrical violations
+   * - final, GDS, views, sign-off run
+     - sign-off run about 30 min
+     - see below
+
+The sign-off run (``signoff`` 1.6d, its own extraction) passed lock, placement, size,
+structure, design, grid, equiv, coverage, bench, crossings, lvs, parasitics, electrical,
+slack, corners, macros, power, rtl, gatesim, ir, routing, exceptions, constrained, sdc,
+mutants, drc and goals (27 checks). LVS and routing pass for the first time in a closure
+run: the ECO's database written before its extraction kept the router's patches. Its lines:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 1572 s
+           fail slew/func/TT: 119.97 ps (at most 60), u_out_reorder/llr_valid$_SDFF_PP0_/CLK; 2 of 8191 pins over
+           fail slew/shift/TT: 119.97 ps (at most 60), u_out_reorder/llr_valid$_SDFF_PP0_/CLK; 2 of 8191 pins over
+   FAIL  record       15 of 17 items passed, 0 s
+           fail cell_area_um2: 13378, recorded as 13800 (within 276)
+           fail wire_length_um: 5.1855e+05, recorded as 5.3117e+05 (within 1.06e+04)
+   port_skew/func/SS/clk: 0.03698 ns (at most 0.048828), gen_lane[3].u_lane/u_llr/gen_slot_q[1].gen_slot_i[0].u_distance/sum[2]$_DFF_P_/CLK at 0.51, mean 0.473
+   SIGNOFF FAIL dmap (not signed off): 27 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   worst paths, run E (scripts/path_excerpt.py on the sign-off reports)
+   func SS setup  15.2  gen_lane[2].u_lane/u_estimator/coefficients[32] -> gen_lane[2].u_lane/u_estimator/r3_i[10]
+                  16.8  gen_lane[2].u_lane/u_estimator/upper_i[2]       -> gen_lane[2].u_lane/u_estimator/r3_q[13]
+                  18.7  gen_lane[2].u_lane/u_estimator/coefficients[32] -> gen_lane[2].u_lane/u_estimator/r3_i[11]
+   func SS hold    8.8  gen_lane[3].u_lane/u_estimator/gen_table[1].u_table_ram/u_macro -> gen_lane[3].u_lane/u_estimator/centroids[11]
+                   9.5  u_in_reorder/gen_bank[3].u_buffer_ram/u_macro -> u_in_reorder/edge_second[9]
+                   9.6  gen_lane[3].u_lane/u_estimator/gen_table[1].u_table_ram/u_macro -> gen_lane[3].u_lane/u_estimator/centroids[10]
+   func FF setup 265.6  bin_valid -> u_schedule/slot[5] (and two more from bin_valid)
+   func FF hold   10.3  gen_lane[2].u_lane/u_llr/distance_zero[88] -> gen_lane[3].u_lane/u_llr/difference_q[46]
+                  10.9  gen_lane[2].u_lane/u_llr/llr_tone[8]      -> u_out_reorder/even_second[48]
+                  11.0  gen_lane[2].u_lane/u_llr/llr_tone[3]      -> u_out_reorder/even_second[43]
+   shift SS setup 448.5, shift FF setup 679.0 (u_write_queue/gen_entry[2].word[64] -> u_write_queue/_1344_);
+   shift hold as func at SS and FF
+
+Figures of the run: setup +15.2 ps at SS, hold +8.8 ps at SS and +10.3 ps at FF, cell area
+13,378 um2, wire length 518,550 um, power 168.1 mW at TT on the workload (memory power from
+Liberty: an estimate), port registers of ``clk`` at most 37.0 ps from the mean at SS
+(48.8 allowed).
+
+**The clock slew miss.** The two registers are ``llr_valid`` and ``llr_sos``, the free group
+of 2 port registers that the port clock step moved straight onto its tap's net
+(``port_clocks: group port_clock_clknet_leaf_22_clk_regs straight on clknet_2_3_0_clk_regs``).
+That tap is a trunk net of the register tree: its driver stands at x = 115 um and the two
+registers at x = 239 um, beside two leaf buffers of the same net, whose inputs read 120.5 and
+120.9 ps at TT too (an own probe on the final database and its TT SPEF). The leaf buffers'
+inputs are held to the 320 ps input limit only, but a register's clock pin is held to 60 ps at
+TT. The port step did not look at slew, so it traded 7 ps of arrival for a slew twice the
+limit. The step now keeps a group straight on its tap only where its clock pins' slew at SS,
+from the placement estimate, is at most 45 ps (``port_clock_direct_slew``); otherwise the group
+stays behind its buffer.
+
+**The record miss.** ``runs/signoff.csv`` held pass G's figures. Run E has 3,203 hold buffers
+after the tree against pass G's 6,269, so its cell area is 3.1% smaller, and its wire length
+2.4% shorter; both lie outside the 2% band. A second sign-off run of the same build with
+``--record`` (``build/signoff-record``) wrote run E's figures to ``runs/signoff.csv``, so the
+next run is compared with run E.
+An ECO that keeps the router's wires
+------------------------------------
+
+The routed ECO takes out every signal wire and routes the block again. In its first round it
+also starts the global route again from pin access, because an incremental global route in a
+session that read the routed database had stopped with congestion (GRT-0116). That new route
+moves hold by about 12 ps, mostly through the clock nets, so the first round's repair margin of
+12 ps is used up by its own route. A probe on the root-branch trial's database showed the
+cause on its worst path at FF (lane 2 ``llr_tone[8]`` to ``u_out_reorder/even_second[48]``):
++13.0 ps before the ECO and -0.5 ps after its first route, with the launching leaf buffer's
+input net 6 fF shorter (8.2 ps less delay) and the data net 2 fF shorter. No cell on the path
+had changed.
+
+The extraction is the reason every wire is taken out: it rewrites the wires of the session
+that runs it. A variant of the stage was tried on a copy of the scripts:
+
+- the extraction runs in an OpenROAD session of its own, on a database written for it, so the
+  ECO's session keeps the router's wires;
+- the repair runs between ``global_route -start_incremental`` and ``-end_incremental``, with
+  the stage's routing adjustments set, in every round;
+- only the nets of new, resized or moved cells lose their wires before ``detailed_route``.
+
+From the trial's round-1 routed database (hold -0.5 ps at FF), at eight threads:
+
+.. list-table:: ECO round, all wires routed again against only the touched nets (trial)
+   :header-rows: 1
+
+   * - figure
+     - all wires, guides kept (round 2 of the trial)
+     - touched nets only (variant)
+   * - nets whose wires were taken out
+     - 103,318
+     - 118
+   * - hold at FF after repair, after the route (ps)
+     - +12.0, +10.8
+     - +12.0, +11.5
+   * - hold at SS after repair, after the route (ps)
+     - +12.0, +11.5
+     - +12.0, +11.4
+   * - setup at SS after the route (ps)
+     - +11.1
+     - +11.6
+   * - detailed route
+     - about 40 min, 0 violations
+     - 16 min, 0 violations (392 after the first pass)
+
+The incremental global route gave no GRT-0116 here. The variant's route moves hold by 0.5 ps
+instead of 12, and a first round no longer needs a second. It is not yet the flow's ECO: no
+full run has been through it, and the DRC and LVS of its result are judged only by a run's
+sign-off. Its first try stopped after routing, because the gap fill of its second pass over
+the same database met names that the first had used; from a fresh routed database each name
+is used once.

@@ -161,3 +161,14 @@ router's checker after detailed routing.
      - 0 (detailed route)
      - 
      - ``closure.rst``
+   * - closure run E
+     - 92c66e2, ``make signoff`` from a clean clone
+     - everything; SIGNOFF FAIL on ``clocks`` (2 register clock pins at 120 ps against 60 at
+       TT) and ``record`` (figures moved from pass G); own checks as listed in ``closure.rst``
+     - +15.2 (func SS)
+     - 0.0
+     - +8.8 (SS), +10.3 (FF)
+     - 0
+     - 0 (sign-off drc and lvs pass)
+     - 13,378
+     - ``closure.rst``

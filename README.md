@@ -9,15 +9,15 @@ the reorder buffers on eight fakeregfile_32x46, in ASAP7.
 
 ![routed layout](runs/routed.png)
 
-The block is **not signed off**. Closure run B (`runs/closure.rst`) met timing in both
-modes at every corner with margin (setup +4.1 ps at SS, hold +6.7 ps at SS and +7.8 ps at
-FF), but failed routing, DRC and LVS (the ECO wrote its database after an extraction that
-drops the router's patches; fixed since, not yet through a run) and port skew by 0.7 ps.
-Closure run D, a clean clone of commit 08281ae with the port skew fix, was stopped in its
-ECO: its routed database had four clock-net slew misses (330.9 to 332.4 ps against 320) at
-the output-buffer memories' clock buffers, which hung on the tree's root net. The memories
-now take root branches of their own (this commit); no run has been through that change. No
-clean `make signoff` of one commit has passed yet.
+The block is **not signed off**. Closure run E (`runs/closure.rst`), one clean
+`make signoff` of commit 92c66e2 beside the locked limits, passed 27 sign-off checks, LVS
+and DRC among them, with setup +15.2 ps at SS and hold +8.8 ps at SS and +10.3 ps at FF, and
+ended SIGNOFF FAIL on two: `clocks`, because the port clock step had put two port registers
+(`llr_valid`, `llr_sos`) straight on a trunk net, where their clock pins read 120 ps at TT
+against 60; and `record`, because its cell area and wire length moved more than 2% from
+pass G's recorded figures. The port step now keeps a group on a tap's net only within a
+clock slew bound (this commit), and `runs/signoff.csv` holds run E's figures. No run has been
+through that change.
 
 The RTL is **frozen** at commit fb998ef: the bench, mutants and coverage pass on it, and no
 closure run called for an RTL change. A later RTL change needs a reason from a report, a
@@ -28,35 +28,36 @@ Every flow stage runs with eight threads, pinned in the `Makefile` (a command-li
 
 ## Targets and results
 
-Figures come from closure run B of `runs/closure.rst`: stages up to detailed routing from
-a clean clone of commit 5e0f4cf, the ECO and everything after it from commit 84cdf84 in
-the same clone, and `signoff run` with the locked limits beside it. The design is flat, so
-the sign-off command's flat timing is the block's own timing. Memory timing rests on the
-macros' typical views only and is an estimate.
+Figures come from closure run E of `runs/closure.rst`: one clean `make signoff` of commit
+92c66e2 and `signoff run` with the locked limits beside it; rows marked run B come from the
+record of closure run B where run E's were not yet read out. The design is flat, so the
+sign-off command's flat timing is the block's own timing. Memory timing rests on the macros'
+typical views only and is an estimate.
 
 | target | limit | result | from |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, OCV, 30 ps uncertainty | 976.5625 ps | met: setup +4.1 ps in func at SS, +443.6 ps in shift | run B |
-| hold at FF, 8 ps uncertainty | 0 ps | met: +7.8 ps at FF, +6.7 ps at SS, in func and shift | run B |
+| core clock at SS 0.63 V 100 C, OCV, 30 ps uncertainty | 976.5625 ps | met: setup +15.2 ps in func at SS, +448.5 ps in shift | run E |
+| hold at FF, 8 ps uncertainty | 0 ps | met: +10.3 ps at FF, +8.8 ps at SS, in func and shift | run E |
 | fabric clock 400 MHz, 75 ps uncertainty | 2.5 ns | met in both modes | run B |
 | modes | func, shift | both timed at SS, TT and FF with extracted parasitics | run B |
 | full scan, clock gating | 16 chains | 8,191 scan flip-flops, 15 chains of 519-520 in clk, 1 of 394 in hclk, ordered by clock leaf, all shifting in simulation; 49 clock gates | run B, `make check-scan` |
-| bins input delay (west) | 440 ps | constrained at the mean clock arrival; **missed**: clk port registers up to 49.5 ps from it at SS, 48.8 allowed | run B |
+| bins input delay (west) | 440 ps | constrained at the mean clock arrival; met: clk port registers at most 37.0 ps from it at SS, 48.8 allowed | run E |
 | LLR output delay (east) | 490 ps | met | run B |
 | AHB input and output delay (south) | 1.0 ns | met | run B |
 | outline | about 1.6:1 | 254.7 x 159.3 um, 1.599; die 40,577 um2 against the 40,600 goal | run B |
 | starting utilization | 52% | 51.9% of the core less the keep-out | run B |
 | north-east keep-out | about 10% | no cell, row or M1-M7 shape in it | run B, `make check-floorplan-final` |
-| signal layers, power layers | M1-M7, M8/M9 | signals on M2-M7, supply pins on M9; **missed**: 25,565 V1 enclosure markers and router-rule misses from the lost patches | run B |
-| static IR drop | 2% per rail | met (sign-off `ir`) | run B |
+| signal layers, power layers | M1-M7, M8/M9 | signals on M2-M7, supply pins on M9; sign-off `drc`, `lvs` and `routing` pass | run E |
+| static IR drop | 2% per rail | met (sign-off `ir`) | run E |
 | SLVT share | at most 28% | met | run B, `make check-slvt` |
 | withdrawn fakeram7_64x256 | none | none in the netlists, databases and the GDS | run B, `make check-withdrawn` |
 | macros | 24 | 16 fakeram7_128x64, 8 fakeregfile_32x46 | run B |
-| cells | planned 100,000 | 96,406 at synthesis; cell area 13,542 um2 with 7,355 hold buffers (10,886 in pass G) | run B, `make hold-census` |
+| clock slew at register clock pins | 60 ps at TT | **missed**: 120.0 ps at 2 of 8,191 pins (`llr_valid`, `llr_sos`, straight on a trunk net) | run E |
+| cells | planned 100,000 | 96,406 at synthesis; cell area 13,378 um2 in run E (3,203 hold buffers after the tree, 136 in the ECO); run B's census 7,355 hold buffers (10,886 in pass G) | run E, run B `make hold-census` |
 | latency, first bin in to first LLR out | at most 96 cycles | 75 contiguous, 77 worst legal | run B (bench) |
 | throughput | 3.76 bins per cycle | 3.7682 | run B (bench) |
 | bench, coverage, mutants | 90% lines and branches | bench passes on RTL and netlist; coverage and mutants pass | run B |
-| power | none set | 168.5 mW at TT on the workload (estimate: memory power from Liberty) | run B |
+| power | none set | 168.1 mW at TT on the workload (estimate: memory power from Liberty) | run E |
 
 ## What is closed and what is open
 
@@ -82,29 +83,24 @@ Closed:
 
 Open:
 
-- Sign-off: one clean `make signoff` of this commit beside the locked limits. On the machine
-  of runs C and D the stages take about twice as long as for run A (global route 2,722 s,
-  detailed route 3,279 s), so such a run needs about five to six hours.
-- Routing, DRC and LVS: run B's database lost the router's patches in the ECO's last
-  extraction; `flow/eco.tcl` now writes the database before it. Run D was stopped before
-  that point, so the fix has still not been through a run.
-- Clock slew at the memories' clock buffers: run D's root net missed the 320 ps input limit
-  at four memory buffers (332.4 ps worst at SS; 326.3 ps at global route). With the root
-  branches that replace it, the global route of a trial on run D's tree has no slew,
-  capacitance or fanout violator; not yet shown on routed wires (`runs/closure.rst`).
-- Port skew of the clk port registers: 49.5 ps at SS in run B against 48.8. The beat
-  register's clock gate now moves to a nearer tap, and each port group keeps its best
-  measured tap: on run D's tree with the root branches the worst port register lies 23.7 ps
-  from the mean at SS and 30.3 ps at FF at placement (34.7 ps in runs A and B), which leaves
-  18.5 ps for routing. Not yet shown after routing.
+- Sign-off: one clean `make signoff` of this commit beside the locked limits. On this machine
+  it takes about five hours at eight threads (run E: global route 1,924 s, detailed route
+  2,901 s, ECO 7,200 s), so it is to start first in a session.
+- Clock slew at register clock pins: run E's two misses (120 ps against 60 at TT) came from
+  the port step's move of a group straight onto a trunk net. The step now checks the slew
+  (at most 45 ps at SS from the placement estimate) before it keeps such a move; not yet
+  through a run.
+- The ECO routes every wire again, clock nets included, which moved hold at FF by -15.8 ps in
+  run E's first round, so it needed a second round (7,200 s for both). A variant that extracts
+  in a session of its own and routes only the touched nets again kept hold within 0.5 ps and
+  routed in 16 minutes on a trial database (`runs/closure.rst`, "An ECO that keeps the
+  router's wires"); it is not yet the flow's ECO.
 - Hold buffers behind the memories' read data (4,895): each memory leads the registers that
   feed it by 55 ps at FF (DR-9 asks 40), but its read data is captured 75 to 170 ps later on
   gated trees. A tap chosen from both sides' slack would remove most of them and needs DR-9's
   rule revisited (`runs/closure.rst`).
 - The leaf step still buffers four clock gates. Pass H's misses came from the ECO, not from
   that step (`runs/closure.rst`), so keeping the gates off it is open again.
-- The ECO routes every wire again, clock nets included, which moves hold by up to 12 ps and
-  port skew by a few picoseconds.
 - Release 1.0: the views are built and checked inside `make signoff` (run B: `check-views`
   and its bad copy passed, 12 of 12 own checks). The LEF and Liberty views now name their
   generator in their first line, and `make commit-views` copies the abstract, the three

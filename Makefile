@@ -276,6 +276,18 @@ check-views-bad: $(VIEW_FILES) $(VIEW_DEF)
 	grep -Eq '^ss +bin_data\[5\] +setup +rise .*MISS$$' $(VIEWS)/bad/check/report.txt
 	@echo "check-views-bad: the check failed the damaged views on both damages, as it must"
 
+# INTEGRATION FIGURES
+# The tables of doc/integration.rst: the check's flat figures at SS and FF, and a flat session at
+# TT for the insertion delay and port figures at TT. Run after check-views.
+.PHONY: integration-tables
+
+$(VIEWS)/check/flat_tt.txt: $(VIEW_FILES)
+	NUM_CORES=$(VIEW_THREADS) SIDE=flat CORNER=tt VIEWS=$(VIEWS) OUTPUT=$@ openroad -exit -no_init \
+		-no_splash -threads $(VIEW_THREADS) -log $(VIEWS)/logs/flat_tt.log scripts/view_timing.tcl
+
+integration-tables: $(VIEWS)/check/flat_tt.txt
+	python3 scripts/integration_tables.py $(VIEWS)/check
+
 # CHECKS
 
 ci-flow: $(FLOW_BUILD)/3_2_scan_chains.odb

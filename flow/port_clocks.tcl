@@ -439,7 +439,7 @@ if {[dict size $direct_trials]} {
         set buffer_net [[$buffer findITerm Y] getNet]
         set slew 0.0
         foreach pin [dict get $group registers] {
-            set slew [expr {max($slew, [sta::time_sta_ui [get_property [get_pins $pin] slew_max]])}]
+            set slew [expr {max($slew, [get_property [get_pins $pin] slew_max])}]
         }
         if {abs($offset) < abs($old_offset) && $slew <= $port_clock_direct_slew} {
             odb::dbInst_destroy $buffer

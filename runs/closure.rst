@@ -632,7 +632,22 @@ inputs are held to the 320 ps input limit only, but a register's clock pin is he
 TT. The port step did not look at slew, so it traded 7 ps of arrival for a slew twice the
 limit. The step now keeps a group straight on its tap only where its clock pins' slew at SS,
 from the placement estimate, is at most 45 ps (``port_clock_direct_slew``); otherwise the group
-stays behind its buffer.
+stays behind its buffer. Run again on run E's tree (stage ``macro_clocks`` in a scratch folder,
+four threads), the step read 226 ps at SS for the group straight on its tap and kept it
+behind its buffer:
+
+.. code-block:: text
+
+   port_clocks: group port_clock_clknet_leaf_22_clk_regs stays behind its buffer (+34.8 ps; +27.4 and a clock slew of 226.2 ps straight on its tap)
+   port_clocks: port registers at most 34.8 ps from the mean at SS, 25.3 ps at FF
+
+(The trial printed the slew scaled by 10\ :sup:`12`, since it passed the property, already in
+ps, through a conversion from seconds; the bound compared the same scaled figure, so the
+decision is the same, and the conversion is gone.) That leaves 14.0 ps of the 48.8 ps limit
+for routing, which added 13.3 ps to the worst port register in run E (23.7 ps at placement,
+37.0 ps at sign-off). The group's margin after routing is therefore about 1 ps, too little to
+rely on: the next fix is a tap for these two registers that is both early and near, such as
+a leaf-level net beside them, judged by arrival and slew together.
 
 **The record miss.** ``runs/signoff.csv`` held pass G's figures. Run E has 3,203 hold buffers
 after the tree against pass G's 6,269, so its cell area is 3.1% smaller, and its wire length

@@ -88,8 +88,10 @@ Open:
   2,901 s, ECO 7,200 s), so it is to start first in a session.
 - Clock slew at register clock pins: run E's two misses (120 ps against 60 at TT) came from
   the port step's move of a group straight onto a trunk net. The step now checks the slew
-  (at most 45 ps at SS from the placement estimate) before it keeps such a move; not yet
-  through a run.
+  (at most 45 ps at SS from the placement estimate) before it keeps such a move. On run E's
+  tree that leaves the group behind its buffer at +34.8 ps from the mean at SS at placement,
+  and routing added up to 13.3 ps in run E against the 48.8 ps limit: port skew is at risk
+  again until the two registers get a tap that is both early and near. Not yet through a run.
 - The ECO routes every wire again, clock nets included, which moved hold at FF by -15.8 ps in
   run E's first round, so it needed a second round (7,200 s for both). A variant that extracts
   in a session of its own and routes only the touched nets again kept hold within 0.5 ps and

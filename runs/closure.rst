@@ -653,7 +653,16 @@ a leaf-level net beside them, judged by arrival and slew together.
 after the tree against pass G's 6,269, so its cell area is 3.1% smaller, and its wire length
 2.4% shorter; both lie outside the 2% band. A second sign-off run of the same build with
 ``--record`` (``build/signoff-record``) wrote run E's figures to ``runs/signoff.csv``, so the
-next run is compared with run E.
+next run is compared with run E. That run repeated every other verdict:
+
+.. code-block:: text
+
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL dmap (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks of ``make signoff`` passed 12 of 12, ``check-views`` (944 s) and the damaged
+copy of ``check-views-bad`` among them. The views were built but are not committed, since the
+run does not sign off.
 An ECO that keeps the router's wires
 ------------------------------------
 

@@ -3,25 +3,38 @@ source flow/load.tcl
 
 set reports $flow_build/reports
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 if {![grt::have_routes]} {
     error "eco: the database holds no global route"
 }
 
 # PARASITICS
 # The routed wires are extracted, so that repair sees the slack that sign-off will see. The
-# stage loads SS, TT and FF, as sign-off judges hold at all three.
-set extraction_corner_defined 0
+# stage loads SS, TT and FF, as sign-off judges hold at all three. Extraction runs in a
+# session of its own (flow/extract_child.tcl) on a copy of the database, because it rewrites
+# every wire that it reads without the router's patches; this session keeps the wires as the
+# router left them, and routes again only the nets that the repair touched.
 proc extract_routed {spef} {
-    global corners extraction_rules extraction_corner_defined
-    if {!$extraction_corner_defined} {
-        define_process_corner -ext_model_index 0 X
-        set extraction_corner_defined 1
-    }
-    extract_parasitics -ext_model_file $extraction_rules
-    write_spef $spef
+    global corners flow_build threads
+    set scratch $flow_build/eco_extract.odb
+    write_db $scratch
+    exec env INPUT_ODB=$scratch OUTPUT_SPEF=$spef openroad -exit -no_init -no_splash -threads $threads \
+        -log $flow_build/logs/eco_extract.log flow/extract_child.tcl >@ stdout 2>@ stderr
+    file delete $scratch
     foreach corner $corners {
         read_spef -corner $corner $spef
     }
+}
+
+# Routing violations in a detailed route's report; a missing report is an error.
+proc route_violations {file} {
+    if {![file exists $file]} {
+        error "eco: the router wrote no report $file"
+    }
+    set stream [open $file]
+    set count [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+    return $count
 }
 
 # FIGURES
@@ -88,9 +101,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     puts "eco: [llength $fill_before] fill and decap cells taken out"
     remove_fillers
-    if {$round > 1} {
-        global_route -start_incremental
-    }
+    global_route -start_incremental
 
     # REPAIR
     set masters [dict create]
@@ -145,32 +156,26 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
 
     # ROUTES
-    # Every signal wire is taken out and the design routed again. In the first round the route
-    # starts again from pin access, as in the first global route, because an incremental
-    # global route in a session that read the routed database stopped with congestion
-    # (GRT-0116). That new route moved hold by up to 12 ps, mostly through the clock nets. A
-    # later round runs in the same session as that global route, so it keeps its guides and
-    # routes only the changed nets again globally. No wire is kept, because the extraction
-    # before each round has rewritten them without the router's patches.
-    if {$round > 1} {
-        global_route -end_incremental -congestion_report_file $reports/congestion_eco_$round.rpt
+    # Only the nets of new, resized or moved cells lose their wires; every other wire, the clock
+    # nets' included, stays as the router left it.
+    set touched [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
     }
     set rerouted 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
+    dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
             incr rerouted
         }
     }
-    if {$round == 1} {
-        set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
-        pin_access
-        global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_eco.rpt -verbose
-    }
+    global_route -end_incremental -congestion_report_file $reports/congestion_eco_$round.rpt
     puts "eco: round $round, wires of $rerouted nets taken out, [llength $changed] cells changed"
 
     # FILL BACK
@@ -209,7 +214,31 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     global_connect
 
     # ROUTING
-    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+    # The router mends only the nets that lost their wires. Where it stops (on a routed block it
+    # can stop with DRT-1231, a pin without an access point, on nets it did not touch) or leaves
+    # violations, every signal wire is taken out and the block is routed again globally and in
+    # detail, as the first route did.
+    set route_failure ""
+    if {[catch {detailed_route -output_drc $reports/eco_drc_$round.rpt -droute_end_iter $detail_route_iterations -verbose 1} message]} {
+        set route_failure "stopped: $message"
+    } elseif {[set left [route_violations $reports/eco_drc_$round.rpt]] > 0} {
+        set route_failure "$left violations left"
+    }
+    if {$route_failure ne ""} {
+        puts "eco: round $round, the incremental route $route_failure; every signal net is routed again"
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        pin_access
+        global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_eco_full_$round.rpt -verbose
+        detailed_route -output_drc $reports/eco_drc_full_$round.rpt -droute_end_iter $detail_route_iterations -verbose 1
+        set left [route_violations $reports/eco_drc_full_$round.rpt]
+        if {$left > 0} {
+            error "eco: round $round, $left routing violations left after the full route"
+        }
+    }
     check_antennas -report_file $reports/eco_antennas.txt
     # The routed state is kept, so that a failure below can restart from it by hand.
     write_db $flow_build/5_4_eco_routed.odb
@@ -220,9 +249,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     check_placement -verbose
     global_connect
 
-    # Extraction rewrites every wire in its own order, which drops the router's patches and
-    # leaves ends without extension (25,565 V1 enclosure errors), so the database is written
-    # before it.
+    # The routed round is written before its extraction, so that the last round's database
+    # is the stage's output.
     write_db $::env(OUTPUT_ODB)
     extract_routed $flow_build/5_4_eco.spef
     lassign [report_figures "round $round, routed"] worst_setup worst_hold electrical

@@ -14,6 +14,9 @@ set port_clock_buffer BUFx6f_ASAP7_75t_L
 set port_buffer_delay 25.0
 set port_wire_factor 3.0e-3
 set port_tap_distance 60.0
+set port_tap_far 160.0
+set port_far_trials 6
+set port_far_input_slew 120.0
 set port_clock_rounds 6
 
 set port_inputs {}
@@ -459,6 +462,79 @@ if {[dict size $direct_trials]} {
     }
     estimate_parasitics -placement
 }
+
+# FAR TAPS
+# A free group still outside the window behind its buffer, at the best tap in reach, tries the
+# taps up to port_tap_far away whose modelled arrival lies nearest the mean, each measured
+# after an estimate of the wires, and keeps the one nearest the mean whose registers' clock
+# pins stay within port_clock_direct_slew and whose buffer input, at the end of the long
+# wire, stays within port_far_input_slew (sign-off's clock slew limit reads registers' clock
+# pins; the buffer's input is held to the Liberty limits). In closure run E's tree the two
+# registers of llr_valid and llr_sos stayed 34.8 ps late at SS this way: every tap within
+# port_tap_distance of them was a far end of a trunk net.
+set latencies [clock_latencies]
+set mean_slow [mean_latency $latencies ss]
+set far_moves 0
+dict for {name group} $port_groups {
+    if {[dict get $group input] ne "A" || [dict get $group tap] eq "" || ![string match port_clock_* $name]} {
+        continue
+    }
+    set buffer [dict get $group buffer]
+    set input [$buffer findITerm A]
+    set measure {{registers buffer} {
+        set latencies [clock_latencies]
+        set mean [mean_latency $latencies ss]
+        set slow 0.0
+        set slew 0.0
+        foreach pin $registers {
+            set slow [expr {$slow + [dict get $latencies $pin ss]}]
+            set slew [expr {max($slew, [get_property [get_pins $pin] slew_max])}]
+        }
+        set input_slew [get_property [get_pins [$buffer getName]/A] slew_max]
+        return [list [expr {$slow / [llength $registers] - $mean}] $slew $input_slew]
+    }}
+    lassign [apply $measure [dict get $group registers] $buffer] offset slew input_slew
+    if {abs($offset) <= $port_clock_window} {
+        continue
+    }
+    set candidates {}
+    foreach tap $port_taps {
+        lassign $tap net pin points
+        set distance [distance_to $points [dict get $group x] [dict get $group y]]
+        if {$distance <= $port_tap_distance || $distance > $port_tap_far || $net eq [dict get $group tap]} {
+            continue
+        }
+        set estimate [expr {[tap_arrival $pin ss] + [dict get $group offset] + $port_wire_factor * $distance * $distance - $mean_slow}]
+        lappend candidates [list [expr {abs($estimate)}] $net $pin $distance]
+    }
+    set best [list [expr {abs($offset)}] [dict get $group tap] [dict get $group tap_pin] [dict get $group distance] $offset $slew $input_slew]
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$port_far_trials - 1}]] {
+        lassign $candidate estimate net pin distance
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        lassign [apply $measure [dict get $group registers] $buffer] trial_offset trial_slew trial_input_slew
+        puts [format "port_clocks: group %s on %s (%.1f um): %+.1f ps from the mean at SS, clock slew %.1f ps, buffer input %.1f ps" \
+            $name [$net getName] $distance $trial_offset $trial_slew $trial_input_slew]
+        if {abs($trial_offset) < [lindex $best 0] && $trial_slew <= $port_clock_direct_slew
+                && $trial_input_slew <= $port_far_input_slew} {
+            set best [list [expr {abs($trial_offset)}] $net $pin $distance $trial_offset $trial_slew $trial_input_slew]
+        }
+    }
+    lassign $best error net pin distance best_offset best_slew best_input_slew
+    $input disconnect
+    $input connect $net
+    if {$net ne [dict get $group tap]} {
+        incr far_moves
+    }
+    dict set port_groups $name tap $net
+    dict set port_groups $name tap_pin $pin
+    dict set port_groups $name distance $distance
+    estimate_parasitics -placement
+    puts [format "port_clocks: group %s keeps %s: %+.1f ps from the mean at SS (%+.1f before), clock slew %.1f ps, buffer input %.1f ps" \
+        $name [$net getName] $best_offset $offset $best_slew $best_input_slew]
+}
+puts "port_clocks: $far_moves groups moved to a tap beyond $port_tap_distance um"
 
 # REPORT
 set latencies [clock_latencies]

@@ -663,6 +663,7 @@ next run is compared with run E. That run repeated every other verdict:
 The own checks of ``make signoff`` passed 12 of 12, ``check-views`` (944 s) and the damaged
 copy of ``check-views-bad`` among them. The views were built but are not committed, since the
 run does not sign off.
+
 An ECO that keeps the router's wires
 ------------------------------------
 
@@ -715,3 +716,70 @@ full run has been through it, and the DRC and LVS of its result are judged only 
 sign-off. Its first try stopped after routing, because the gap fill of its second pass over
 the same database met names that the first had used; from a fresh routed database each name
 is used once.
+
+Changes for run F
+-----------------
+
+Two changes follow from run E, each tried first on run E's own databases with a copy of the
+scripts in a scratch folder.
+
+**A far tap for a late port group** (``flow/port_clocks.tcl``, 99d19c4). A free group that is
+still outside the 15 ps window behind its buffer now tries the six taps up to 160 um away
+whose modelled arrival lies nearest the mean. Each is measured after a new estimate of the
+wires, and the group keeps the one nearest the mean whose registers' clock pins stay within
+45 ps at SS and whose buffer input, at the end of the long wire, stays within 120 ps at SS
+(sign-off's 60 ps limit reads registers' clock pins at TT; the buffer's input is held to
+Liberty's 320 ps). Stage ``macro_clocks`` on run E's ``4_1_clock_tree.odb``, four threads:
+
+.. code-block:: text
+
+   port_clocks: group port_clock_clknet_leaf_22_clk_regs on clknet_1_0_0_clk_regs (146.1 um): -11.8 ps from the mean at SS, clock slew 13.2 ps, buffer input 108.8 ps
+   port_clocks: group port_clock_clknet_leaf_22_clk_regs on clknet_1_1_0_clk_regs (132.6 um): -18.1 ps from the mean at SS, clock slew 12.7 ps, buffer input 98.6 ps
+   port_clocks: group port_clock_clknet_leaf_22_clk_regs on clknet_2_2_0_clk_regs (133.2 um): +58.3 ps from the mean at SS, clock slew 16.6 ps, buffer input 196.4 ps
+   port_clocks: group port_clock_clknet_leaf_22_clk_regs on delaynet_7_clk (159.0 um): -58.3 ps from the mean at SS, clock slew 13.6 ps, buffer input 117.2 ps
+   port_clocks: group port_clock_clknet_leaf_22_clk_regs on clknet_0_clk_regs (108.9 um): -66.2 ps from the mean at SS, clock slew 11.1 ps, buffer input 66.6 ps
+   port_clocks: group port_clock_clknet_leaf_22_clk_regs keeps clknet_1_0_0_clk_regs: -11.8 ps from the mean at SS (+34.8 before), clock slew 13.2 ps, buffer input 108.8 ps
+   port_clocks: port registers at most 23.0 ps from the mean at SS, 21.0 ps at FF
+
+The ``llr_valid`` and ``llr_sos`` registers move from 34.8 ps late to 11.8 ps early, and the
+worst port register from 34.8 to 23.0 ps at SS (25.3 to 21.0 ps at FF), with 25.8 ps of the
+48.8 ps limit left for routing (run E's routing added 13.3 ps). The sixth trial's line is not
+shown; none of the six beat ``clknet_1_0_0_clk_regs``.
+
+**The ECO that keeps the router's wires becomes the flow's ECO** (``flow/eco.tcl`` and
+``flow/extract_child.tcl``, 3d6c06b). Should the incremental detailed route stop or leave a
+violation, the round takes out every signal wire and routes the block again globally and in
+detail, as the old stage did, and stops with an error if violations remain after that. The
+stage on run E's ``5_3_detail_route.odb``, six threads:
+
+.. list-table:: The new ECO on run E's routed database (ps)
+   :header-rows: 1
+
+   * - figure
+     - before repair
+     - round 1, after repair
+     - round 1, after its route
+   * - setup at SS
+     - +9.8
+     - +9.8
+     - +9.9
+   * - hold at SS, TT, FF
+     - +3.8, +3.1, -0.2
+     - +12.6, +17.4, +12.0
+     - +9.9, +13.4, +4.6
+   * - slew, capacitance, fanout violations
+     - 0
+     - 0
+     - 0
+
+It changed 73 cells, took the wires out of 68 nets and routed them in one incremental pass
+(14, 11, then 0 violations); the stage took 2,479 s and 21.1 GB, against 7,200 s for run E's
+two rounds. The first round meets the stage's targets (setup 5 ps, hold 3 ps), so there is
+no second. Its route lost 7.4 ps of hold at FF, more than the 0.5 ps of the first trial,
+which started from a database that had been through a repair already; the nets of the new
+hold buffers are estimated from placement during repair, and this is the likely cause, not
+yet confirmed by a probe. Sign-off's own extraction has agreed with the flow's to 0.1 ps, so
+a run that ends the ECO like this should read about +4.6 ps at FF.
+
+Run F is one ``make setup && make signoff`` from a clean clone of 99d19c4, beside the lock,
+at eight threads.

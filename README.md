@@ -15,9 +15,11 @@ and DRC among them, with setup +15.2 ps at SS and hold +8.8 ps at SS and +10.3 p
 ended SIGNOFF FAIL on two: `clocks`, because the port clock step had put two port registers
 (`llr_valid`, `llr_sos`) straight on a trunk net, where their clock pins read 120 ps at TT
 against 60; and `record`, because its cell area and wire length moved more than 2% from
-pass G's recorded figures. The port step now keeps a group on a tap's net only within a
-clock slew bound (this commit), and `runs/signoff.csv` holds run E's figures. No run has been
-through that change.
+pass G's recorded figures. Since run E the port step keeps a group on a tap's net only
+within a clock slew bound and finds a far, early tap for a group that stays late; the routed
+ECO keeps the router's wires and routes only the nets that it touched; and
+`runs/signoff.csv` holds run E's figures. Closure run F, of commit 99d19c4, is the first run
+through those changes.
 
 The RTL is **frozen** at commit fb998ef: the bench, mutants and coverage pass on it, and no
 closure run called for an RTL change. A later RTL change needs a reason from a report, a
@@ -71,7 +73,8 @@ Closed:
   scan, placement, clock trees with split long leaves, the memories' and port registers'
   clocks placed by measured arrival, scan chains ordered by clock leaf after the tree, repair,
   shift-mode hold repair, routing, fill, the routed ECO (repair at SS, TT and FF on the
-  extracted wires and a new route, in up to two rounds, each mode reported after it), final
+  extracted wires, a new route of the touched nets, in up to two rounds, each mode reported
+  after it), final
   database, netlist, DEF, SPEF per corner, GDS.
 - Hand-off views built inside `make signoff`: LEF abstract, Liberty at SS, TT and FF (one
   session each, no port drivers), netlists with and without supplies, SPEF per corner, SDC
@@ -83,20 +86,19 @@ Closed:
 
 Open:
 
-- Sign-off: one clean `make signoff` of this commit beside the locked limits. On this machine
-  it takes about five hours at eight threads (run E: global route 1,924 s, detailed route
-  2,901 s, ECO 7,200 s), so it is to start first in a session.
+- Sign-off: one clean `make signoff` beside the locked limits that passes. Run E took about
+  4 h 40 min at eight threads (global route 1,924 s, detailed route 2,901 s, ECO 7,200 s);
+  the new ECO took 2,479 s on run E's routed database.
 - Clock slew at register clock pins: run E's two misses (120 ps against 60 at TT) came from
   the port step's move of a group straight onto a trunk net. The step now checks the slew
-  (at most 45 ps at SS from the placement estimate) before it keeps such a move. On run E's
-  tree that leaves the group behind its buffer at +34.8 ps from the mean at SS at placement,
-  and routing added up to 13.3 ps in run E against the 48.8 ps limit: port skew is at risk
-  again until the two registers get a tap that is both early and near. Not yet through a run.
-- The ECO routes every wire again, clock nets included, which moved hold at FF by -15.8 ps in
-  run E's first round, so it needed a second round (7,200 s for both). A variant that extracts
-  in a session of its own and routes only the touched nets again kept hold within 0.5 ps and
-  routed in 16 minutes on a trial database (`runs/closure.rst`, "An ECO that keeps the
-  router's wires"); it is not yet the flow's ECO.
+  (at most 45 ps at SS from the placement estimate) before it keeps such a move, and a group
+  that stays late behind its buffer tries taps up to 160 um away, measured. On run E's tree
+  that moves `llr_valid` and `llr_sos` from +34.8 to -11.8 ps from the mean at SS, and the
+  worst port register to 23.0 ps of the 48.8 ps limit at placement (`runs/closure.rst`,
+  "Changes for run F"). Not yet judged by sign-off.
+- The ECO now extracts in a session of its own and routes only the nets that its repair
+  touched. On run E's routed database it changed 73 cells in one round and its route moved
+  hold at FF from +12.0 to +4.6 ps; the cause of that 7.4 ps is not yet probed.
 - Hold buffers behind the memories' read data (4,895): each memory leads the registers that
   feed it by 55 ps at FF (DR-9 asks 40), but its read data is captured 75 to 170 ps later on
   gated trees. A tap chosen from both sides' slack would remove most of them and needs DR-9's

@@ -717,6 +717,64 @@ sign-off. Its first try stopped after routing, because the gap fill of its secon
 the same database met names that the first had used; from a fresh routed database each name
 is used once.
 
+Hold buffers in run E
+---------------------
+
+``scripts/hold_census.tcl`` (the recipe of ``make hold-census``, four threads) on run E's
+final database and FF SPEF, beside the figures of the table above:
+
+.. list-table:: Hold buffers by endpoint class, FF, 0.1 toggles a cycle
+   :header-rows: 1
+
+   * - class
+     - pass G
+     - run B
+     - run E
+     - area run E (um2)
+     - power run E (uW)
+   * - scan inputs
+     - 4,745
+     - 1,243
+     - 1,214
+     - 88.5
+     - 129.9
+   * - memory inputs
+     - 0
+     - 0
+     - 0
+     - 0.0
+     - 0.0
+   * - memory read data
+     - 4,965
+     - 4,895
+     - 2,969
+     - 216.4
+     - 328.9
+   * - ports
+     - 948
+     - 948
+     - 733
+     - 53.4
+     - 77.3
+   * - functional logic
+     - 228
+     - 269
+     - 180
+     - 13.1
+     - 21.6
+   * - total
+     - 10,886
+     - 7,355
+     - 5,096
+     - 371.5
+     - 557.7
+
+The design reads 139.2 mW at FF with this activity, of which the hold buffers are 0.40%.
+Memory read data is still the largest class: run E's memory clocks, placed by the macro step
+with the lead that DR-9 asks, came nearer their capturing registers than run B's, and 1,926
+of those buffers went. The class is not yet reduced at its cause (a tap chosen from both
+sides' slack).
+
 Changes for run F
 -----------------
 

@@ -55,7 +55,7 @@ typical views only and is an estimate.
 | withdrawn fakeram7_64x256 | none | none in the netlists, databases and the GDS | run B, `make check-withdrawn` |
 | macros | 24 | 16 fakeram7_128x64, 8 fakeregfile_32x46 | run B |
 | clock slew at register clock pins | 60 ps at TT | **missed**: 120.0 ps at 2 of 8,191 pins (`llr_valid`, `llr_sos`, straight on a trunk net) | run E |
-| cells | planned 100,000 | 96,406 at synthesis; cell area 13,378 um2 in run E (3,203 hold buffers after the tree, 136 in the ECO); run B's census 7,355 hold buffers (10,886 in pass G) | run E, run B `make hold-census` |
+| cells | planned 100,000 | 96,406 at synthesis; cell area 13,378 um2 in run E (3,203 hold buffers after the tree, 136 in the ECO); 5,096 hold buffers in run E's census (run B 7,355, pass G 10,886) | run E, `make hold-census` recipe |
 | latency, first bin in to first LLR out | at most 96 cycles | 75 contiguous, 77 worst legal | run B (bench) |
 | throughput | 3.76 bins per cycle | 3.7682 | run B (bench) |
 | bench, coverage, mutants | 90% lines and branches | bench passes on RTL and netlist; coverage and mutants pass | run B |
@@ -99,7 +99,7 @@ Open:
 - The ECO now extracts in a session of its own and routes only the nets that its repair
   touched. On run E's routed database it changed 73 cells in one round and its route moved
   hold at FF from +12.0 to +4.6 ps; the cause of that 7.4 ps is not yet probed.
-- Hold buffers behind the memories' read data (4,895): each memory leads the registers that
+- Hold buffers behind the memories' read data (run E 2,969, run B 4,895): each memory leads the registers that
   feed it by 55 ps at FF (DR-9 asks 40), but its read data is captured 75 to 170 ps later on
   gated trees. A tap chosen from both sides' slack would remove most of them and needs DR-9's
   rule revisited (`runs/closure.rst`).

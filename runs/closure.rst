@@ -770,10 +770,10 @@ final database and FF SPEF, beside the figures of the table above:
      - 557.7
 
 The design reads 139.2 mW at FF with this activity, of which the hold buffers are 0.40%.
-Memory read data is still the largest class: run E's memory clocks, placed by the macro step
-with the lead that DR-9 asks, came nearer their capturing registers than run B's, and 1,926
-of those buffers went. The class is not yet reduced at its cause (a tap chosen from both
-sides' slack).
+Memory read data is still the largest class, with 1,926 fewer buffers than in run B. The
+macro clock step changed between the two runs (root branches for memories short of the
+lead), which is the likely reason; no probe has compared the two runs' read paths. The class
+is not yet reduced at its cause (a tap chosen from both sides' slack).
 
 Changes for run F
 -----------------

@@ -841,3 +841,93 @@ a run that ends the ECO like this should read about +4.6 ps at FF.
 
 Run F is one ``make setup && make signoff`` from a clean clone of 99d19c4, beside the lock,
 at eight threads.
+
+Closure run F
+-------------
+
+One ``make setup && make signoff`` from a clean clone of commit 99d19c4 beside the locked
+limits, at eight threads, started with an empty build folder: every stage from synthesis to
+the views, the sign-off run and the own checks, nothing carried from another run or run by
+hand. It started at 11:30 and gave its verdict 3 h 45 min later (run E: about 4 h 40 min).
+Its verdict is **SIGNOFF PASS**, with the lock and record checks applied.
+
+.. list-table:: Closure run F by stage
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - floorplan to detailed placement
+     - 1,107 s (global placement 704 s)
+     - as run E
+   * - clock tree, memory and port clocks
+     - 109 s, 967 s
+     - as the trial on run E's tree ("Changes for run F"): ``llr_valid`` and ``llr_sos`` on
+       ``clknet_1_0_0_clk_regs`` at -11.8 ps; port registers at most 23.0 ps from the mean at
+       SS, 21.0 ps at FF
+   * - repair after the tree, shift hold
+     - 363 s, 81 s
+     - 3,215 and 11 hold buffers; setup +10.3 ps at SS, hold +5.0 ps at FF
+   * - global route
+     - 2,331 s
+     - no overflow; setup +9.6 ps at SS, hold +14.8 ps at FF (estimated)
+   * - detailed route
+     - 2,805 s
+     - 0 violations, 17.2 GB
+   * - ECO, before repair (extracted)
+     -
+     - setup +12.9 ps at SS; hold +7.3 ps at SS, +6.9 at TT, +3.5 at FF; 0 slew,
+       capacitance or fanout violations
+   * - ECO round 1 (the only one)
+     - 1,943 s (run E: 7,200 s)
+     - 36 hold buffers and 3 others, 39 cells changed, wires of 38 nets routed again; after
+       its route setup +12.9 ps at SS, hold +11.3 ps at SS, +16.3 at TT, +12.0 at FF, 0
+       electrical violations
+   * - final, GDS, views
+     - final 308 s
+     -
+   * - sign-off run
+     - 1,652 s
+     - SIGNOFF PASS
+
+The ECO's route kept every figure that its repair reached (hold at FF +12.0 ps after the
+repair and after the route); the 7.4 ps lost on run E's database in the trial did not recur.
+The flow's figures after the ECO equal sign-off's to 0.1 ps, as in pass G.
+
+The sign-off run (``signoff`` 1.6d, its own extraction), its lines:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 1110 s
+   PASS  record       17 of 17 items passed, 0 s
+   port_skew/func/SS/clk: 0.031852 ns (at most 0.048828), gen_lane[3].u_lane/u_llr/gen_slot_q[1].gen_slot_i[0].u_distance/sum[2]$_DFF_P_/CLK at 0.5045, mean 0.4726; 0 of 229 port registers over
+   slew/func/TT: 29.122 ps (at most 60), u_write_queue/gen_entry[0].word[69]$_DFF_P_/CLK; 0 of 8191 pins over
+   SIGNOFF PASS dmap: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``rebuilt`` was not applicable because no view was committed yet; ``frozen``, ``antenna``,
+``levels`` and ``faults`` are not applicable to this block (no frozen layout, no antenna rules
+in the kit, no hardened sub-block, no fault listed).
+
+.. code-block:: text
+
+   worst paths, run F (scripts/path_excerpt.py on the sign-off reports)
+   func SS setup  12.9  gen_lane[1].u_lane/u_estimator/upper_i[0] -> gen_lane[1].u_lane/u_estimator/r3_i[10]
+                  18.5  gen_lane[1].u_lane/u_estimator/upper_i[2] -> gen_lane[1].u_lane/u_estimator/p3_i[12]
+                  21.6  gen_lane[1].u_lane/u_estimator/upper_i[0] -> gen_lane[1].u_lane/u_estimator/r3_i[12]
+   func SS hold   11.3  gen_lane[0].u_lane/u_estimator/gen_table[2].u_table_ram/u_macro -> gen_lane[0].u_lane/u_estimator/centroids[95]
+                  11.6  gen_lane[0].u_lane/u_estimator/gen_table[2].u_table_ram/u_macro -> gen_lane[0].u_lane/u_estimator/centroids[78]
+                  11.7  gen_lane[0].u_lane/u_estimator/gen_table[2].u_table_ram/u_macro -> gen_lane[0].u_lane/u_estimator/centroids[89]
+   func FF setup 268.5  bin_valid -> u_schedule/slot[5] (and two more from bin_valid)
+   func FF hold   12.0  gen_lane[0].u_lane/u_llr/llr_tone[4] -> gen_lane[2].u_lane/u_llr/gen_slot_q[0].gen_slot_i[0].u_distance/sum_exponent[2]
+                  12.1  gen_lane[2].u_lane/u_estimator/centroids[50] -> gen_lane[2].u_lane/u_estimator/centroids[57]
+                  12.2  u_table_writer/bit_loading[123] -> gen_lane[1].u_lane/u_llr/difference_i[51]
+   shift SS setup 447.9, shift FF setup 678.7 (u_write_queue/gen_entry[2].word[64] -> u_write_queue/_1344_);
+   shift hold as func at SS and FF
+
+Figures of the run (sign-off's ``report.json``): setup +12.9 ps at SS; hold +11.3 ps at SS,
++16.3 ps at TT, +12.0 ps at FF, in func and shift; shift setup +447.9 ps; port registers of
+``clk`` at most 31.9 ps from the mean at SS (48.8 allowed; run E 37.0); clock slew at most
+29.1 ps at TT (60 allowed); cell area 13,397 um2; wire length 519,685 um; 103,132 placed
+cells; static IR drop 1.36%; power 168.2 mW at TT on the workload (memory power from Liberty:
+an estimate).
+

@@ -172,3 +172,14 @@ router's checker after detailed routing.
      - 0 (sign-off drc and lvs pass)
      - 13,378
      - ``closure.rst``
+   * - closure run F
+     - 99d19c4, ``make signoff`` from a clean clone
+     - everything; **SIGNOFF PASS** (29 passed, lock and record applied); own checks as listed
+       in ``closure.rst``
+     - +12.9 (func SS)
+     - 0.0
+     - +11.3 (SS), +12.0 (FF)
+     - 0
+     - 0 (sign-off drc and lvs pass)
+     - 13,397
+     - ``closure.rst``

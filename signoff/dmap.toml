@@ -112,3 +112,25 @@ input_pct = [0.0, 40.0]
 name = ["scan_out*"]
 modes = ["func"]
 output_pct = [0.0, 40.0]
+
+# Hand-off views committed under views/ (make commit-views, from closure run F) must equal
+# what the flow builds again from the same commit.
+[[rebuilt]]
+committed = "views/dmap.lef"
+built = "build/views/dmap.lef"
+
+[[rebuilt]]
+committed = "views/dmap_ss.lib"
+built = "build/views/dmap_ss.lib"
+
+[[rebuilt]]
+committed = "views/dmap_tt.lib"
+built = "build/views/dmap_tt.lib"
+
+[[rebuilt]]
+committed = "views/dmap_ff.lib"
+built = "build/views/dmap_ff.lib"
+
+[[rebuilt]]
+committed = "views/dmap_pins.csv"
+built = "build/views/dmap_pins.csv"

@@ -9,17 +9,11 @@ the reorder buffers on eight fakeregfile_32x46, in ASAP7.
 
 ![routed layout](runs/routed.png)
 
-The block is **not signed off**. Closure run E (`runs/closure.rst`), one clean
-`make signoff` of commit 92c66e2 beside the locked limits, passed 27 sign-off checks, LVS
-and DRC among them, with setup +15.2 ps at SS and hold +8.8 ps at SS and +10.3 ps at FF, and
-ended SIGNOFF FAIL on two: `clocks`, because the port clock step had put two port registers
-(`llr_valid`, `llr_sos`) straight on a trunk net, where their clock pins read 120 ps at TT
-against 60; and `record`, because its cell area and wire length moved more than 2% from
-pass G's recorded figures. Since run E the port step keeps a group on a tap's net only
-within a clock slew bound and finds a far, early tap for a group that stays late; the routed
-ECO keeps the router's wires and routes only the nets that it touched; and
-`runs/signoff.csv` holds run E's figures. Closure run F, of commit 99d19c4, is the first run
-through those changes.
+The block is **signed off**: closure run F (`runs/closure.rst`), one clean `make signoff` of
+commit 99d19c4 beside the locked limits at eight threads, ended **SIGNOFF PASS** (29 checks
+passed; `frozen`, `antenna`, `rebuilt`, `levels` and `faults` not applicable), with the lock
+and record checks applied. Release 1.0 is not yet made: its `--release` run, one clean
+`make signoff` of the commit that holds the committed views, has not run (see "Open").
 
 The RTL is **frozen** at commit fb998ef: the bench, mutants and coverage pass on it, and no
 closure run called for an RTL change. A later RTL change needs a reason from a report, a
@@ -30,36 +24,37 @@ Every flow stage runs with eight threads, pinned in the `Makefile` (a command-li
 
 ## Targets and results
 
-Figures come from closure run E of `runs/closure.rst`: one clean `make signoff` of commit
-92c66e2 and `signoff run` with the locked limits beside it; rows marked run B come from the
-record of closure run B where run E's were not yet read out. The design is flat, so the
-sign-off command's flat timing is the block's own timing. Memory timing rests on the macros'
-typical views only and is an estimate.
+Figures come from closure run F of `runs/closure.rst`: one clean `make signoff` of commit
+99d19c4 and `signoff run` with the locked limits beside it, read from the sign-off run's
+`report.json` and its check lines; rows marked run B come from the record of closure run B
+where run F did not measure the figure again. The design is flat, so the sign-off command's
+flat timing is the block's own timing. Memory timing rests on the macros' typical views only
+and is an estimate.
 
 | target | limit | result | from |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, OCV, 30 ps uncertainty | 976.5625 ps | met: setup +15.2 ps in func at SS, +448.5 ps in shift | run E |
-| hold at FF, 8 ps uncertainty | 0 ps | met: +10.3 ps at FF, +8.8 ps at SS, in func and shift | run E |
-| fabric clock 400 MHz, 75 ps uncertainty | 2.5 ns | met in both modes | run B |
-| modes | func, shift | both timed at SS, TT and FF with extracted parasitics | run B |
-| full scan, clock gating | 16 chains | 8,191 scan flip-flops, 15 chains of 519-520 in clk, 1 of 394 in hclk, ordered by clock leaf, all shifting in simulation; 49 clock gates | run B, `make check-scan` |
-| bins input delay (west) | 440 ps | constrained at the mean clock arrival; met: clk port registers at most 37.0 ps from it at SS, 48.8 allowed | run E |
-| LLR output delay (east) | 490 ps | met | run B |
-| AHB input and output delay (south) | 1.0 ns | met | run B |
-| outline | about 1.6:1 | 254.7 x 159.3 um, 1.599; die 40,577 um2 against the 40,600 goal | run B |
-| starting utilization | 52% | 51.9% of the core less the keep-out | run B |
+| core clock at SS 0.63 V 100 C, OCV, 30 ps uncertainty | 976.5625 ps | met: setup +12.9 ps in func at SS, +447.9 ps in shift | run F |
+| hold, 8 ps uncertainty | 0 ps | met: +11.3 ps at SS, +16.3 ps at TT, +12.0 ps at FF, in func and shift | run F |
+| fabric clock 400 MHz, 75 ps uncertainty | 2.5 ns | met in both modes (sign-off `slack` over both clocks) | run F |
+| modes | func, shift | both timed at SS, TT and FF with extracted parasitics | run F |
+| full scan, clock gating | 16 chains | 8,191 scan flip-flops, 15 chains of 519-520 in clk, 1 of 394 in hclk, ordered by clock leaf, all shifting in simulation; 49 clock gates | run F `make check-scan`, run B gates |
+| bins input delay (west) | 440 ps | constrained at the mean clock arrival; met: clk port registers at most 31.9 ps from it at SS, 48.8 allowed | run F |
+| LLR output delay (east) | 490 ps | met | run F |
+| AHB input and output delay (south) | 1.0 ns | met | run F |
+| outline | about 1.6:1 | 254.7 x 159.3 um, 1.599; die 40,577 um2 against the 40,600 goal | run F |
+| starting utilization | 52% | 51.9% of the core less the keep-out; 50.8% of the core with macros at sign-off | run B, run F |
 | north-east keep-out | about 10% | no cell, row or M1-M7 shape in it | run B, `make check-floorplan-final` |
-| signal layers, power layers | M1-M7, M8/M9 | signals on M2-M7, supply pins on M9; sign-off `drc`, `lvs` and `routing` pass | run E |
-| static IR drop | 2% per rail | met (sign-off `ir`) | run E |
-| SLVT share | at most 28% | met | run B, `make check-slvt` |
-| withdrawn fakeram7_64x256 | none | none in the netlists, databases and the GDS | run B, `make check-withdrawn` |
-| macros | 24 | 16 fakeram7_128x64, 8 fakeregfile_32x46 | run B |
-| clock slew at register clock pins | 60 ps at TT | **missed**: 120.0 ps at 2 of 8,191 pins (`llr_valid`, `llr_sos`, straight on a trunk net) | run E |
-| cells | planned 100,000 | 96,406 at synthesis; cell area 13,378 um2 in run E (3,203 hold buffers after the tree, 136 in the ECO); 5,096 hold buffers in run E's census (run B 7,355, pass G 10,886) | run E, `make hold-census` recipe |
-| latency, first bin in to first LLR out | at most 96 cycles | 75 contiguous, 77 worst legal | run B (bench) |
-| throughput | 3.76 bins per cycle | 3.7682 | run B (bench) |
-| bench, coverage, mutants | 90% lines and branches | bench passes on RTL and netlist; coverage and mutants pass | run B |
-| power | none set | 168.1 mW at TT on the workload (estimate: memory power from Liberty) | run E |
+| signal layers, power layers | M1-M7, M8/M9 | signals on M2-M7, supply pins on M9; sign-off `drc`, `lvs` and `routing` pass | run F |
+| static IR drop | 2% per rail | met: 1.36% (sign-off `ir`) | run F |
+| SLVT share | at most 28% | met | run F `make check-slvt` |
+| withdrawn fakeram7_64x256 | none | none in the netlists, databases and the GDS | run F `make check-withdrawn` |
+| macros | 24 | 16 fakeram7_128x64, 8 fakeregfile_32x46 | run F |
+| clock slew at register clock pins | 60 ps at TT | met: at most 29.1 ps | run F |
+| cells | planned 100,000 | 96,406 at synthesis, 103,132 placed; cell area 13,397 um2 (3,215 hold buffers after the tree, 11 for shift, 36 in the ECO); 5,096 hold buffers in run E's census (run B 7,355, pass G 10,886) | run F, run E `make hold-census` recipe |
+| latency, first bin in to first LLR out | at most 96 cycles | 75 contiguous, 77 worst legal | run F (sign-off `bench`) |
+| throughput | 3.76 bins per cycle | 3.7682 | run F (sign-off `bench`) |
+| bench, coverage, mutants | 90% lines and branches | bench passes on RTL and netlist; lines 100%, branches 99.5%, mutants 100% | run F |
+| power | none set | 168.2 mW at TT on the workload (estimate: memory power from Liberty) | run F |
 
 ## What is closed and what is open
 
@@ -74,43 +69,32 @@ Closed:
   clocks placed by measured arrival, scan chains ordered by clock leaf after the tree, repair,
   shift-mode hold repair, routing, fill, the routed ECO (repair at SS, TT and FF on the
   extracted wires, a new route of the touched nets, in up to two rounds, each mode reported
-  after it), final
-  database, netlist, DEF, SPEF per corner, GDS.
+  after it), final database, netlist, DEF, SPEF per corner, GDS.
+- Closure: SIGNOFF PASS from one clean `make signoff` (run F), with the flow's figures after
+  the ECO equal to sign-off's to 0.1 ps.
 - Hand-off views built inside `make signoff`: LEF abstract, Liberty at SS, TT and FF (one
   session each, no port drivers), netlists with and without supplies, SPEF per corner, SDC
   per mode, pin order. `make check-views` compares the LEF with the DEF and the Liberty models
-  with flat timing at SS and FF, and fails on a damaged copy.
+  with flat timing at SS and FF, and fails on a damaged copy. The abstract, the three models
+  and the pin order of run F are committed in `views/` and named under `[[rebuilt]]`.
 - Own checks: scan shift through every chain, four-state reset simulation, SLVT share,
   withdrawn-shape search, outline, keep-out (cells, rows and M1-M7 shapes), pins, macros and
   the views; each fails on its bad input.
 
 Open:
 
-- Sign-off: one clean `make signoff` beside the locked limits that passes. Run E took about
-  4 h 40 min at eight threads (global route 1,924 s, detailed route 2,901 s, ECO 7,200 s);
-  the new ECO took 2,479 s on run E's routed database.
-- Clock slew at register clock pins: run E's two misses (120 ps against 60 at TT) came from
-  the port step's move of a group straight onto a trunk net. The step now checks the slew
-  (at most 45 ps at SS from the placement estimate) before it keeps such a move, and a group
-  that stays late behind its buffer tries taps up to 160 um away, measured. On run E's tree
-  that moves `llr_valid` and `llr_sos` from +34.8 to -11.8 ps from the mean at SS, and the
-  worst port register to 23.0 ps of the 48.8 ps limit at placement (`runs/closure.rst`,
-  "Changes for run F"). Not yet judged by sign-off.
-- The ECO now extracts in a session of its own and routes only the nets that its repair
-  touched. On run E's routed database it changed 73 cells in one round and its route moved
-  hold at FF from +12.0 to +4.6 ps; the cause of that 7.4 ps is not yet probed.
-- Hold buffers behind the memories' read data (run E 2,969, run B 4,895): each memory leads the registers that
-  feed it by 55 ps at FF (DR-9 asks 40), but its read data is captured 75 to 170 ps later on
-  gated trees. A tap chosen from both sides' slack would remove most of them and needs DR-9's
-  rule revisited (`runs/closure.rst`).
+- Release 1.0: the `--release` run, one clean `make signoff` of the commit that holds the
+  committed views with `signoff run signoff/dmap.toml --release` in it, which also proves the
+  committed views equal to the rebuilt ones (`rebuilt`). It takes about 4 h on this machine and
+  has not run. Until then no commit is named release 1.0.
+- Hold buffers behind the memories' read data (run E 2,969, run B 4,895): each memory leads
+  the registers that feed it by 55 ps at FF (DR-9 asks 40), but its read data is captured 75
+  to 170 ps later on gated trees. A tap chosen from both sides' slack would remove most of
+  them and needs DR-9's rule revisited (`runs/closure.rst`).
 - The leaf step still buffers four clock gates. Pass H's misses came from the ECO, not from
   that step (`runs/closure.rst`), so keeping the gates off it is open again.
-- Release 1.0: the views are built and checked inside `make signoff` (run B: `check-views`
-  and its bad copy passed, 12 of 12 own checks). The LEF and Liberty views now name their
-  generator in their first line, and `make commit-views` copies the abstract, the three
-  timing models and the pin order to `views/`. They are to be committed, with their
-  `[[rebuilt]]` entries in `signoff/dmap.toml`, from the first run that signs off, and the
-  `--release` run is then a clean `make signoff` of that commit. Neither has been done.
+- The ECO trial on run E's routed database lost 7.4 ps of hold at FF in its route; run F's
+  ECO lost none. The cause is not probed.
 - The weighted distances in their exact shared-term form, the first area-recovery job after
   release 1.0 (`doc/spec.rst`, "Size").
 - The FEC decoder's LLR sign convention must be confirmed by its owner

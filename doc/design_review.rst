@@ -86,10 +86,11 @@ First review
      - minor
      - At least 40 ps at FF (about 70 ps at SS), each macro on its own buffer from the
        free-running tree, hold judged at SS and FF.
-     - ``flow/macro_clocks.tcl``. In closure run E the memory clock step left three
+     - ``flow/macro_clocks.tcl``. In closure runs E and F the memory clock step left three
        output-buffer memories at 35.7 to 37.6 ps of lead at FF, and after the port clock
-       step none is under 40 ps (``reports/macro_clocks.txt`` and the stage's log); sign-off
-       hold passes at every corner, worst +8.8 ps at SS (``runs/closure.rst``). Pass F's
+       step none is under 40 ps (``reports/macro_clocks.txt`` and the stage's log); in run F,
+       which signed off, sign-off hold passes at every corner, worst +11.3 ps at SS
+       (``runs/closure.rst``). Pass F's
        routed run listed +57.3 ps at a memory pin at FF (``runs/full_pass.rst``).
    * - DR-10
      - With every AHB input registered first, a byte write gets OKAY before it is decoded.

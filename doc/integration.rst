@@ -4,10 +4,10 @@ Integration notes
 These notes are for the chip team that places four ``dmap`` blocks, one per wavelength.
 Port behaviour is in ``interface.rst`` and the design in ``spec.rst``.
 
-Figures marked *(closure run E)* were measured on closure run E's routed database (commit
-92c66e2, ``runs/closure.rst``) with ``make views``, ``make check-views`` and
-``make integration-tables``; run E did not sign off. They will be measured again on the
-database that signs off, and every such figure is to be refreshed then.
+Figures marked *(closure run F)* were measured on closure run F's routed database (commit
+99d19c4, ``runs/closure.rst``), the run that signed off, with ``make views``,
+``make check-views`` and the TT session and table script of ``make integration-tables``.
+The views committed in ``views/`` are that run's.
 
 Hand-off views
 --------------
@@ -81,7 +81,7 @@ Clocks
 - The block's trees start at its clock pins. The models carry each tree's insertion delay as
   clock tree arcs, which ``report_clock_latency -include_internal_latency`` shows at the top.
 
-.. list-table:: Insertion delay from the clock pin, rising edge, in ps *(closure run E)*
+.. list-table:: Insertion delay from the clock pin, rising edge, in ps *(closure run F)*
    :header-rows: 1
 
    * - clock
@@ -92,25 +92,25 @@ Clocks
      - FF earliest
      - FF latest
    * - ``clk``
-     - 160.4
-     - 450.3
-     - 127.4
-     - 347.8
-     - 107.4
-     - 295.8
+     - 163.3
+     - 448.4
+     - 129.8
+     - 344.8
+     - 109.6
+     - 291.5
    * - ``hclk``
-     - 112.9
+     - 112.7
      - 160.6
-     - 87.2
-     - 123.9
-     - 72.7
-     - 104.1
+     - 87.0
+     - 123.8
+     - 72.5
+     - 104.0
 
 The earliest ``clk`` sinks are the memories' clock pins, which are clocked ahead of their
 registers on purpose (``spec.rst``, "Clocks"). The spread is therefore no skew between
 registers. The figures count from an ideal edge at the pin. The constraints' BUFx2 on the
-clock ports is not in them; it would add 90.7 ps to ``clk`` and 49.6 ps to ``hclk`` at SS
-*(closure run E)*.
+clock ports is not in them; it would add 89.9 ps to ``clk`` and 49.8 ps to ``hclk`` at SS
+*(closure run F)*.
 
 Port timing
 -----------
@@ -122,7 +122,7 @@ and clock-to-output the arrival after the edge at a load of 5 fF. A negative set
 data may arrive after the edge at the pin, since the tree delays the capturing registers.
 Each figure is the worst over the interface's ports.
 
-.. list-table:: Input requirements at the pin in ps *(closure run E)*
+.. list-table:: Input requirements at the pin in ps *(closure run F)*
    :header-rows: 1
 
    * - interface
@@ -133,36 +133,36 @@ Each figure is the worst over the interface's ports.
      - FF hold
    * - ``bin_*``
      - ``clk``
-     - -19.7
-     - 262.0
-     - -61.2
-     - 190.3
+     - -20.5
+     - 262.6
+     - -62.8
+     - 187.7
    * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``
      - ``hclk``
-     - 174.5
-     - 64.5
-     - 77.1
-     - 49.6
+     - 177.3
+     - 64.7
+     - 78.9
+     - 49.7
    * - ``hresetn``
      - ``hclk``
-     - 241.9
-     - 52.1
-     - 120.8
-     - 42.4
+     - 248.1
+     - 48.7
+     - 125.2
+     - 40.8
    * - ``scan_in[14:0]``
      - ``clk``
-     - -165.0
-     - 255.4
-     - -135.2
-     - 182.7
+     - -156.0
+     - 258.5
+     - -134.3
+     - 179.9
    * - ``scan_in[15]``
      - ``hclk``
-     - 0.2
-     - 63.1
-     - 9.0
-     - 24.7
+     - -1.1
+     - 64.5
+     - 7.7
+     - 26.0
 
-.. list-table:: Clock-to-output at 5 fF in ps *(closure run E)*
+.. list-table:: Clock-to-output at 5 fF in ps *(closure run F)*
    :header-rows: 1
 
    * - interface
@@ -173,28 +173,28 @@ Each figure is the worst over the interface's ports.
      - FF earliest
    * - ``llr_*``
      - ``clk``
-     - 606.2
-     - 508.8
-     - 374.7
-     - 317.8
+     - 602.1
+     - 493.5
+     - 370.3
+     - 308.1
    * - ``hreadyout``, ``hresp``, ``hrdata``
      - ``hclk``
-     - 369.1
-     - 225.8
-     - 210.1
-     - 134.9
+     - 374.5
+     - 226.4
+     - 212.6
+     - 135.6
    * - ``scan_out[14:0]``
      - ``clk``
-     - 702.1
-     - 464.0
-     - 452.5
-     - 284.6
+     - 723.6
+     - 465.8
+     - 471.5
+     - 283.7
    * - ``scan_out[15]``
      - ``hclk``
-     - 318.0
-     - 296.7
-     - 191.4
-     - 180.3
+     - 315.0
+     - 294.1
+     - 188.4
+     - 177.7
 
 The hold requirements of ``bin_*`` and of the ``clk`` scan inputs, about 260 ps at SS, are the
 tree's insertion delay. A top that clocks the block's ``clk`` pin ahead of its own FFT output
@@ -215,12 +215,12 @@ and derates aside. The port drivers are left out as well (``flow/timing_views.tc
 a top drives the pins itself and the driver would otherwise be counted into every arc.
 
 - The models have no OCV, so a top must derate the arcs or keep the margin. With the block's
-  own 5% derates, setup grows by up to 34.5 ps at SS and 20.9 ps at FF, hold by up to
-  32.3 ps and 20.6 ps, and the latest clock-to-output by up to 35.1 ps and 22.6 ps
-  *(closure run E)*.
-- The models carry one clock-to-output per arc, the latest. The earliest is up to 40.3 ps
-  earlier at SS and 21.3 ps at FF, and up to 64.8 ps and 40.2 ps with the derates
-  *(closure run E)*. A top's hold at the registers that receive ``llr_*``, ``hrdata`` and
+  own 5% derates, setup grows by up to 34.7 ps at SS and 21.0 ps at FF, hold by up to
+  32.7 ps and 20.5 ps, and the latest clock-to-output by up to 36.2 ps and 23.6 ps
+  *(closure run F)*.
+- The models carry one clock-to-output per arc, the latest. The earliest is up to 40.1 ps
+  earlier at SS and 21.2 ps at FF, and up to 64.7 ps and 40.2 ps with the derates
+  *(closure run F)*. A top's hold at the registers that receive ``llr_*``, ``hrdata`` and
   ``scan_out`` must allow for that.
 - ``rst_n`` is asynchronous. Its arcs stand for the block's own bound of one core period on
   its way to the two reset synchronisers, turned into setup arcs against ``clk`` and
@@ -233,8 +233,8 @@ a top drives the pins itself and the driver would otherwise be counted into ever
 
 ``make check-views`` compares the models, read at a one-instance top, with flat timing of the
 block's netlist and parasitics under the same conditions. Setup, hold and insertion delay
-agree to 0.001 ps and the latest clock-to-output to 0.307 ps at SS and FF
-*(closure run E)*. The tolerance is 2 ps. The model reads its output table at the top's load
+agree to 0.001 ps and the latest clock-to-output to 0.306 ps at SS and FF
+*(closure run F)*. The tolerance is 2 ps. The model reads its output table at the top's load
 without the block's short wire to the pin, and that gives the small difference on outputs.
 
 Constraints
@@ -280,7 +280,7 @@ Test
 
 - Scan has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 shift on
   ``clk`` and hold 519 or 520 flip-flops each, and chain 15 shifts on ``hclk`` with 394
-  *(closure run E)*. No chain crosses clocks, so there are no lock-up latches.
+  *(closure run F)*. No chain crosses clocks, so there are no lock-up latches.
 - The ASAP7 scan flip-flop has only QN, so the chains invert. The pattern tool traces the
   inversions from the netlist.
 - Modes: ``func`` with ``scan_en`` and ``test_mode`` low; shift with both high and both clocks
@@ -292,7 +292,7 @@ Test
 Abstract
 --------
 
-.. list-table:: Outline *(closure run E)*
+.. list-table:: Outline *(closure run F)*
    :header-rows: 1
 
    * - item
@@ -325,7 +325,7 @@ Power
 - The block's supply pins are the top straps of its own grid: 12 ``VSS`` and 12 ``VDD``
   straps on M9, vertical, 1.6 um wide, from y = 1.071 to 158.229 um, in pairs 2.0 um apart
   with a pair every 22.407 um. The first ``VSS`` strap starts at x = 1.52 um
-  *(closure run E)*.
+  *(closure run F)*.
 - Inside, M8 runs horizontal straps of 1.6 um at a 7.2 um pitch under M9, and M7, M6 and M5
   carry the current down to the rails and the memories. The block expects the chip's grid to
   meet every M9 strap from above (V9 from Pad) or with M9 straps laid exactly over them. The

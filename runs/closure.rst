@@ -931,3 +931,19 @@ Figures of the run (sign-off's ``report.json``): setup +12.9 ps at SS; hold +11.
 cells; static IR drop 1.36%; power 168.2 mW at TT on the workload (memory power from Liberty:
 an estimate).
 
+
+The own checks of ``make signoff`` passed 12 of 12 (``check-views`` 1,025 s and
+``check-views-bad`` 806 s among them), and the run's exit status was 0:
+
+.. code-block:: text
+
+   own checks: 12 of 12 pass
+   SIGNOFF PASS dmap: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A second sign-off run of the same build with ``--record`` (``build/signoff-record``)
+repeated the verdict and wrote run F's figures to ``runs/signoff.csv``
+(``SIGNOFF PASS dmap: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record``). The abstract, the three timing models and the pin order of run F are committed in
+``views/`` and named under ``[[rebuilt]]``; ``signoff run --only rebuilt`` on run F's build
+from commit dbd0cd5 passed 5 of 5. The ``--release`` run, a clean ``make signoff`` of the
+commit that holds them, has not run.

@@ -70,8 +70,9 @@ Closed:
   shift-mode hold repair, routing, fill, the routed ECO (repair at SS, TT and FF on the
   extracted wires, a new route of the touched nets, in up to two rounds, each mode reported
   after it), final database, netlist, DEF, SPEF per corner, GDS.
-- Closure: SIGNOFF PASS from one clean `make signoff` (run F), with the flow's figures after
-  the ECO equal to sign-off's to 0.1 ps.
+- Closure: SIGNOFF PASS from one clean `make signoff` (run F), own checks 12 of 12, with the
+  flow's figures after the ECO equal to sign-off's to 0.1 ps; `runs/signoff.csv` holds its
+  figures.
 - Hand-off views built inside `make signoff`: LEF abstract, Liberty at SS, TT and FF (one
   session each, no port drivers), netlists with and without supplies, SPEF per corner, SDC
   per mode, pin order. `make check-views` compares the LEF with the DEF and the Liberty models

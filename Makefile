@@ -384,7 +384,13 @@ OWN_CHECKS = check-floorplan-final check-floorplan-bad check-scan check-scan-bad
 .PHONY: signoff own-checks check-floorplan-final
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, to be committed.
+# SIGNOFF_ARGS=--release applies the release bars (no open item may remain); 'make release'
+# is that run: one 'make signoff' from a clean checkout, with --release on the sign-off run.
 SIGNOFF_ARGS ?=
+
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_ARGS=--release
 
 # The views are built first, because the sign-off run compares the committed ones with them.
 signoff: $(FLOW_BUILD)/6_final.gds $(VIEW_FILES) $(VIEWS)/dmap_pins.csv

@@ -374,6 +374,43 @@ hold-census: $(HOLD_ODB) $(HOLD_SPEF)
 	INPUT_ODB=$(HOLD_ODB) SPEF_FILE=$(HOLD_SPEF) CORNERS=ff \
 		openroad -exit -no_init -no_splash -threads $(HOLD_THREADS) scripts/hold_census.tcl
 
+# TRIAL: MEMORY CLOCK DELAY
+# Not a flow stage. scripts/memory_delay_trial.tcl delays each memory's clock where its read
+# data misses hold at SS and its inputs keep hold at FF, on a copy of a run's database after
+# the memory clock step; the repair after the tree, shift hold and global routing then run on
+# it in build/trial, and the hold census counts the buffers (runs/closure.rst).
+TRIAL = build/trial
+TRIAL_ODB ?= $(FLOW_BUILD)/4_2_macro_clocks.odb
+trial_stage = mkdir -p $(TRIAL)/logs $(TRIAL)/reports && FLOW_BUILD=$(TRIAL) INPUT_ODB=$(1) OUTPUT_ODB=$(2) $(5) \
+	/usr/bin/time -f "$(3): %e s elapsed, %M kB" openroad -exit -no_init -threads $(NUM_CORES) \
+	-log $(TRIAL)/logs/$(3).log $(4)
+trial_census = FLOW_BUILD=$(TRIAL) INPUT_ODB=$(1) CORNERS=ss openroad -exit -no_init -no_splash \
+	-threads $(NUM_CORES) scripts/hold_census.tcl > $(2).log 2>&1 && sed -n '/^hold_census:/,$$p' $(2).log > $(2) \
+	&& cat $(2)
+
+.PHONY: memory-delay-trial memory-delay-trial-route
+memory-delay-trial: $(TRIAL)/census_cts_repair.txt
+memory-delay-trial-route: $(TRIAL)/census_global_route.txt
+
+$(TRIAL)/4_2_memory_delay.odb: $(TRIAL_ODB) scripts/memory_delay_trial.tcl
+	$(call trial_stage,$<,$@,memory_delay,scripts/memory_delay_trial.tcl,CORNERS="ss ff" \
+		IN_MARGIN=40 OUT_MARGIN=15 DELAY_CELL=BUFx2_ASAP7_75t_L STEP_FF=9)
+
+$(TRIAL)/4_3_cts_repair.odb: $(TRIAL)/4_2_memory_delay.odb flow/cts_repair.tcl
+	$(call trial_stage,$<,$@,cts_repair,flow/cts_repair.tcl)
+
+$(TRIAL)/census_cts_repair.txt: $(TRIAL)/4_3_cts_repair.odb scripts/hold_census.tcl
+	$(call trial_census,$<,$@)
+
+$(TRIAL)/4_4_shift_hold.odb: $(TRIAL)/4_3_cts_repair.odb flow/shift_hold.tcl
+	$(call trial_stage,$<,$@,shift_hold,flow/shift_hold.tcl)
+
+$(TRIAL)/5_1_global_route.odb: $(TRIAL)/4_4_shift_hold.odb flow/global_route.tcl
+	$(call trial_stage,$<,$@,global_route,flow/global_route.tcl)
+
+$(TRIAL)/census_global_route.txt: $(TRIAL)/5_1_global_route.odb scripts/hold_census.tcl
+	$(call trial_census,$<,$@)
+
 # SIGN-OFF
 # The sign-off command judges the final layout, then the project's own checks run, each one
 # whatever the others gave. Both verdicts are printed, and either failing fails the target.

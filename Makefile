@@ -390,7 +390,7 @@ trial_census = FLOW_BUILD=$(TRIAL) INPUT_ODB=$(1) CORNERS=ss openroad -exit -no_
 
 .PHONY: memory-delay-trial memory-delay-trial-route
 memory-delay-trial: $(TRIAL)/census_cts_repair.txt
-memory-delay-trial-route: $(TRIAL)/census_global_route.txt
+memory-delay-trial-route: $(TRIAL)/census_cts_repair.txt $(TRIAL)/census_global_route.txt
 
 $(TRIAL)/4_2_memory_delay.odb: $(TRIAL_ODB) scripts/memory_delay_trial.tcl
 	$(call trial_stage,$<,$@,memory_delay,scripts/memory_delay_trial.tcl,CORNERS="ss ff" \

@@ -947,3 +947,79 @@ record``). The abstract, the three timing models and the pin order of run F are 
 ``views/`` and named under ``[[rebuilt]]``; ``signoff run --only rebuilt`` on run F's build
 from commit dbd0cd5 passed 5 of 5. The ``--release`` run, a clean ``make signoff`` of the
 commit that holds them, has not run.
+
+Memory clock delay: a trial on run F's databases
+------------------------------------------------
+
+Memory read data was the largest class of hold buffers in every run (run E's census: 2,969
+of 5,096). The memory clock step sets each memory 40 to 80 ps ahead of the registers that
+drive its inputs, so that its 50 ps input hold is met without buffers, but its read data is
+captured by lane registers on gated trees, and with the memories' single typical view the
+read paths bind at SS. The trial asks how many of those buffers go away if each memory is
+placed from the slack on both sides instead of from its lead alone.
+
+``scripts/memory_delay_trial.tcl`` (``make memory-delay-trial-route``, commit a1520ce) reads
+a database after the memory clock step with SS and FF loaded and the wires estimated from
+placement. Each memory keeps the tap that the step chose; where its read data has less than
+15 ps of hold slack at SS and its inputs more than 40 ps at FF, BUFx2 buffers in series
+ahead of its clock buffer delay it, and a memory whose inputs fall under 40 ps loses some
+again. It measures every memory before each round of edits, since an edited net loses its
+estimated wires. The repair after the tree, shift hold and global routing of the flow then
+run unchanged on the result in ``build/trial``, and the hold census counts the buffers at
+SS with estimated wires. Input: run F's ``4_2_macro_clocks.odb``; eight threads.
+
+- Before the trial, the worst read-data hold slack at SS ranged from -104.6 ps (lane 2,
+  table 0) to +68.3 ps, while the inputs of the same memories kept 41.6 to 132.1 ps at FF.
+- The trial settled in three rounds with 58 delay buffers in front of 18 memories (1 to 8
+  each; the four output-buffer memories and two tables needed none). Afterwards every memory
+  keeps at least 40.9 ps of input hold at FF and at least 5.7 ps of read-data hold at SS (15
+  ps or more at 21 of the 24); read setup at SS stays at 255.9 ps or more. The clocks of the
+  memories now arrive 188 to 223 ps after the edge at FF, against 149 to 206 before.
+
+.. list-table:: Hold buffers, run F against the trial on its database (census at SS, estimated wires)
+   :header-rows: 1
+
+   * - class
+     - run F, after the tree
+     - trial, after the tree
+     - run F, after global route
+     - trial, after global route
+   * - scan inputs
+     - 549
+     - 549
+     - 1,190
+     - 1,134
+   * - memory read data
+     - 1,969
+     - 0
+     - 3,295
+     - 306
+   * - ports
+     - 677
+     - 676
+     - 733
+     - 748
+   * - functional logic
+     - 20
+     - 19
+     - 101
+     - 51
+   * - total
+     - 3,215
+     - 1,244
+     - 5,319
+     - 2,239
+
+Run F's columns are the census of its own ``4_3_cts_repair.odb`` and ``5_1_global_route.odb``
+under the same conditions. The 11 shift-mode buffers are in both. At global route the trial
+kept the flow's figures: setup +10.3 ps at SS (run F +9.6), hold +14.3 ps at FF (run F
++14.8), no overflow, 671,829 um of global wire (run F 676,914). It replaces 3,080 hold
+buffers with 58 clock buffers.
+
+The trial has not been routed, extracted or signed off, and it is not in the flow or in
+release 1.0. Taking it into the flow means changing the rule of the specification's
+"Clocks" section and of DR-9 from a lead of at least 40 ps at FF to an input hold slack of at
+least 40 ps at FF, measured as here, and a full closure run; the lead itself falls to as
+little as 4 ps at FF (lane 2, table 0: clock at 221.4 ps, its launching registers at 225.6).
+How much of the 40 ps the routed, extracted block keeps at the memory inputs was not
+measured.

@@ -183,3 +183,13 @@ router's checker after detailed routing.
      - 0 (sign-off drc and lvs pass)
      - 13,397
      - ``closure.rst``
+   * - memory clock delay trial on run F's ``4_2_macro_clocks.odb``
+     - a1520ce, ``make memory-delay-trial-route``
+     - global route (not in the flow)
+     - +10.3 (func SS, estimated)
+     - 0.0
+     - +14.3 (FF, estimated)
+     - 0
+     -
+     -
+     - ``closure.rst``

@@ -90,8 +90,12 @@ Open:
   has not run. Until then no commit is named release 1.0.
 - Hold buffers behind the memories' read data (run E 2,969, run B 4,895): each memory leads
   the registers that feed it by 55 ps at FF (DR-9 asks 40), but its read data is captured 75
-  to 170 ps later on gated trees. A tap chosen from both sides' slack would remove most of
-  them and needs DR-9's rule revisited (`runs/closure.rst`).
+  to 170 ps later on gated trees. A trial on run F's databases (`make
+  memory-delay-trial-route`, `runs/closure.rst`) delayed 18 memories' clocks by 58 buffers in
+  all, keeping 40 ps of input hold at FF: at global route it needed 2,239 hold buffers
+  against run F's 5,319 (read data 306 against 3,295), with setup and hold as in run F. It is
+  not routed or signed off, and it needs DR-9's rule changed from a lead to an input hold
+  slack; it is not in release 1.0.
 - The leaf step still buffers four clock gates. Pass H's misses came from the ECO, not from
   that step (`runs/closure.rst`), so keeping the gates off it is open again.
 - The ECO trial on run E's routed database lost 7.4 ps of hold at FF in its route; run F's
@@ -137,6 +141,8 @@ make gds            # final database, netlist, DEF, SPEF per corner, GDS
 make views pins     # abstract, Liberty, SPEF, netlists, SDC and the pin order in build/views
 make hold-census    # hold buffers of the final database by the class of pin they serve
 make signoff        # everything from a clean checkout, the views, the sign-off run and the own checks
+make release        # make signoff with the release bars (signoff run ... --release)
+make memory-delay-trial-route   # the memory clock delay trial on a run's database (not in the flow)
 bash .ci/run        # what CI runs on every landing
 ```
 

@@ -834,9 +834,8 @@ It changed 73 cells, took the wires out of 68 nets and routed them in one increm
 (14, 11, then 0 violations); the stage took 2,479 s and 21.1 GB, against 7,200 s for run E's
 two rounds. The first round meets the stage's targets (setup 5 ps, hold 3 ps), so there is
 no second. Its route lost 7.4 ps of hold at FF, more than the 0.5 ps of the first trial,
-which started from a database that had been through a repair already; the nets of the new
-hold buffers are estimated from placement during repair, and this is the likely cause, not
-yet confirmed by a probe. Sign-off's own extraction has agreed with the flow's to 0.1 ps, so
+which started from a database that had been through a repair already. The cause is found
+below ("The ECO trial's hold loss"). Sign-off's own extraction has agreed with the flow's to 0.1 ps, so
 a run that ends the ECO like this should read about +4.6 ps at FF.
 
 Run F is one ``make setup && make signoff`` from a clean clone of 99d19c4, beside the lock,
@@ -1023,3 +1022,30 @@ least 40 ps at FF, measured as here, and a full closure run; the lead itself fal
 little as 4 ps at FF (lane 2, table 0: clock at 221.4 ps, its launching registers at 225.6).
 How much of the 40 ps the routed, extracted block keeps at the memory inputs was not
 measured.
+
+The ECO trial's hold loss
+-------------------------
+
+The ECO trial on run E's routed database ("Changes for run F") read +12.0 ps of hold at FF
+after its repair and +4.6 ps after its route. Its worst path after the route is a shift
+hop with no cell on it, ``u_in_reorder/loading_y[9]`` QN to
+``gen_lane[0].u_lane/u_llr/class_q[4]`` SI. ``report_checks -fields {cap slew fanout}`` at
+FF on run E's ``5_3_detail_route.odb`` with the ECO's first extraction, and on the trial's
+``5_4_eco.odb`` with its last one:
+
+.. code-block:: text
+
+   before the ECO   loading_y[9]/QN  load 10.22 fF  slew 59.5 ps  delay 47.72 ps  SI at 314.00 ps
+   after its route  loading_y[9]/QN  load  4.11 fF  slew 28.9 ps  delay 36.18 ps  SI at 301.70 ps
+
+The clocks of both flip-flops moved by less than 0.7 ps. The flip-flop's QN net had two
+loads, the SI beside it and an inverter 57 um away. The repair put hold buffer
+``u_in_reorder/hold18585`` 15 um from the driver, ahead of the inverter, so the net lost its
+long branch and the flip-flop became 11.5 ps faster, which the direct SI hop lost as hold
+slack. During the repair the net keeps the parasitics read from the extraction, those of the
+long net, so the repair judged the hop with the old load; only the route and the new
+extraction show the faster driver. Any hold buffer that splits a net on which another
+branch is a short hold path can do this. Run F's ECO lost nothing this way (hold at FF
++12.0 ps after its repair and after its route). A remedy is to estimate the split nets again before the ECO's last hold check, or to
+judge hold after the ECO's route and repair once more; neither is in the flow.
+

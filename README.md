@@ -98,8 +98,11 @@ Open:
   slack; it is not in release 1.0.
 - The leaf step still buffers four clock gates. Pass H's misses came from the ECO, not from
   that step (`runs/closure.rst`), so keeping the gates off it is open again.
-- The ECO trial on run E's routed database lost 7.4 ps of hold at FF in its route; run F's
-  ECO lost none. The cause is not probed.
+- The ECO judges hold on a net that a new hold buffer splits with the net's old extracted
+  load: on run E's database a buffer took the long branch off a flip-flop's output, the
+  flip-flop became 11.5 ps faster after the route, and a direct shift hop beside it lost
+  7.4 ps at FF (`runs/closure.rst`). Run F's ECO met no such case. The flow does not yet
+  estimate split nets again before its last hold check.
 - The weighted distances in their exact shared-term form, the first area-recovery job after
   release 1.0 (`doc/spec.rst`, "Size").
 - The FEC decoder's LLR sign convention must be confirmed by its owner

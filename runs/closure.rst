@@ -1042,10 +1042,11 @@ The clocks of both flip-flops moved by less than 0.7 ps. The flip-flop's QN net 
 loads, the SI beside it and an inverter 57 um away. The repair put hold buffer
 ``u_in_reorder/hold18585`` 15 um from the driver, ahead of the inverter, so the net lost its
 long branch and the flip-flop became 11.5 ps faster, which the direct SI hop lost as hold
-slack. During the repair the net keeps the parasitics read from the extraction, those of the
-long net, so the repair judged the hop with the old load; only the route and the new
-extraction show the faster driver. Any hold buffer that splits a net on which another
-branch is a short hold path can do this. Run F's ECO lost nothing this way (hold at FF
-+12.0 ps after its repair and after its route). A remedy is to estimate the split nets again before the ECO's last hold check, or to
-judge hold after the ECO's route and repair once more; neither is in the flow.
+slack. The repair read at least +12.0 ps on this hop, which fits a net that keeps the
+parasitics of its extraction, those of the long net, until the route and the new extraction;
+the load during the repair itself was not read, so this step is inferred. Any hold buffer
+that splits a net on which another branch is a short hold path can do this. Run F's ECO
+lost nothing this way (hold at FF +12.0 ps after its repair and after its route). A remedy
+is to estimate the split nets again before the ECO's last hold check, or to judge hold
+after the ECO's route and repair once more; neither is in the flow.
 

@@ -7,7 +7,11 @@ Port behaviour is in ``interface.rst`` and the design in ``spec.rst``.
 Figures marked *(closure run F)* were measured on closure run F's routed database (commit
 99d19c4, ``runs/closure.rst``), the run that signed off, with ``make views``,
 ``make check-views`` and the TT session and table script of ``make integration-tables``.
-The views committed in ``views/`` are that run's.
+The views committed in ``views/`` are that run's. Release 1.0 is commit 0f7a4d1: its release
+run, one clean ``make release`` (``make signoff`` with ``signoff run --release``), built the
+same databases and views again, passed sign-off under the release bars with the committed
+views proven equal to the rebuilt ones, and gave the same figures (``runs/closure.rst``,
+"Release run").
 
 Hand-off views
 --------------

@@ -183,6 +183,17 @@ router's checker after detailed routing.
      - 0 (sign-off drc and lvs pass)
      - 13,397
      - ``closure.rst``
+   * - release run (release 1.0)
+     - 0f7a4d1, ``make release`` from a clean clone
+     - everything; **SIGNOFF PASS** with ``--release`` (30 passed, ``rebuilt`` 5 of 5); own
+       checks 12 of 12; databases, views and figures equal run F's
+     - +12.9 (func SS)
+     - 0.0
+     - +11.3 (SS), +12.0 (FF)
+     - 0
+     - 0 (sign-off drc and lvs pass)
+     - 13,397
+     - ``closure.rst``
    * - memory clock delay trial on run F's ``4_2_macro_clocks.odb``
      - a1520ce, ``make memory-delay-trial-route``
      - global route (not in the flow)

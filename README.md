@@ -9,11 +9,17 @@ the reorder buffers on eight fakeregfile_32x46, in ASAP7.
 
 ![routed layout](runs/routed.png)
 
-The block is **signed off**: closure run F (`runs/closure.rst`), one clean `make signoff` of
-commit 99d19c4 beside the locked limits at eight threads, ended **SIGNOFF PASS** (29 checks
-passed; `frozen`, `antenna`, `rebuilt`, `levels` and `faults` not applicable), with the lock
-and record checks applied. Release 1.0 is not yet made: its `--release` run, one clean
-`make signoff` of the commit that holds the committed views, has not run (see "Open").
+**Release 1.0 is commit 0f7a4d1.** Its release run (`runs/closure.rst`, "Release run"),
+one `make setup && make release` from a clean clone of that commit beside the locked limits
+at eight threads, built every stage and every view and ended **SIGNOFF PASS** under the
+release bars (`signoff run signoff/dmap.toml --release`: 30 checks passed, `rebuilt` among
+them; `frozen`, `antenna`, `levels` and `faults` not applicable), with the own checks 12 of 12
+(`make check-views` among them). Its figures equal those of closure run F (commit 99d19c4),
+which signed off first: all 94 figures of the sign-off report agree but for the RTL
+simulation's run time, and the rebuilt abstract and timing models equal the committed ones
+byte for byte. Commits after 0f7a4d1 add records, documents and a trial (a script and two
+make targets that the flow does not run); none changes a flow stage, the RTL, the
+constraints or the views.
 
 The RTL is **frozen** at commit fb998ef: the bench, mutants and coverage pass on it, and no
 closure run called for an RTL change. A later RTL change needs a reason from a report, a
@@ -27,7 +33,8 @@ Every flow stage runs with eight threads, pinned in the `Makefile` (a command-li
 Figures come from closure run F of `runs/closure.rst`: one clean `make signoff` of commit
 99d19c4 and `signoff run` with the locked limits beside it, read from the sign-off run's
 `report.json` and its check lines; rows marked run B come from the record of closure run B
-where run F did not measure the figure again. The design is flat, so the sign-off command's
+where run F did not measure the figure again. The release run of commit 0f7a4d1 (release
+1.0) gave the same figures. The design is flat, so the sign-off command's
 flat timing is the block's own timing. Memory timing rests on the macros' typical views only
 and is an estimate.
 
@@ -73,6 +80,9 @@ Closed:
 - Closure: SIGNOFF PASS from one clean `make signoff` (run F), own checks 12 of 12, with the
   flow's figures after the ECO equal to sign-off's to 0.1 ps; `runs/signoff.csv` holds its
   figures.
+- Release 1.0 (commit 0f7a4d1): SIGNOFF PASS with `--release` from one clean `make release`,
+  which rebuilt run F's databases and views exactly and proved the committed views equal
+  (`rebuilt` 5 of 5); own checks 12 of 12.
 - Hand-off views built inside `make signoff`: LEF abstract, Liberty at SS, TT and FF (one
   session each, no port drivers), netlists with and without supplies, SPEF per corner, SDC
   per mode, pin order. `make check-views` compares the LEF with the DEF and the Liberty models
@@ -84,10 +94,6 @@ Closed:
 
 Open:
 
-- Release 1.0: the `--release` run, one clean `make signoff` of the commit that holds the
-  committed views with `signoff run signoff/dmap.toml --release` in it, which also proves the
-  committed views equal to the rebuilt ones (`rebuilt`). It takes about 4 h on this machine and
-  has not run. Until then no commit is named release 1.0.
 - Hold buffers behind the memories' read data (run E 2,969, run B 4,895): each memory leads
   the registers that feed it by 55 ps at FF (DR-9 asks 40), but its read data is captured 75
   to 170 ps later on gated trees. A trial on run F's databases (`make
@@ -98,8 +104,8 @@ Open:
   slack; it is not in release 1.0.
 - The leaf step still buffers four clock gates. Pass H's misses came from the ECO, not from
   that step (`runs/closure.rst`), so keeping the gates off it is open again.
-- The ECO judges hold on a net that a new hold buffer splits with the net's old extracted
-  load: on run E's database a buffer took the long branch off a flip-flop's output, the
+- The ECO's repair seems to judge hold on a net that a new hold buffer splits with the net's
+  old extracted load (inferred; the load during the repair was not read): on run E's database a buffer took the long branch off a flip-flop's output, the
   flip-flop became 11.5 ps faster after the route, and a direct shift hop beside it lost
   7.4 ps at FF (`runs/closure.rst`). Run F's ECO met no such case. The flow does not yet
   estimate split nets again before its last hold check.
@@ -158,4 +164,5 @@ The test command is `bash .ci/run`. It runs the kit set-up, the model's self-che
 reset simulation, the flow through global placement with its checks, `signoff run --early`
 on the placed database, the floorplan, SLVT and withdrawn-shape checks with their bad
 inputs, and ends with a line `N passed, N failed`. From a clean clone of 84cdf84 it passed
-all 14 steps (916 s of step time) on 8 threads, at low priority beside a flow run.
+all 14 steps (916 s of step time) on 8 threads, at low priority beside a flow run; on the
+landing of commit 98c8193 it passed in 1,407 s.

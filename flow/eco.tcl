@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source flow/load.tcl
+source flow/port_references.tcl
 
 set reports $flow_build/reports
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -125,8 +126,9 @@ proc estimate_new_nets {masters} {
 # TARGETS
 # Repair keeps a margin over the targets, because the new route moves every wire a little.
 # In pass G the first route after repair lost 12 ps of hold at FF, against a repair margin
-# of 12 ps, while the flow's extraction and sign-off's agreed to 0.1 ps.
-set eco_setup_margin 8
+# of 12 ps, while the flow's extraction and sign-off's agreed to 0.1 ps. Setup is sized up
+# to 16 ps, above the +12.9 ps that release 1.0 signed off with (run G came out at +12.7).
+set eco_setup_margin 16
 set eco_hold_margin 12
 set eco_setup_target 5
 set eco_hold_target 3
@@ -134,6 +136,7 @@ set eco_rounds 2
 set eco_hold_passes 3
 
 extract_routed $flow_build/5_4_eco_routed.spef
+align_port_references
 report_figures "before repair"
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {

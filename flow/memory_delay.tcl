@@ -10,6 +10,16 @@ set_wire_rc -clock -layer $clock_estimate_layer
 estimate_parasitics -placement
 
 set reports $flow_build/reports
+
+# ROUTING ALLOWANCE
+# The stage judges with placement estimates. Routed, a memory's input hold at FF moved from
+# -18.2 to +14.6 ps against them in run G: lane 2's first table went from 43.9 to 25.7 ps,
+# because the estimate makes the long register tree that launches its inputs 21.5 ps slower
+# than routed and the memory's own short clock path only 13.1 ps slower. Delay is therefore
+# added or kept only while the estimate leaves the rule plus this allowance; the stage still
+# fails only under the rule itself.
+set memory_route_allowance 20
+set memory_input_target [expr {$memory_input_hold + $memory_route_allowance}]
 set delay_master [[ord::get_db] findMaster $memory_delay_buffer]
 if {$delay_master eq "NULL"} {
     puts "memory_delay: FAIL, no cell $memory_delay_buffer"
@@ -64,7 +74,7 @@ foreach cell [get_cells -filter "ref_name =~ fake*" *] {
         exit 1
     }
     set buffer [[[$clock_iterm getNet] getFirstOutput] getInst]
-    dict set memories [get_full_name $cell] [dict create cell $cell buffer $buffer chain {}]
+    dict set memories [get_full_name $cell] [dict create cell $cell buffer $buffer chain {} capped 0]
 }
 if {[dict size $memories] == 0} {
     puts "memory_delay: FAIL, no memories"
@@ -87,11 +97,15 @@ for {set round 1} {$round <= $memory_delay_rounds} {incr round} {
         puts [format "memory_delay: round %d %s: %d buffers, inputs %.1f ps at FF, read data %.1f ps at SS and %.1f at FF, read setup %.1f at SS, clock %.1f at FF" \
             $round $name $count $in_ff $read_ss $read_ff $setup_ss $arrival]
         set add 0
-        if {$in_ff < $memory_input_hold && $count > 0} {
-            set add [expr {-min($count, int(ceil(($memory_input_hold - $in_ff) / $memory_delay_step)))}]
-        } elseif {$read_ss < $memory_read_hold && $in_ff - $memory_delay_step >= $memory_input_hold} {
+        # A memory that lost a buffer gets none back, since a buffer's delay with its wires can
+        # exceed the step and the two branches would then take turns.
+        if {$in_ff < $memory_input_target && $count > 0} {
+            set add [expr {-min($count, int(ceil(($memory_input_target - $in_ff) / $memory_delay_step)))}]
+            dict set memories $name capped 1
+        } elseif {$read_ss < $memory_read_hold && $in_ff - $memory_delay_step >= $memory_input_target
+                  && ![dict get $memory capped]} {
             # The buffer's delay grows about 1.6 times from FF to SS.
-            set add [expr {max(1, min(int(($in_ff - $memory_input_hold) / $memory_delay_step), \
+            set add [expr {max(1, min(int(($in_ff - $memory_input_target) / $memory_delay_step), \
                 int(ceil(($memory_read_hold - $read_ss) / (1.6 * $memory_delay_step)))))}]
         }
         if {$add == 0} {

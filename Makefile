@@ -503,12 +503,18 @@ distance-forms:
 	CURDIR=$(CURDIR) DONT_USE="$(SYNTH_DONT_USE)" bash scripts/distance_forms.sh
 
 # TRIAL: LANE REGIONS
-# Not a flow stage. Regions per lane on a copy of the scan-flop database, then global placement;
-# runs/release_1_1.rst records that the placer stops on them.
+# Not a flow stage. One region per lane beside its table column on the scan-flop database, then
+# global placement, its timing estimate, each lane's spread and a picture.
 .PHONY: lane-regions-trial
 REGION_TYPE ?= INCLUSIVE
-lane-regions-trial: $(FLOW_BUILD)/2_5_scan_flops.odb
-	mkdir -p build/trial_regions
-	-INPUT_ODB=$< REGION_TYPE=$(REGION_TYPE) openroad -exit -no_init -threads $(NUM_CORES) \
-		scripts/lane_regions_trial.tcl > build/trial_regions/$(REGION_TYPE).log 2>&1
-	grep -E 'lane_regions_trial:|GPL-001[4-9]|GPL-0301' build/trial_regions/$(REGION_TYPE).log
+TRIAL_INPUT ?= $(FLOW_BUILD)/2_5_scan_flops.odb
+TRIAL_BUILD ?= $(FLOW_BUILD)/trial_regions
+lane-regions-trial: $(TRIAL_INPUT)
+	mkdir -p $(TRIAL_BUILD)
+	INPUT_ODB=$< REGION_TYPE=$(REGION_TYPE) OUTPUT_ODB=$(TRIAL_BUILD)/$(REGION_TYPE).odb \
+		openroad -exit -no_init -threads $(NUM_CORES) scripts/lane_regions_trial.tcl \
+		> $(TRIAL_BUILD)/$(REGION_TYPE).log 2>&1
+	grep -E 'lane_regions_trial:|GPL-001[4-9]|GPL-0301|GPL-1014|^worst slack|^tns' $(TRIAL_BUILD)/$(REGION_TYPE).log
+	INPUT_ODB=$(TRIAL_BUILD)/$(REGION_TYPE).odb OUTPUT_BOXES=$(TRIAL_BUILD)/boxes.txt \
+		openroad -exit -no_init scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(TRIAL_BUILD)/boxes.txt $(TRIAL_BUILD)/$(REGION_TYPE).png

@@ -19,34 +19,75 @@ Lane placement regions
 ----------------------
 
 In release 1.0's picture lane 1 spreads over the north band, and its three worst setup paths
-cross it. We tried one placement region per lane on release 1.0's database after the scan
-flops (``2_5_scan_flops.odb``, ``make lane-regions-trial``): each lane's cells in a group, the region its table column
-from the column's west edge to the next column, the full core height, and for lane 3 the
-core under the keep-out. The regions were INCLUSIVE and, in a second try, SUGGESTED
-(``REGION_TYPE``).
+cross it. Each try below starts from release 1.0's database after the scan flops
+(``2_5_scan_flops.odb``) and runs global placement with the flow's settings
+(``scripts/lane_regions_trial.tcl``, ``make lane-regions-trial``).
 
-Global placement stopped at its first step in both:
+First try
+^^^^^^^^^
+
+Each lane's cells went into a group, with a region over its table column at full core
+height, INCLUSIVE and then SUGGESTED. Global placement stopped at once:
 
 .. code-block:: text
 
-   [INFO GPL-0014] Region name: lane_0.
    [INFO GPL-0015] Region area:                  7485.050 um^2
    [INFO GPL-0017] Fixed instances area:         4225.911 um^2
    [INFO GPL-0018] Movable instances area:       3550.046 um^2
    [INFO GPL-0019] Utilization:                   108.926 %
    [ERROR GPL-0301] Utilization 108.926 % exceeds 100%.
 
-- The placer treats every region as a fence: the top level lost the lanes' area (its fixed
-  area went from 12,942 to 35,312 um2) whatever the region type.
-- It charged each lane region 4,226 um2 of fixed cells, the same figure for all four, where
-  the column holds 1,477 um2 of macros and taps and 54 um2 of blockage. A variant that drew
-  each region around its macro column rather than over it gave the same figures, so the
-  placer appears to take the bounding box of a region's boxes.
-- In a session without the cell padding, the lanes read 92.5% to 93.1% (lane 3, larger,
-  49.9%), still too full to place well.
+The placer's source (``src/gpl/src/placerBase.cpp``, ``PlacerBase::initInstsForUnusableSites``)
+explains the figure. A region's site grid covers the whole core, and every placement
+blockage of the block is marked blocked in it, wherever it stands, so each region is charged
+the keep-out (about 3,927 um2) and the 23 blockages between stacked memories. The region's
+own macros and taps count only when they are in its group. The region type is never read.
 
-The regions are therefore not in the flow. Two ways remain: regions only for the detailed
-placer after a region-free global placement, or regions with room for the placer's count.
+Second try
+^^^^^^^^^^
+
+- Each lane gets one box from its column's west edge, where the mirrored tables have their
+  pins, sized to the lane's share of the block's free row area and capped at the next column.
+- The lane's memories and taps inside the box join its group.
+- The blockages are taken out for global placement and put back after it. Their rows are
+  already cut, so the top level still sees those sites blocked.
+- The shared logic (input and output reorder, table writer, write queue, schedule, AHB) stays
+  at the top level.
+
+The placer accepts the regions (lanes 59.3% to 63.9%, top level 37.9%). With the flow's
+timing-driven repair, every buffer that repair adds joins the top level, outside all lanes
+(``nesterovPlace.cpp``, ``createCbkGCell``), and placement diverged (top-level area +128%,
+overflow to 55,903). With the repair kept virtual (``-keep_resize_below_overflow 0``),
+each lane stays in its box, but placement diverged late and went back to an overflow of
+0.250, where a control run with the same options and no regions converged at 0.099.
+
+.. list-table:: Second try against a control without regions, both after ``repair_design``,
+   setup at SS with wires estimated from placement
+   :header-rows: 1
+
+   * - placement
+     - worst slack
+     - total negative slack
+     - worst endpoint
+   * - control, no regions
+     - -338.8 ps
+     - -57,374 ps
+     - lane 0 ``r3_i[12]``
+   * - lane regions
+     - -412.6 ps
+     - -50,791 ps
+     - ``u_schedule/slot[2]`` to ``u_in_reorder/loading_u[9]``
+
+The lanes' own paths improve (worst lane path -289.0 ps, total 11% better), but the input
+reorder, pushed into the west strip 30 to 200 um from the lanes, becomes the worst. Release
+1.0's -28.8 ps after global placement includes the placer's own repair and cannot be set
+against either. Lane 1's cells, which spread from x = 47.5 to 156.0 um in release 1.0 (5th to
+95th percentile), stay between 75.7 and 115.1 um.
+
+.. image:: lane_regions_2.png
+
+The regions are not in the flow.
+
 Hold buffers at their cause
 ---------------------------
 
@@ -164,8 +205,11 @@ checks passed, ``slack``, ``clocks``, ``drc``, ``lvs``, ``ir`` and ``record`` am
    * - hold at SS, TT, FF (func and shift alike)
      - +11.3, +16.3, +12.0 ps
      - +12.4, +14.7, +8.4 ps
-   * - port skew (limit 48.8 ps)
+   * - port skew of ``clk`` in func at SS (limit 48.8 ps)
      - 31.9 ps
+     - 28.4 ps
+   * - port skew figure of the report (shift at SS, limit 500 ps)
+     - 41.3 ps
      - 48.2 ps
    * - clock slew at register clock pins (limit 60 ps)
      - 29.1 ps
@@ -179,7 +223,7 @@ checks passed, ``slack``, ``clocks``, ``drc``, ``lvs``, ``ir`` and ``record`` am
 
 The delay stage took 3,038 hold buffers out of the finished block, 2,922 of them behind the
 memories' read data, and 218 um2 of cell area. Power hardly moves, because hold buffers were
-0.42% of the power at FF to begin with. Run G misses three of release 1.1's bars, so it is a
+0.42% of the power at FF to begin with. Run G misses two of release 1.1's bars, so it is a
 trial and not a candidate:
 
 - Hold at FF is +8.4 ps in sign-off against the aim of +10 ps. The ECO's own extraction read
@@ -194,9 +238,17 @@ trial and not a candidate:
   clock path (``clknet_1_1_0_clk`` and ``delaynet_12_clk``). Whether they cause the later
   arrival was not checked.
 - Setup at SS is +12.7 ps against release 1.0's +12.9 ps.
-- Port skew rose from 31.9 to 48.2 ps, 0.6 ps under its limit. The delay buffers hang on the
-  free-running branches that also clock the port registers; that they move those registers'
-  arrival is a guess that has not been checked.
+
+An earlier version of this record read the report's ``port_skew_ns`` figure (48.2 ps) as the
+skew of the ``clk`` port registers in func, against their 48.8 ps limit. The figure is the
+largest over both modes, and here it comes from shift mode, where the 1,075 scan registers on
+port paths have a limit of 500 ps. The ``clk`` port registers in func are within 28.4 ps of
+their mean at SS (release 1.0: 31.9 ps), so port skew is no miss:
+
+.. code-block:: text
+
+   port_skew/func/SS/clk   0.028396 ns (at most 0.048828), u_in_reorder/beat_data[11]$_DFF_P_/CLK at 0.499, mean 0.4706
+   port_skew/shift/SS/clk  0.048165 ns (at most 0.5), u_out_reorder/read_beat[3]$_SDFFE_PP0P_/CLK at 0.5188, mean 0.4706
 
 ``make memory-hold`` on run G's final database, with each corner's extraction in a session of
 its own, shows how much of the 40 ps each memory keeps once routed. Every memory but one keeps
@@ -224,3 +276,101 @@ release 1.0's, so lane 1 still spreads over the north band.
 What was not run: the bench, coverage and mutants (the RTL is release 1.0's), the views and
 their checks, and the own checks on run G's layout. Run G is not a clean ``make signoff``:
 its early stages are release 1.0's databases and its middle stages the stage test's.
+
+Changes for run H
+-----------------
+
+Each change below answers a miss of run G, and each was tried on run G's or release 1.0's
+databases before run H.
+
+Port references in the ECO
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Run G's worst hold path at FF was read again in a flow session with only FF loaded and
+sign-off's own FF extraction. The capturing register's clock arrives at 317.5 ps there, as in
+sign-off, but the flow counts the port's input delay from ``u_table_writer/first_data[0]``
+at 259.9 ps, where sign-off counts it from a lane 3 register at 256.3 ps. The path reads
++12.0 ps in the flow and +8.4 ps in sign-off, and the ECO, with its 12 ps hold margin, left
+it alone. The reference comes from ``at_mean_arrival`` in the constraints, which a flow
+session evaluates when it reads them, before the ECO extracts the wires and with SS, TT and
+FF together. Sign-off evaluates it after extraction, one corner a session.
+
+``flow/port_references.tcl`` now runs in the ECO after the first extraction. For each clock
+and corner it finds the register that sign-off would take, compares its clock arrival with
+the session's reference, and lowers the ports' minimum input or output delay by the largest
+difference. On run G's final database, with the final SPEF of each corner:
+
+.. code-block:: text
+
+   port_references: clk at ss: reference u_table_writer/first_data[0]$_DFF_P_/CLK, sign-off's gen_lane[3].u_lane/u_llr/distance_zero[66]$_DFF_P_/CLK; inputs +8.0 ps, outputs -8.8 ps
+   port_references: clk at ff: reference u_table_writer/first_data[0]$_DFF_P_/CLK, sign-off's gen_lane[3].u_lane/u_llr/gen_slot_q[0].gen_slot_i[1].u_distance/sum[21]$_DFF_P_/CLK; inputs +3.6 ps, outputs -4.7 ps
+   port_references: clk: input minimum delay -8.0 ps, output minimum delay -0.0 ps
+   port_references: hclk: input minimum delay -0.0 ps, output minimum delay -4.0 ps
+
+The bin path then reads +4.1 ps at FF in the flow, 4.3 ps under sign-off's +8.4 ps, since
+one delay serves all three corners and the largest difference (8.0 ps at SS) is taken. The
+ECO therefore buffers the bin ports a little more than sign-off needs. Setup at the ports
+is left as the constraints give it.
+
+Against release 1.0 the capturing clock of ``beat_data[36]`` arrives 7.5 ps later at FF
+(317.5 against 310.0 ps, same extraction rules), spread over every stage of its branch; the
+slew at the output of ``clkbuf_1_1_0_clk``, where four delay chains start, is 34.4 ps against
+19.1 ps. Which wire causes it was not traced further, since the ECO now sees such a path as
+sign-off does.
+
+Memory delay with a routing allowance
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Lane 2's first table lost 18.2 ps of input hold between the stage's estimate and the routed
+block. Its worst input path starts at ``u_table_writer/second_data[50]``, whose clock runs
+through eight tree delay buffers and the register trunk. The placement estimate makes that
+launch clock 21.5 ps slower than routed (270.2 against 248.7 ps at FF) and the memory's own
+clock, which leaves the tree two buffers in, only 13.1 ps slower (250.4 against 237.2 ps).
+The other 23 memories kept their estimate or gained.
+
+The stage now adds or keeps delay only while the estimate leaves 40 ps plus a 20 ps allowance
+of input hold slack at FF, and it still fails only under 40 ps. A first try oscillated on
+lane 2's second table, where one buffer with its wires was worth 10.3 ps against the 9 ps
+step, and stopped after six rounds; a memory that loses a buffer now gets none back. On
+release 1.0's ``4_2_macro_clocks.odb`` the stage settles in three rounds with 43 buffers, the
+least input hold slack at FF being 41.5 ps on lane 1's first table, which has no chain. The
+repair after the tree gives setup +10.3 ps at SS and hold +5.0 ps at FF, as before.
+
+.. list-table:: Hold buffers after the tree by class, at SS with wires estimated
+   (``scripts/hold_census.tcl``)
+   :header-rows: 1
+
+   * - class
+     - release 1.0
+     - delay, no allowance (run G)
+     - delay with 20 ps allowance (run H)
+   * - scan inputs
+     - 549
+     - 549
+     - 549
+   * - memory read data
+     - 1,969
+     - 0
+     - 337
+   * - ports
+     - 677
+     - 676
+     - 676
+   * - functional logic
+     - 20
+     - 19
+     - 19
+   * - total
+     - 3,215
+     - 1,244
+     - 1,581
+
+The allowance costs 337 read-data buffers and puts the total 81 over the aim of 1,500. We
+keep it, because DR-9's 40 ps is a rule on the routed block and the aim is not.
+
+Setup margin of the ECO
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Run G's setup at SS was +12.7 ps before and after its ECO, which sized only paths under its
+8 ps margin. The ECO now sizes paths under 16 ps, so that setup can reach release 1.0's
++12.9 ps. Sizing alone is allowed, as before.

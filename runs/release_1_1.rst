@@ -86,7 +86,38 @@ against either. Lane 1's cells, which spread from x = 47.5 to 156.0 um in releas
 
 .. image:: lane_regions_2.png
 
-The regions are not in the flow.
+Third try
+^^^^^^^^^
+
+On the second try's database about 5% of the input reorder's and table writer's cells sat
+in the east strip beside lane 3, pulled across the lane boxes by their nets, and the top level,
+which sees every region as blocked, never settled. The third try, which is now
+``scripts/lane_regions_trial.tcl``, changes the shapes:
+
+- Each lane's box runs from its own tables' pin edge to the next lane's, with the next lane's
+  tables as obstacles in its group, so the west side up to x = 39.8 um is free for the
+  shared logic beside the bin inputs. Lane 3's box, under the keep-out, is widened east to
+  its share of the free area.
+- The shared logic gets a region west of lane 0, and the output reorder one east of lane 3,
+  so the top level is empty and the placer drops it.
+- The keep-out's south-west corner, inside lane 2's box, stays blocked during placement.
+
+Every region now converges (overflow 0.097 to 0.099, lanes at 62.9% to 64.2% with the corner
+charged to each), and the input reorder's worst endpoint is +129.9 ps. Setup after the same
+``repair_design`` is -332.6 ps worst and -57,420 ps total, no better than the control's -338.8
+and -57,374 ps. The worst path is again inside a lane estimator (lane 0, ``upper_i[2]`` to
+``r3_q[13]``, fanout 21), which the regions do not shorten, and the placer's weighted
+congestion is 1.10 against 1.007 for the control and 1.043 for release 1.0. Twenty of lane
+2's cells overlap the blocked corner and would need the detailed placer.
+
+.. image:: lane_regions_3.png
+
+Three tries kept each lane in its column, and none gave better timing than placement without
+regions; the third costs routing congestion. The regions are therefore not in the flow, and
+release 1.1 keeps release 1.0's placement. The cause is that the worst paths lie inside a lane
+estimator (high-fanout ``upper_i`` to ``r3`` and ``p3``), so keeping the lane together does not
+shorten them, while the placer's in-placement repair, which release 1.0's placement relies on,
+cannot be used with regions in this OpenROAD.
 
 Hold buffers at their cause
 ---------------------------

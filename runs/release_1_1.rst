@@ -405,3 +405,62 @@ Setup margin of the ECO
 Run G's setup at SS was +12.7 ps before and after its ECO, which sized only paths under its
 8 ps margin. The ECO now sizes paths under 16 ps, so that setup can reach release 1.0's
 +12.9 ps. Sizing alone is allowed, as before.
+
+Scan-input and port hold buffers
+--------------------------------
+
+The two classes left after the tree were read on run H's database after the tree repair
+(``4_3_cts_repair.odb``) and before it, one session with SS and FF and wires estimated from
+placement. Neither has been changed in the flow yet.
+
+Almost every buffer in both classes pays for clock pessimism that no common-path credit
+takes back: a late arrival with the 5% late derate is checked against an early arrival with
+the 5% early derate, and the credit covers only the clock path that both registers share.
+
+.. list-table:: Scan-input hold buffers after the tree by hop
+   :header-rows: 1
+
+   * - hop
+     - hops
+     - hops buffered
+     - buffers
+   * - same clock leaf
+     - 7,041
+     - 0
+     - 0
+   * - other leaf, same clock gate
+     - 700
+     - 11
+     - 11
+   * - other leaf, other gate
+     - 319
+     - 136
+     - 224
+   * - other leaf, one side on the free-running register tree
+     - 115
+     - 72
+     - 257
+   * - chain start at a ``scan_in`` port
+     - 16
+     - 12
+     - 54
+
+Three more serve ``scan_en``. The free-running register tree and the gated tree meet only at
+the ``clk`` port, where the credit is zero, so a hop between them carries the whole
+early-to-late spread; hops whose clocks part at ``clkbuf_0_clk`` get 16 ps of credit at FF.
+Distance is not a cause. A trial in a session of its own put each chain's middle leaves in the
+order of their clock paths from the root, keeping the first and last leaf and the order inside
+each leaf, and ran the tree repair again: 85 scan-input hold buffers against 548, 1,117 in all
+against 1,581, setup +10.3 ps at SS and hold +5.0 ps at FF as before. It lengthens the scan
+wire that crosses leaves from 8.2 to 19.1 mm, and setup before repair fell from -25.2 to
+-55.0 ps at SS, which the repair recovered. It was not placed again or routed.
+
+The port buffers (675) are all on inputs, 603 of them on ``bin_data``. At FF a bin path
+has 10.9 ps of data path against 52.3 ps between the capturing register's late clock and the
+reference register's early clock, with no credit for the 32.8 ps of early-to-late spread on
+the clock path that both share. The bin registers are only 4.6 ps later than the mean at FF,
+and even a register at the reference would miss by about 47 ps. Moving the bin registers'
+clock gate one level up the tree (14.3 ps early at SS) took ``bin_data`` from 603 to 440
+buffers in a trial, but brought the input reorder memories' input hold at FF from 64.4 to
+51.9 ps, under the delay stage's 60 ps. The next level up reaches the port skew limit. None
+of this is in the flow; the scan order change is the next step, and it needs a full run.

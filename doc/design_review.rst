@@ -93,8 +93,9 @@ First review
        and lists every macro in ``reports/memory_delay.txt``. ``make
        check-memory-delay-bad`` sees it fail on a copy with one late macro clock. ``make
        memory-hold`` measures each macro's input hold slack at SS, TT and FF on the routed
-       block with the final extraction. No routed run with the delay stage exists yet, so
-       no routed figure has been measured for this rule.
+       block with the final extraction. The stage keeps a 20 ps allowance for routing. In
+       run H every macro keeps at least 41.8 ps at FF on the routed block
+       (``runs/release_1_1.rst``); run G, without the allowance, left one at 25.7 ps.
    * - DR-10
      - With every AHB input registered first, a byte write gets OKAY before it is decoded.
      - minor

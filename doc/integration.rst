@@ -4,14 +4,17 @@ Integration notes
 These notes are for the chip team that places four ``dmap`` blocks, one per wavelength.
 Port behaviour is in ``interface.rst`` and the design in ``spec.rst``.
 
-Figures marked *(closure run F)* were measured on closure run F's routed database (commit
-99d19c4, ``runs/closure.rst``), the run that signed off, with ``make views``,
-``make check-views`` and the TT session and table script of ``make integration-tables``.
-The views committed in ``views/`` are that run's. Release 1.0 is commit 0f7a4d1: its release
-run, one clean ``make release`` (``make signoff`` with ``signoff run --release``), built the
-same databases and views again, passed sign-off under the release bars with the committed
-views proven equal to the rebuilt ones, and gave the same figures (``runs/closure.rst``,
-"Release run").
+Figures marked *(run H)* were measured on closure run H's routed database (commit b42faf7,
+``runs/release_1_1.rst``), the candidate for release 1.1, with ``make views``, ``make
+check-views`` and ``make integration-tables``. The views committed in ``views/`` are that
+run's. Release 1.0 (commit 0f7a4d1) is built again from its commit, with its own views and
+notes (``runs/closure.rst``, "Release run").
+
+Against release 1.0 a top sees the same outline, pins and pin order. The memories' clocks are
+now delayed for their read data, so the earliest ``clk`` insertion delay, at a memory, is
+57.0 ps later at SS (220.3 against 163.3 ps) and 34.7 ps later at FF. The latest moves by
+at most 5.1 ps, and the port requirements and clock-to-output by at most 52 ps, the most at
+the ``clk`` scan inputs. The timing models are new; the abstract is unchanged.
 
 Hand-off views
 --------------
@@ -85,7 +88,7 @@ Clocks
 - The block's trees start at its clock pins. The models carry each tree's insertion delay as
   clock tree arcs, which ``report_clock_latency -include_internal_latency`` shows at the top.
 
-.. list-table:: Insertion delay from the clock pin, rising edge, in ps *(closure run F)*
+.. list-table:: Insertion delay from the clock pin, rising edge, in ps *(run H)*
    :header-rows: 1
 
    * - clock
@@ -96,25 +99,25 @@ Clocks
      - FF earliest
      - FF latest
    * - ``clk``
-     - 163.3
-     - 448.4
-     - 129.8
-     - 344.8
-     - 109.6
-     - 291.5
+     - 220.3
+     - 449.2
+     - 173.3
+     - 343.9
+     - 144.3
+     - 286.4
    * - ``hclk``
-     - 112.7
-     - 160.6
-     - 87.0
-     - 123.8
-     - 72.5
-     - 104.0
+     - 113.8
+     - 162.4
+     - 88.0
+     - 125.5
+     - 73.4
+     - 105.6
 
 The earliest ``clk`` sinks are the memories' clock pins, which are clocked ahead of their
 registers on purpose (``spec.rst``, "Clocks"). The spread is therefore no skew between
 registers. The figures count from an ideal edge at the pin. The constraints' BUFx2 on the
-clock ports is not in them; it would add 89.9 ps to ``clk`` and 49.8 ps to ``hclk`` at SS
-*(closure run F)*.
+clock ports is not in them; it would add 90.1 ps to ``clk`` and 54.4 ps to ``hclk`` at SS
+*(run H)*.
 
 Port timing
 -----------
@@ -126,7 +129,7 @@ and clock-to-output the arrival after the edge at a load of 5 fF. A negative set
 data may arrive after the edge at the pin, since the tree delays the capturing registers.
 Each figure is the worst over the interface's ports.
 
-.. list-table:: Input requirements at the pin in ps *(closure run F)*
+.. list-table:: Input requirements at the pin in ps *(run H)*
    :header-rows: 1
 
    * - interface
@@ -137,36 +140,36 @@ Each figure is the worst over the interface's ports.
      - FF hold
    * - ``bin_*``
      - ``clk``
-     - -20.5
-     - 262.6
-     - -62.8
-     - 187.7
+     - -21.9
+     - 261.4
+     - -63.2
+     - 184.9
    * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``
      - ``hclk``
-     - 177.3
-     - 64.7
-     - 78.9
-     - 49.7
+     - 177.2
+     - 66.1
+     - 78.5
+     - 50.3
    * - ``hresetn``
      - ``hclk``
-     - 248.1
-     - 48.7
-     - 125.2
-     - 40.8
+     - 245.2
+     - 50.0
+     - 123.2
+     - 42.9
    * - ``scan_in[14:0]``
      - ``clk``
-     - -156.0
-     - 258.5
-     - -134.3
-     - 179.9
+     - -103.8
+     - 278.8
+     - -92.5
+     - 181.2
    * - ``scan_in[15]``
      - ``hclk``
-     - -1.1
-     - 64.5
-     - 7.7
-     - 26.0
+     - -4.6
+     - 67.3
+     - 4.2
+     - 28.7
 
-.. list-table:: Clock-to-output at 5 fF in ps *(closure run F)*
+.. list-table:: Clock-to-output at 5 fF in ps *(run H)*
    :header-rows: 1
 
    * - interface
@@ -177,30 +180,30 @@ Each figure is the worst over the interface's ports.
      - FF earliest
    * - ``llr_*``
      - ``clk``
-     - 602.1
-     - 493.5
-     - 370.3
-     - 308.1
+     - 573.1
+     - 487.0
+     - 344.9
+     - 303.2
    * - ``hreadyout``, ``hresp``, ``hrdata``
      - ``hclk``
-     - 374.5
-     - 226.4
-     - 212.6
-     - 135.6
+     - 370.1
+     - 227.5
+     - 210.3
+     - 136.0
    * - ``scan_out[14:0]``
      - ``clk``
-     - 723.6
-     - 465.8
-     - 471.5
-     - 283.7
+     - 695.5
+     - 467.3
+     - 445.2
+     - 282.6
    * - ``scan_out[15]``
      - ``hclk``
-     - 315.0
-     - 294.1
-     - 188.4
-     - 177.7
+     - 317.9
+     - 296.9
+     - 190.6
+     - 179.8
 
-The hold requirements of ``bin_*`` and of the ``clk`` scan inputs, about 260 ps at SS, are the
+The hold requirements of ``bin_*`` and of the ``clk`` scan inputs, 261 and 279 ps at SS, are the
 tree's insertion delay. A top that clocks the block's ``clk`` pin ahead of its own FFT output
 registers by about the block's insertion delay meets the block's budgets of 440 ps and
 490 ps. A top that delivers the clock at the same time to both needs that much hold delay on
@@ -219,12 +222,12 @@ and derates aside. The port drivers are left out as well (``flow/timing_views.tc
 a top drives the pins itself and the driver would otherwise be counted into every arc.
 
 - The models have no OCV, so a top must derate the arcs or keep the margin. With the block's
-  own 5% derates, setup grows by up to 34.7 ps at SS and 21.0 ps at FF, hold by up to
-  32.7 ps and 20.5 ps, and the latest clock-to-output by up to 36.2 ps and 23.6 ps
-  *(closure run F)*.
+  own 5% derates, setup grows by up to 34.6 ps at SS and 21.0 ps at FF, hold by up to
+  32.2 ps and 20.1 ps, and the latest clock-to-output by up to 34.8 ps and 22.3 ps
+  *(run H)*.
 - The models carry one clock-to-output per arc, the latest. The earliest is up to 40.1 ps
-  earlier at SS and 21.2 ps at FF, and up to 64.7 ps and 40.2 ps with the derates
-  *(closure run F)*. A top's hold at the registers that receive ``llr_*``, ``hrdata`` and
+  earlier at SS and 21.1 ps at FF, and up to 62.8 ps and 38.4 ps with the derates
+  *(run H)*. A top's hold at the registers that receive ``llr_*``, ``hrdata`` and
   ``scan_out`` must allow for that.
 - ``rst_n`` is asynchronous. Its arcs stand for the block's own bound of one core period on
   its way to the two reset synchronisers, turned into setup arcs against ``clk`` and
@@ -238,7 +241,7 @@ a top drives the pins itself and the driver would otherwise be counted into ever
 ``make check-views`` compares the models, read at a one-instance top, with flat timing of the
 block's netlist and parasitics under the same conditions. Setup, hold and insertion delay
 agree to 0.001 ps and the latest clock-to-output to 0.306 ps at SS and FF
-*(closure run F)*. The tolerance is 2 ps. The model reads its output table at the top's load
+*(run H)*. The tolerance is 2 ps. The model reads its output table at the top's load
 without the block's short wire to the pin, and that gives the small difference on outputs.
 
 Constraints
@@ -284,7 +287,7 @@ Test
 
 - Scan has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 shift on
   ``clk`` and hold 519 or 520 flip-flops each, and chain 15 shifts on ``hclk`` with 394
-  *(closure run F)*. No chain crosses clocks, so there are no lock-up latches.
+  *(run H)*. No chain crosses clocks, so there are no lock-up latches.
 - The ASAP7 scan flip-flop has only QN, so the chains invert. The pattern tool traces the
   inversions from the netlist.
 - Modes: ``func`` with ``scan_en`` and ``test_mode`` low; shift with both high and both clocks
@@ -296,7 +299,7 @@ Test
 Abstract
 --------
 
-.. list-table:: Outline *(closure run F)*
+.. list-table:: Outline *(run H)*
    :header-rows: 1
 
    * - item
@@ -329,7 +332,7 @@ Power
 - The block's supply pins are the top straps of its own grid: 12 ``VSS`` and 12 ``VDD``
   straps on M9, vertical, 1.6 um wide, from y = 1.071 to 158.229 um, in pairs 2.0 um apart
   with a pair every 22.407 um. The first ``VSS`` strap starts at x = 1.52 um
-  *(closure run F)*.
+  *(run H)*.
 - Inside, M8 runs horizontal straps of 1.6 um at a 7.2 um pitch under M9, and M7, M6 and M5
   carry the current down to the rails and the memories. The block expects the chip's grid to
   meet every M9 strap from above (V9 from Pad) or with M9 straps laid exactly over them. The

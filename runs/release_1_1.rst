@@ -464,3 +464,145 @@ clock gate one level up the tree (14.3 ps early at SS) took ``bin_data`` from 60
 buffers in a trial, but brought the input reorder memories' input hold at FF from 64.4 to
 51.9 ps, under the delay stage's 60 ps. The next level up reaches the port skew limit. None
 of this is in the flow; the scan order change is the next step, and it needs a full run.
+
+Closure run H
+-------------
+
+Run H took the three changes above through routing and sign-off. Commit b42faf7 was cloned
+into a folder of its own at eight threads. Release 1.0's databases up to the memory and port
+clocks (``4_2_macro_clocks.odb``) and its synthesis were copied in, since no stage before the
+memory clock delay changed in content (``flow/settings.tcl`` and ``flow/macro_clocks.tcl``
+changed only in comments and new settings of the delay stage), and ``make`` ran every stage
+from the delay stage to the GDS and the views with those databases held (``make -o``). The
+new timing models were copied to ``views/`` (``make commit-views``), and ``signoff run
+signoff/dmap.toml --record`` judged the run and wrote ``signoff.csv``. It gave
+**SIGNOFF PASS**: 29 checks passed, among them ``bench``, ``mutants``, ``rebuilt`` (5 of 5),
+``drc``, ``lvs`` and ``ir``; ``frozen``, ``antenna``, ``levels`` and ``faults`` had nothing
+to judge and ``record`` wrote its figures. ``make check-views`` passed (models within 0.001
+ps of flat timing, clock-to-output within 0.306 ps). The other own checks were not run on
+run H.
+
+.. list-table:: Run H by stage
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - memory clock delay
+     - 184 s
+     - 43 buffers ahead of 16 memories, three rounds, input hold at FF at least 41.5 ps
+   * - repair after the tree, shift hold
+     - 409 s, 77 s
+     - setup +10.3 ps at SS, hold +5.0 ps at FF
+   * - global route
+     - 1,712 s
+     - no overflow; setup +10.1 ps at SS, hold +14.2 ps at FF (estimated)
+   * - detailed route
+     - 3,077 s
+     - 0 violations
+   * - ECO
+     - 2,735 s
+     - ports' minimum input delay -3.7 ps for ``clk`` (its reference was 3.7 ps late at SS),
+       51 hold buffers, 54 cells changed in one round; after its route setup +17.6 ps at SS,
+       hold +12.8 ps at SS, +16.9 at TT, +10.3 at FF
+   * - final, GDS, views
+     - 342 s, then 12 min for the views
+     -
+   * - sign-off
+     - 2,186 s
+     - SIGNOFF PASS
+
+.. list-table:: Release 1.0 against run H (sign-off figures unless noted)
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - run H
+   * - synthesised cells, cells by unit
+     - 96,406, as in ``doc/spec.rst``, "Size"
+     - the same netlist
+   * - die area, core utilization at sign-off
+     - 40,577 um2, 50.8%
+     - 40,577 um2, 50.4%
+   * - placed cells
+     - 103,132
+     - 100,789
+   * - cell area
+     - 13,397 um2
+     - 13,226 um2
+   * - hold buffers after the tree (census at SS, estimated): scan inputs, memory read
+       data, ports, other, total
+     - 549, 1,969, 677, 20, 3,215
+     - 549, 337, 676, 19, 1,581
+   * - hold buffers at the end (census at FF, extracted): scan inputs, memory read data,
+       ports, other, total
+     - 1,202, 3,257, 734, 162, 5,355
+     - 1,169, 980, 737, 85, 2,971
+   * - routed wire
+     - 519,685 um
+     - 514,826 um
+   * - power at TT on the workload
+     - 168.2 mW
+     - 168.0 mW
+   * - setup at SS, TT, FF (func)
+     - +12.9, +189.9, +268.5 ps
+     - +17.6, +197.3, +275.8 ps
+   * - hold at SS, TT, FF (func and shift alike)
+     - +11.3, +16.3, +12.0 ps
+     - +12.8, +16.9, +10.3 ps
+   * - ``clk`` port registers from their mean in func at SS (limit 48.8 ps)
+     - 31.9 ps
+     - 20.0 ps
+   * - clock slew at register clock pins (limit 60 ps)
+     - 29.1 ps
+     - 28.4 ps
+   * - IR drop
+     - 1.36%
+     - 1.36%
+   * - least memory input hold at FF, routed (DR-9: 40 ps)
+     - 44.9 ps
+     - 41.8 ps
+
+Every bar of release 1.1 is met but two aims. The hold buffers after the tree are 1,581
+against the aim of 1,500, the cost of the routing allowance, and the trial in "Scan-input
+and port hold buffers" shows the way under it. Power moves by 0.2 mW, because hold buffers
+are 0.23% of the power at FF. Hold at FF is +10.3 ps, 0.3 ps over the bar, on a scan hop from
+lane 2 into lane 3, where the ECO's own figure after its route was the same 10.3 ps.
+
+Release 1.0's setup at TT and FF are read from its release run's report. ``make
+memory-hold`` on run H's final database, one corner a session:
+
+.. code-block:: text
+
+   memory_hold: ff, 24 memories, worst input hold 41.8 ps, wires from 6_final_ff.spef
+   memory_hold: ss, 24 memories, worst input hold 95.9 ps, wires from 6_final_ss.spef
+   memory_hold: tt, 24 memories, worst input hold 61.5 ps, wires from 6_final_tt.spef
+
+The worst is lane 1's first table, which has no delay chain. Lane 2's first table, 25.7 ps in
+run G, keeps 57.0 ps. Every memory keeps DR-9's 40 ps on the routed block.
+
+.. code-block:: text
+
+   worst paths, run H (scripts/path_excerpt.py on the sign-off reports)
+   func SS setup  17.6  gen_lane[2].u_lane/u_estimator/coefficients[32] -> gen_lane[2].u_lane/u_estimator/r3_i[10]
+                  21.9  gen_lane[1].u_lane/u_estimator/upper_i[0]       -> gen_lane[1].u_lane/u_estimator/r3_i[10]
+                  24.7  gen_lane[1].u_lane/u_estimator/upper_i[2]       -> gen_lane[1].u_lane/u_estimator/r3_i[12]
+   func SS hold   12.8  u_in_reorder/gen_bank[0].u_buffer_ram/u_macro   -> u_in_reorder/edge_first[52]
+                  12.9  gen_lane[0].u_lane/u_estimator/gen_table[2].u_table_ram/u_macro -> gen_lane[0].u_lane/u_estimator/centroids[118]
+                  13.7  u_in_reorder/gen_bank[0].u_buffer_ram/u_macro   -> u_in_reorder/edge_first[64]
+   func FF setup 275.8  bin_valid -> u_schedule/slot[5] (and two more from bin_valid)
+   func FF hold   10.3  gen_lane[2].u_lane/u_estimator/p3_q[12]         -> gen_lane[3].u_lane/u_estimator/coefficients[4]
+                  12.0  u_write_queue/_1344_                            -> u_write_queue/read_gray[0]
+                  12.2  gen_lane[2].u_lane/u_estimator/r_i[10]          -> gen_lane[3].u_lane/u_estimator/r_i[0]
+   shift SS setup 455.8, shift FF setup 684.8 (u_write_queue/gen_entry[2].word[64] -> u_write_queue/_1344_);
+   shift hold as func at SS and FF
+
+The bin port paths, the worst at FF in run G, are no longer among the three worst. The picture
+of run H (``run_h.png``) names each colour. Its placement is release 1.0's, so lane 1 still
+spreads over the north band (see "Lane placement regions").
+
+.. image:: run_h.png
+
+What was not run: the own checks other than ``check-views`` on run H's build, and a clean
+``make release`` of the commit that holds run H's views. Run H is not a clean ``make
+signoff``: its stages before the memory clock delay are release 1.0's databases.

@@ -256,3 +256,34 @@ router's checker after detailed routing.
      - 0 (sign-off drc and lvs pass)
      - 13,179
      - ``release_1_1.rst``
+   * - lane regions, second try (blockages out, group macros, virtual repair)
+     - ce8f6c7, ``make lane-regions-trial`` script in a scratch folder
+     - global placement, stopped at overflow 0.250
+     - -412.6 (SS, after ``repair_design``, estimated)
+     - -50,791
+     -
+     -
+     -
+     -
+     - ``release_1_1.rst``
+   * - lane regions, third try (shared logic and output reorder in regions)
+     - 42da77a, ``make lane-regions-trial`` script in a scratch folder
+     - global placement, overflow under 0.10
+     - -332.6 (SS, after ``repair_design``, estimated)
+     - -57,420
+     -
+     -
+     -
+     -
+     - ``release_1_1.rst``
+   * - closure run H (release 1.0's placement, memory clock delay with allowance, ECO with
+       port references)
+     - b42faf7, ``make`` from the memory clock delay, views, ``signoff run --record``
+     - everything; SIGNOFF PASS, 29 passed
+     - +17.6 (func SS)
+     - 0.0
+     - +12.8 (SS), +10.3 (FF)
+     - 0
+     - 0 (sign-off drc and lvs pass)
+     - 13,226
+     - ``release_1_1.rst``, ``signoff.csv``

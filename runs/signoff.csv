@@ -1,16 +1,16 @@
 name,figure,value
 dmap,bench_bins_per_cycle,3.7682
 dmap,bench_latency_cycles,75
-dmap,cell_area_um2,13396.6
+dmap,cell_area_um2,13225.5
 dmap,core_area_um2,39687
 dmap,die_area_um2,40576.6
 dmap,excepted_endpoints,3694
 dmap,exceptions,15
-dmap,hold_slack_ns,0.011318
+dmap,hold_slack_ns,0.010336
 dmap,max_delays_ns,0.976562
 dmap,period_ns,0.976562
-dmap,power_mw,168.173
-dmap,setup_slack_ns,0.012894
+dmap,power_mw,168.002
+dmap,setup_slack_ns,0.017557
 dmap,synth_cells,96406
 dmap,timed_endpoints,36266
-dmap,wire_length_um,519685
+dmap,wire_length_um,514826

@@ -7,7 +7,7 @@ sends four max-log LLRs per tone to the FEC decoder in tone order. Tables and co
 written over AHB-Lite at 400 MHz. Each lane's tone table sits on four fakeram7_128x64, and
 the reorder buffers on eight fakeregfile_32x46, in ASAP7.
 
-![routed layout](runs/routed.png)
+![routed layout of closure run H](runs/run_h.png)
 
 **Release 1.0 is commit 0f7a4d1.** Its release run (`runs/closure.rst`, "Release run"),
 one `make setup && make release` from a clean clone of that commit beside the locked limits
@@ -19,17 +19,24 @@ which signed off first: all 94 figures of the sign-off report agree but for the 
 simulation's run time, and the rebuilt abstract and timing models equal the committed ones
 byte for byte.
 
-**Release 1.1 is in progress and not released.** Commits after 0f7a4d1 change the flow: a
-memory clock delay stage (`flow/memory_delay.tcl`, with DR-9's rule now an input hold slack of
-40 ps at FF) and an ECO that estimates the nets of new cells before its last hold repair
-(`flow/eco.tcl`). A `make signoff` of the head therefore builds a different layout from
-release 1.0, and its views will not equal the committed ones until they are built and
-committed again. The RTL, the constraints and the committed views are release 1.0's. The
-work towards release 1.1 is in `runs/release_1_1.rst`: the exact shared-term distances were
-measured larger than the frozen RTL and not taken, lane placement regions stop the global
-placer, and closure run G (commit 315cdf2, release 1.0's placement with both flow changes)
-took 3,038 hold buffers and 218 um2 of cell area out of the finished block but missed hold at
-FF (+8.4 ps against the +10 ps aimed at) and let the port skew rise to 48.2 ps of its 48.8.
+**Release 1.1 is signed off as closure run H and not yet released.** Run H (commit
+b42faf7, `runs/release_1_1.rst`) took release 1.0's netlist and placement through a memory
+clock delay stage (`flow/memory_delay.tcl`, DR-9's rule now 40 ps of input hold slack at FF,
+with a 20 ps allowance for routing) and an ECO that estimates the nets of new cells, judges
+port hold against the reference register that sign-off takes at each corner
+(`flow/port_references.tcl`) and sizes setup up to 16 ps. `signoff run signoff/dmap.toml
+--record` on its build gave **SIGNOFF PASS** (29 checks, `rebuilt` 5 of 5), and its timing
+models and figures are committed in `views/` and `runs/signoff.csv`. Against release 1.0 it
+has 2,971 hold buffers at the end against 5,355 (1,581 after the tree against 3,215), 13,226
+um2 of cell area against 13,397, setup +17.6 ps at SS against +12.9, and hold +12.8, +16.9
+and +10.3 ps at SS, TT and FF. Its stages before the delay stage are release 1.0's
+databases, so the release itself, one clean `make setup && make release` of the commit that
+holds run H's views, has not yet run. The netlist, the outline and the placement are
+release 1.0's: the exact shared-term distances synthesised larger than the frozen RTL, and
+three tries of lane placement regions gave no better timing than placement without them.
+
+Release 1.0 is built again from its commit: `git checkout release-1.0` (0f7a4d1), then
+`make setup && make release`.
 
 The RTL is **frozen** at commit fb998ef: the bench, mutants and coverage pass on it, and no
 closure run called for an RTL change. A later RTL change needs a reason from a report, a
@@ -40,38 +47,37 @@ Every flow stage runs with eight threads, pinned in the `Makefile` (a command-li
 
 ## Targets and results
 
-Figures come from closure run F of `runs/closure.rst`: one clean `make signoff` of commit
-99d19c4 and `signoff run` with the locked limits beside it, read from the sign-off run's
-`report.json` and its check lines; rows marked run B come from the record of closure run B
-where run F did not measure the figure again. The release run of commit 0f7a4d1 (release
-1.0) gave the same figures. The design is flat, so the sign-off command's
-flat timing is the block's own timing. Memory timing rests on the macros' typical views only
-and is an estimate.
+Figures come from closure run H of `runs/release_1_1.rst` (commit b42faf7), read from its
+sign-off run's `report.json` and check lines, and from closure run F of `runs/closure.rst`
+(commit 99d19c4, equal to release 1.0's release run) where run H did not measure them again.
+The design is flat, so the sign-off command's flat timing is the block's own timing. Memory
+timing rests on the macros' typical views only and is an estimate.
 
 | target | limit | result | from |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, OCV, 30 ps uncertainty | 976.5625 ps | met: setup +12.9 ps in func at SS, +447.9 ps in shift | run F |
-| hold, 8 ps uncertainty | 0 ps | met: +11.3 ps at SS, +16.3 ps at TT, +12.0 ps at FF, in func and shift | run F |
-| fabric clock 400 MHz, 75 ps uncertainty | 2.5 ns | met in both modes (sign-off `slack` over both clocks) | run F |
-| modes | func, shift | both timed at SS, TT and FF with extracted parasitics | run F |
+| core clock at SS 0.63 V 100 C, OCV, 30 ps uncertainty | 976.5625 ps | met: setup +17.6 ps in func at SS, +455.8 ps in shift | run H |
+| hold, 8 ps uncertainty | 0 ps | met: +12.8 ps at SS, +16.9 ps at TT, +10.3 ps at FF, in func and shift | run H |
+| fabric clock 400 MHz, 75 ps uncertainty | 2.5 ns | met in both modes (sign-off `slack` over both clocks) | run H |
+| modes | func, shift | both timed at SS, TT and FF with extracted parasitics | run H |
 | full scan, clock gating | 16 chains | 8,191 scan flip-flops, 15 chains of 519-520 in clk, 1 of 394 in hclk, ordered by clock leaf, all shifting in simulation; 49 clock gates | run F `make check-scan`, run B gates |
-| bins input delay (west) | 440 ps | constrained at the mean clock arrival; met: clk port registers at most 31.9 ps from it at SS, 48.8 allowed | run F |
-| LLR output delay (east) | 490 ps | met | run F |
-| AHB input and output delay (south) | 1.0 ns | met | run F |
-| outline | about 1.6:1 | 254.7 x 159.3 um, 1.599; die 40,577 um2 against the 40,600 goal | run F |
-| starting utilization | 52% | 51.9% of the core less the keep-out; 50.8% of the core with macros at sign-off | run B, run F |
-| north-east keep-out | about 10% | no cell, row or M1-M7 shape in it | run B, `make check-floorplan-final` |
-| signal layers, power layers | M1-M7, M8/M9 | signals on M2-M7, supply pins on M9; sign-off `drc`, `lvs` and `routing` pass | run F |
-| static IR drop | 2% per rail | met: 1.36% (sign-off `ir`) | run F |
+| bins input delay (west) | 440 ps | constrained at the mean clock arrival; met: clk port registers at most 20.0 ps from it at SS, 48.8 allowed | run H |
+| LLR output delay (east) | 490 ps | met | run H |
+| AHB input and output delay (south) | 1.0 ns | met | run H |
+| outline | about 1.6:1 | 254.7 x 159.3 um, 1.599; die 40,577 um2 against the 40,600 goal | run H |
+| starting utilization | 52% | 51.9% of the core less the keep-out; 50.4% of the core with macros at sign-off | run B, run H |
+| north-east keep-out | about 10% | no cell, row or M1-M7 shape in it | run B, `make check-floorplan-final` on run F |
+| signal layers, power layers | M1-M7, M8/M9 | signals on M2-M7, supply pins on M9; sign-off `drc`, `lvs` and `routing` pass | run H |
+| static IR drop | 2% per rail | met: 1.36% (sign-off `ir`) | run H |
 | SLVT share | at most 28% | met | run F `make check-slvt` |
 | withdrawn fakeram7_64x256 | none | none in the netlists, databases and the GDS | run F `make check-withdrawn` |
-| macros | 24 | 16 fakeram7_128x64, 8 fakeregfile_32x46 | run F |
-| clock slew at register clock pins | 60 ps at TT | met: at most 29.1 ps | run F |
-| cells | planned 100,000 | 96,406 at synthesis, 103,132 placed; cell area 13,397 um2 (3,215 hold buffers after the tree, 11 for shift, 36 in the ECO); 5,096 hold buffers in run E's census (run B 7,355, pass G 10,886) | run F, run E `make hold-census` recipe |
-| latency, first bin in to first LLR out | at most 96 cycles | 75 contiguous, 77 worst legal | run F (sign-off `bench`) |
-| throughput | 3.76 bins per cycle | 3.7682 | run F (sign-off `bench`) |
-| bench, coverage, mutants | 90% lines and branches | bench passes on RTL and netlist; lines 100%, branches 99.5%, mutants 100% | run F |
-| power | none set | 168.2 mW at TT on the workload (estimate: memory power from Liberty) | run F |
+| macros | 24 | 16 fakeram7_128x64, 8 fakeregfile_32x46 | run H |
+| memory input hold at FF (DR-9) | 40 ps | met on the routed block: at least 41.8 ps | run H `make memory-hold` |
+| clock slew at register clock pins | 60 ps at TT | met: at most 28.4 ps | run H |
+| cells | planned 100,000 | 96,406 at synthesis, 100,789 placed; cell area 13,226 um2; 1,581 hold buffers after the tree against the aim of 1,500, 2,971 at the end | run H, `make hold-census` |
+| latency, first bin in to first LLR out | at most 96 cycles | 75 contiguous, 77 worst legal | run H (sign-off `bench`) |
+| throughput | 3.76 bins per cycle | 3.7682 | run H (sign-off `bench`) |
+| bench, coverage, mutants | 90% lines and branches | bench passes on RTL and netlist; lines 100%, branches 99.5%, mutants 100% | run H |
+| power | none set | 168.0 mW at TT on the workload (estimate: memory power from Liberty) | run H |
 
 ## What is closed and what is open
 
@@ -89,54 +95,51 @@ Closed:
   extracted wires, a new route of the touched nets, in up to two rounds, each mode reported
   after it), final database, netlist, DEF, SPEF per corner, GDS.
 - Closure: SIGNOFF PASS from one clean `make signoff` (run F), own checks 12 of 12, with the
-  flow's figures after the ECO equal to sign-off's to 0.1 ps; `runs/signoff.csv` holds its
-  figures.
+  flow's figures after the ECO equal to sign-off's to 0.1 ps.
 - Release 1.0 (commit 0f7a4d1): SIGNOFF PASS with `--release` from one clean `make release`,
   which rebuilt run F's databases and views exactly and proved the committed views equal
   (`rebuilt` 5 of 5); own checks 12 of 12.
+- Release 1.1 closure, run H: SIGNOFF PASS with its figures recorded in `runs/signoff.csv`
+  (`signoff run --record`) and its timing models committed. Every target of release 1.0
+  is met again, with setup at least +12.9 ps at SS and hold at least +10 ps at SS, TT and FF
+  in both modes, and every memory keeps DR-9's 40 ps of input hold on the routed block.
+- Hold buffers at their cause: the memories' read data (5,355 hold buffers at the end in
+  release 1.0, 2,971 in run H, read data 3,257 against 980).
+- The ECO estimates the nets that new cells split before its last hold repair, and judges port
+  hold against sign-off's per-corner reference register.
 - Hand-off views built inside `make signoff`: LEF abstract, Liberty at SS, TT and FF (one
   session each, no port drivers), netlists with and without supplies, SPEF per corner, SDC
   per mode, pin order. `make check-views` compares the LEF with the DEF and the Liberty models
   with flat timing at SS and FF, and fails on a damaged copy. The abstract, the three models
-  and the pin order of run F are committed in `views/` and named under `[[rebuilt]]`.
+  and the pin order of run H are committed in `views/` and named under `[[rebuilt]]`; run H's
+  `check-views` passed.
 - Own checks: scan shift through every chain, four-state reset simulation, SLVT share,
   withdrawn-shape search, outline, keep-out (cells, rows and M1-M7 shapes), pins, macros and
-  the views; each fails on its bad input.
+  the views; each fails on its bad input. `make check-memory-delay-bad` sees the delay stage
+  fail on a late memory clock (run again after the allowance was added).
 
 Open:
 
-- Hold buffers behind the memories' read data (run E 2,969, run B 4,895): each memory's
-  read data is captured 75 to 170 ps after its clock on gated trees. DR-9 now asks for an
-  input hold slack of 40 ps at FF at every memory input instead of a lead, and the memory
-  clock delay stage (`flow/memory_delay.tcl`) delays a memory's clock within that. A trial
-  on run F's databases (`runs/closure.rst`) delayed 18 memories' clocks by 58 buffers in
-  all: at global route it needed 2,239 hold buffers against run F's 5,319 (read data 306
-  against 3,295), with setup and hold as in run F. No routed run has used the stage, so how
-  much of the 40 ps the routed block keeps (`make memory-hold`) is not known, and it is not
-  in release 1.0. In closure run G (`runs/release_1_1.rst`) the stage cut the finished
-  block's hold buffers from 5,355 to 2,317, but routed, lane 2's first table keeps 25.7 ps
-  of input hold at FF, under the 40 ps of DR-9 (43.9 ps in the stage's estimate), while the
-  other 23 memories keep 41.4 ps or more. Run G also read hold +8.4 ps at FF, setup +12.7
-  ps at SS and port skew 48.2 ps in sign-off; their paths are not yet read.
-- The leaf step still buffers four clock gates. Pass H's misses came from the ECO, not from
-  that step (`runs/closure.rst`), so keeping the gates off it is open again.
-- The ECO's repair judged hold on a net that a new hold buffer splits with the old net's
-  extracted load: on run E's database a flip-flop's output kept 9.66 fF where 4.1 fF was
-  left, and a direct shift hop beside it lost 7.4 ps at FF after the route. The ECO now
-  estimates the nets of new cells and repairs hold again before it routes. On run E's
-  database its hold at FF after the route reads +8.7 ps against +4.6 ps before the change
-  (`runs/closure.rst`, "The ECO trial's hold loss"). The change has not been through a
-  closure run or sign-off and is not in release 1.0.
+- Release 1.1 itself: one clean `make setup && make release` of the commit that holds run H's
+  views, with the own checks. Run H reused release 1.0's databases before the delay stage,
+  and its own checks other than `check-views` were not run.
+- Hold buffers after the tree are 1,581 against the aim of 1,500. The scan inputs (549) and
+  ports (676) are still as in release 1.0. Both pay for clock pessimism without common-path
+  credit, and a trial that orders each chain's leaves by their clock paths from the root gave
+  85 scan-input buffers and 1,117 in all after the tree, not yet placed or routed
+  (`runs/release_1_1.rst`, "Scan-input and port hold buffers").
+- Hold at FF is +10.3 ps, 0.3 ps over the +10 ps bar, on a scan hop from lane 2 into lane 3.
 - Area: the synthesised netlist is 96,406 cells against the first estimate of about 50,000.
   Three exact shared-term forms of the weighted distances synthesised 4 to 26% larger per
   window than the frozen form (`runs/synth_candidates.rst`), so the distances stay at 32,592
   cells, not half of them, and the outline stays at release 1.0's 254.7 x 159.3 um. Where
-  the cells are is in `doc/spec.rst`, "Size".
-- Lane placement regions: the global placer fences each region and counts a fixed area of
-  4,226 um2 in each lane, so the lanes read 109% and it stops (`runs/release_1_1.rst`). Lane 1
-  still spreads over the north band.
-- Release 1.1 itself: a run that meets release 1.0's margins with the new stages, then a
-  clean `make release`, new views and `signoff run --record`, are still to run.
+  the cells are is in `doc/spec.rst`, "Size". No equivalence proof was needed, since no new
+  form was taken.
+- Lane placement regions: three tries (`runs/release_1_1.rst`). The placer takes the regions
+  once they are drawn around its accounting, but its in-placement repair cannot be used with
+  them, and the best try's setup after repair equals placement without regions (-332.6
+  against -338.8 ps) with more congestion. Lane 1 still spreads over the north band.
+- The leaf step still buffers four clock gates.
 - The FEC decoder's LLR sign convention must be confirmed by its owner
   (`doc/integration.rst`).
 - The flow's own shift-mode figures leave out paths that sign-off times, since OpenSTA drops

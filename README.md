@@ -197,5 +197,5 @@ reset simulation, the flow through global placement with its checks, `signoff ru
 on the placed database, the floorplan, SLVT and withdrawn-shape checks with their bad
 inputs, and ends with a line `N passed, N failed`. From a clean clone of 84cdf84 it passed
 all 14 steps (916 s of step time) on 8 threads, at low priority beside a flow run; on the
-landing of commit 98c8193 it passed in 1,407 s, and from a clean clone of af49bc9 it passed
-all 14 steps again.
+landing of commit 98c8193 it passed in 1,407 s, and from clean clones of af49bc9 and 33ce338
+it passed all 14 steps again (33ce338: 2,003 s of step time with an empty HOME).

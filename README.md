@@ -35,7 +35,7 @@ holds run H's views, has not yet run. The netlist, the outline and the placement
 release 1.0's: the exact shared-term distances synthesised larger than the frozen RTL, and
 three tries of lane placement regions gave no better timing than placement without them.
 
-Release 1.0 is built again from its commit: `git checkout release-1.0` (0f7a4d1), then
+Release 1.0 is built again from its commit: `git checkout 0f7a4d1` (tagged `release-1.0` in this repository), then
 `make setup && make release`.
 
 The RTL is **frozen** at commit fb998ef: the bench, mutants and coverage pass on it, and no

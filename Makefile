@@ -118,9 +118,20 @@ $(FLOW_BUILD)/4_2_macro_clocks.odb: $(FLOW_BUILD)/4_1_clock_tree.odb flow/macro_
 $(FLOW_BUILD)/4_2_memory_delay.odb: $(FLOW_BUILD)/4_2_macro_clocks.odb flow/memory_delay.tcl $(TIMING_INPUTS)
 	$(call run_stage,$<,$@,memory_delay)
 
+# SCAN_LEAF_ORDER=tree puts each chain's middle leaves in clock-tree order (closure run I, not
+# released); the default, first, is release 1.1's order. The setting is kept in a file whose
+# date moves only when it changes, so that a change restarts the repair after the tree.
+SCAN_LEAF_ORDER ?= first
+SCAN_LEAF_SETTING = $(FLOW_BUILD)/scan_leaf_order.setting
+
+.PHONY: scan-leaf-setting
+$(SCAN_LEAF_SETTING): scan-leaf-setting
+	@mkdir -p $(FLOW_BUILD)
+	@echo "$(SCAN_LEAF_ORDER)" | cmp -s - $@ || echo "$(SCAN_LEAF_ORDER)" > $@
+
 $(FLOW_BUILD)/4_3_cts_repair.odb: $(FLOW_BUILD)/4_2_memory_delay.odb flow/cts_repair.tcl flow/scan_order.tcl \
-		$(TIMING_INPUTS)
-	$(call run_stage,$<,$@,cts_repair)
+		$(SCAN_LEAF_SETTING) $(TIMING_INPUTS)
+	$(call run_stage,$<,$@,cts_repair,SCAN_LEAF_ORDER=$(SCAN_LEAF_ORDER))
 
 # Shift's hold misses, which func's constraints waive, are repaired in a session of their own.
 $(FLOW_BUILD)/4_4_shift_hold.odb: $(FLOW_BUILD)/4_3_cts_repair.odb flow/shift_hold.tcl $(TIMING_INPUTS)

@@ -2,8 +2,44 @@
 # The chains were stitched by placement, before the tree. A hop between flops on different
 # leaves of the tree loses most of its common-path credit and took a hold buffer on average,
 # while a hop within a leaf took none. Each chain is therefore stitched again so that it visits
-# each of its leaves once: leaves in the order the chain first reached them, and the flops of
-# a leaf in their old order. The chains keep their flops, ports and ends.
+# each of its leaves once, with the flops of a leaf in their old order. The chains keep their
+# flops, ports and ends.
+#
+# With scan_leaf_order "first" the leaves come in the order the chain first reached them.
+# With "tree": between leaves, the credit is the clock path that the two leaves share. A hop
+# between the gated tree and the free-running one shares only the port, and took up to eight
+# buffers. The leaves between a chain's first and last are therefore visited in the order of
+# their clock paths read from the root (each path as the names of its drivers, root first,
+# sorted as text), so that neighbouring leaves part as low in the tree as the chain allows.
+# The first and last leaf, nearest the chain's ports, keep their places.
+
+# A leaf's clock path from the root: the drivers' names, root first, through buffers,
+# inverters and clock gates, up to the port.
+proc clock_path_key {iterm} {
+    set names {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            lappend names [[lindex [$net getBTerms] 0] getName]
+            break
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        lappend names [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|CKBUF|HB|INV|CKINV)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return [join [lreverse $names] "\x01"]
+}
 
 # The next flop's SI pin on a net, directly or behind buffers
 proc next_scan_input {net} {
@@ -65,6 +101,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
     # Flops grouped by leaf
     set leaves [dict create]
+    set keys [dict create]
     set previous ""
     foreach flop $flops {
         set leaf [[[$flop findITerm CLK] getNet] getName]
@@ -73,10 +110,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
         set previous $leaf
         dict lappend leaves $leaf $flop
+        if {$scan_leaf_order eq "tree" && ![dict exists $keys $leaf]} {
+            dict set keys $leaf [clock_path_key [$flop findITerm CLK]]
+        }
+    }
+    set names [dict keys $leaves]
+    if {$scan_leaf_order eq "tree" && [llength $names] > 2} {
+        set ranked [lsort -index 1 [lmap name [lrange $names 1 end-1] {list $name [dict get $keys $name]}]]
+        set names [concat [lrange $names 0 0] [lmap item $ranked {lindex $item 0}] [lrange $names end end]]
     }
     set order {}
-    dict for {leaf members} $leaves {
-        lappend order {*}$members
+    foreach leaf $names {
+        lappend order {*}[dict get $leaves $leaf]
         incr leaf_changes_after
     }
 
@@ -102,6 +147,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $tail disconnect
     $tail connect $net
 }
+puts "scan_order: leaves in $scan_leaf_order order"
 puts "scan_order: $leaf_changes_before leaf changes along the chains before, $leaf_changes_after after"
 
 # Buffers that served only the old order

@@ -62,6 +62,19 @@ set supply_pin_layer M9
 set scan_chains 16
 set fabric_chain 15
 
+# SCAN LEAF ORDER
+# After the tree each chain visits each of its clock leaves once. "first" keeps the leaves in
+# the order the chain first reached them (release 1.1). "tree" puts the middle leaves in
+# clock-tree order (closure run I, not released). SCAN_LEAF_ORDER sets it for a run; the
+# Makefile passes it and restarts the repair after the tree when it changes.
+set scan_leaf_order first
+if {[info exists ::env(SCAN_LEAF_ORDER)] && $::env(SCAN_LEAF_ORDER) ne ""} {
+    set scan_leaf_order $::env(SCAN_LEAF_ORDER)
+}
+if {$scan_leaf_order ni {first tree}} {
+    error "settings: SCAN_LEAF_ORDER is \"$scan_leaf_order\", not first or tree"
+}
+
 # PLACEMENT
 set placement_density 0.65
 

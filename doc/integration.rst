@@ -5,9 +5,9 @@ These notes are for the chip team that places four ``dmap`` blocks, one per wave
 Port behaviour is in ``interface.rst`` and the design in ``spec.rst``.
 
 Figures marked *(run H)* were measured on closure run H's routed database (commit b42faf7,
-``runs/release_1_1.rst``), the candidate for release 1.1, with ``make views``, ``make
-check-views`` and ``make integration-tables``. The views committed in ``views/`` are that
-run's. Release 1.0 (commit 0f7a4d1) is built again from its commit, with its own views and
+``runs/release_1_1.rst``) with ``make views``, ``make check-views`` and ``make
+integration-tables``. They are release 1.1's: its release run (commit cb03cd4) rebuilt run H
+exactly, and its views equal the ones committed in ``views/``. Release 1.0 (commit 0f7a4d1) is built again from its commit, with its own views and
 notes (``runs/closure.rst``, "Release run").
 
 Against release 1.0 a top sees the same outline, pins and pin order. The memories' clocks are

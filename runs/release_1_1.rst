@@ -603,6 +603,224 @@ spreads over the north band (see "Lane placement regions").
 
 .. image:: run_h.png
 
-What was not run: the own checks other than ``check-views`` on run H's build, and a clean
-``make release`` of the commit that holds run H's views. Run H is not a clean ``make
-signoff``: its stages before the memory clock delay are release 1.0's databases.
+Run H is not a clean ``make signoff``: its stages before the memory clock delay are release
+1.0's databases. ``make own-checks`` ran later on run H's build: 12 of 12
+passed (``check-views`` 1,052 s, ``check-views-bad`` 1,002 s, ``check-scan`` 247 s). The clean
+release run of the commit that holds run H's views follows.
+
+Release run: release 1.1
+------------------------
+
+One ``make setup && make release`` from a clean clone of commit cb03cd4 beside the locked
+limits, at eight threads, with an empty build folder. ``make release`` is ``make signoff``
+with ``signoff run signoff/dmap.toml --release`` in it: every stage from synthesis to the
+views, the sign-off run under the release bars, then the own checks. The commit holds run
+H's committed views and figures and names the views under ``[[rebuilt]]``. The run started
+at 12:44 and gave its sign-off verdict at 17:10, 4 h 26 min later; closure run I below and its measurements ran
+beside it at lower priority from 12:45 on, so some of its stage times are longer than run
+H's.
+
+.. list-table:: Release run by stage
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis
+     - about 9 min
+     -
+   * - floorplan to detailed placement
+     - 1,374 s (global placement 925 s)
+     - every stage log equal to release 1.0's release run, times aside
+   * - clock tree, memory and port clocks
+     - 139 s, 1,213 s
+     - logs equal to release 1.0's
+   * - memory clock delay, repair after the tree, shift hold
+     - 190 s, 446 s, 97 s
+     - logs equal to run H's: 43 buffers ahead of 16 memories, 1,581 hold buffers after the
+       tree, 11 in shift
+   * - global route, fill
+     - 2,022 s, 53 s
+     - logs equal to run H's: no overflow, 1,328 hold buffers
+   * - detailed route
+     - 3,208 s
+     - log equal to run H's: 0 violations
+   * - ECO
+     - 2,763 s
+     - log equal to run H's: 51 hold buffers, one round
+   * - final, GDS, views
+     - final 480 s; timing views 120, 101 and 97 s, one session each
+     - final DEF and netlist equal to run H's byte for byte; the abstract and the three
+       timing models equal the committed ones byte for byte
+   * - sign-off run
+     - 2,092 s
+     - SIGNOFF PASS under the release bars
+
+.. code-block:: text
+
+   signoff run signoff/dmap.toml -j 8 --release
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dmap: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every one of the 94 figures in its ``report.json`` equals run H's, but for the RTL
+simulation's run time (6.30 s against 5.13 s). So run H's figures stand for release 1.1:
+setup +17.6 ps at SS, hold +12.8 ps at SS, +16.9 at TT and +10.3 at FF, ``clk`` port
+registers at most 20.0 ps from their mean at SS, clock slew 28.4 ps, cell area 13,226 um2,
+100,789 placed cells, 514,826 um of wire, IR drop 1.36%, power 168.0 mW. ``record`` compared
+17 figures with ``signoff.csv`` (run H's) and ``rebuilt`` found the committed
+``views/dmap.lef``, ``dmap_ss.lib``, ``dmap_tt.lib``, ``dmap_ff.lib`` and ``dmap_pins.csv``
+equal to those that the run built again.
+
+The own checks passed 12 of 12 and the run's exit status was 0 (``rc=0`` at 17:57, 5 h 13 min
+after the start). ``make check-views`` (1,043 s) wrote a report equal to run H's but for its
+session times, and ``make check-views-bad`` (1,102 s) saw the check fail on its damaged copy.
+
+.. code-block:: text
+
+   check-scan               pass    201 s
+   check-views              pass   1043 s
+   check-views-bad          pass   1102 s
+   own checks: 12 of 12 pass
+   SIGNOFF PASS dmap: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Closure run I: scan leaves in clock-tree order
+----------------------------------------------
+
+Run I tried the fix for the scan-input hold buffers of "Scan-input and port hold buffers" as
+a full run. ``flow/scan_order.tcl`` with ``scan_leaf_order`` set to ``tree`` (``make ...
+SCAN_LEAF_ORDER=tree``) visits the leaves between each chain's first and last in the order of
+their clock paths read from the root, so that neighbouring leaves part as low in the tree as
+the chain allows; the first and last leaf and the flops inside each leaf keep their order.
+The default, ``first``, is release 1.1's order, and the release keeps it: run I came after
+the release commit and has no release run of its own.
+
+Run I ran the change as a commit of its own, at eight threads, on run H's databases up to the
+memory clock delay (``4_2_memory_delay.odb``), since the change touches only the repair after
+the tree. Every stage from there to the GDS, the views, ``make commit-views`` in its own
+folder, and ``signoff run signoff/dmap.toml --record`` followed. It ran beside the release
+run at lower priority. The setting was then added to the flow; on run H's
+``4_2_memory_delay.odb`` the repair stage with ``SCAN_LEAF_ORDER=tree`` wrote a log equal to
+run I's, and with the default a log equal to run H's (times and the new line naming the order
+aside).
+
+It gave **SIGNOFF PASS**: 29 checks passed, ``rebuilt`` 5 of 5 on its own committed views,
+and ``record`` wrote its figures in its own folder, not here. Its views and figures are not
+committed: ``views/`` and ``signoff.csv`` stay release 1.1's.
+
+.. code-block:: text
+
+   figures: bench_latency_cycles=75 bench_bins_per_cycle=3.7682 synth_cells=96406 die_area_um2=40577
+   core_area_um2=39687 cell_area_um2=13174 wire_length_um=5.2539e+05 power_mw=167.99
+   period_ns=0.97656 setup_slack_ns=0.018327 hold_slack_ns=0.011118 timed_endpoints=36266
+   exceptions=15 excepted_endpoints=3694 max_delays_ns=0.97656
+   SIGNOFF PASS dmap: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table:: Run I by stage
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - repair after the tree, shift hold
+     - 431 s, 72 s
+     - 4,568 leaf changes along the chains before, 1,150 after, as in run H; setup before
+       repair -55.0 ps at SS (run H -25.2), after it +10.3 ps; hold +5.1 ps at FF
+   * - global route
+     - 1,892 s
+     - no overflow, 682,887 um of wire (run H 672,562); 1,025 hold buffers (run H 1,328);
+       setup +8.9 ps at SS, hold +14.8 ps at FF (estimated)
+   * - detailed route
+     - 3,475 s
+     - 0 violations, 525,322 um (run H 514,785)
+   * - ECO
+     - 2,894 s
+     - 31 hold buffers, 38 cells changed in one round; after its route setup +18.3 ps at SS,
+       hold +12.8 ps at SS, +18.7 at TT, +11.1 at FF
+   * - final, GDS, views
+     - 475 s, then 12 min for the views
+     -
+   * - sign-off
+     - 1,986 s
+     - SIGNOFF PASS
+
+.. list-table:: Run H (release 1.1) against run I (sign-off figures unless noted)
+   :header-rows: 1
+
+   * - figure
+     - run H, release 1.1
+     - run I
+   * - hold buffers after the tree (census at SS, estimated): scan inputs, memory read
+       data, ports, other, total
+     - 549, 337, 676, 19, 1,581
+     - 85, 337, 676, 19, 1,117
+   * - hold buffers at the end (census at FF, extracted): scan inputs, memory read data,
+       ports, other, total
+     - 1,169, 980, 737, 85, 2,971
+     - 390, 981, 737, 76, 2,184
+   * - placed cells
+     - 100,789
+     - 100,034
+   * - cell area
+     - 13,226 um2
+     - 13,174 um2
+   * - routed wire
+     - 514,826 um
+     - 525,389 um (+2.1%)
+   * - power at TT on the workload
+     - 168.0 mW
+     - 168.0 mW
+   * - setup at SS, TT, FF (func)
+     - +17.6, +197.3, +275.8 ps
+     - +18.3, +178.7, +262.2 ps
+   * - hold at SS, TT, FF (func and shift alike)
+     - +12.8, +16.9, +10.3 ps
+     - +12.8, +18.7, +11.1 ps
+   * - ``clk`` port registers from their mean in func at SS (limit 48.8 ps)
+     - 20.0 ps
+     - 21.2 ps
+   * - clock slew at register clock pins (limit 60 ps)
+     - 28.4 ps
+     - 29.7 ps
+   * - IR drop
+     - 1.36%
+     - 1.36%
+   * - least memory input hold at FF, routed (DR-9: 40 ps)
+     - 41.8 ps
+     - 46.0 ps (SS 102.1, TT 66.5)
+
+Run I meets the aim of at most 1,500 hold buffers after the tree, with 1,117, and every bar
+that run H meets. The cost is wire: the hops between leaves are longer, and the routed wire
+grows by 10.6 mm (2.1%), which is over the 2% that the sign-off record allows against
+release 1.1's figures. So run I can only be released from a commit that records its own
+figures and commits its views, followed by a release run of that commit. Setup at TT and FF
+fall by 19 and 14 ps and stay far above zero; setup at SS rises by 0.7 ps.
+
+.. code-block:: text
+
+   worst paths, run I (scripts/path_excerpt.py on the sign-off reports)
+   func SS setup  18.3  gen_lane[1].u_lane/u_estimator/upper_i[0]       -> gen_lane[1].u_lane/u_estimator/r3_i[10]
+                  20.7  gen_lane[2].u_lane/u_estimator/coefficients[32] -> gen_lane[2].u_lane/u_estimator/r3_i[10]
+                  22.8  gen_lane[1].u_lane/u_estimator/upper_i[0]       -> gen_lane[1].u_lane/u_estimator/r3_i[12]
+   func SS hold   12.8  u_in_reorder/gen_bank[0].u_buffer_ram/u_macro   -> u_in_reorder/hold_first[165]
+                  14.3  u_in_reorder/gen_bank[0].u_buffer_ram/u_macro   -> u_in_reorder/edge_first[52]
+                  14.4  u_in_reorder/gen_bank[0].u_buffer_ram/u_macro   -> u_in_reorder/hold_first[92]
+   func FF setup 262.2  bin_valid -> u_schedule/slot[5] (and two more from bin_valid)
+   func FF hold   11.1  gen_lane[1].u_lane/u_llr/class_q[6]             -> gen_lane[3].u_lane/u_estimator/sample_loading[0]
+                  12.2  gen_lane[3].u_lane/u_estimator/sample[3]        -> gen_lane[3].u_lane/u_cancel_loop/corrected_i[9]
+                  12.2  u_table_writer/bit_loading[13]                  -> u_table_writer/bit_loading[591]
+   shift SS setup 451.2, shift FF setup 679.7 (u_write_queue/gen_entry[2].word[64] -> u_write_queue/_1344_);
+   shift hold as func at SS and FF
+
+The census is ``make hold-census`` (FF, extracted) and ``make hold-census
+HOLD_ODB=build/flow/4_3_cts_repair.odb HOLD_SPEF= HOLD_CORNER=ss`` on run I's build, and the
+memory figures ``make memory-hold``. The picture (``run_i.png``) shows the same placement as
+run H; only scan wiring and repair buffers differ.
+
+.. image:: run_i.png
+
+Own checks on run I's build: ``make check-scan`` passed (8,191 of 8,191 scan flops on the
+chains, all 16 chains shift in simulation of the final netlist), and so did ``make
+check-floorplan-final``, ``check-slvt`` and ``check-withdrawn``. Not run on run I:
+``check-views`` (its models differ from the committed ones, which are release 1.1's), the
+checks' bad inputs, and a release run.

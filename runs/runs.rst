@@ -287,3 +287,25 @@ router's checker after detailed routing.
      - 0 (sign-off drc and lvs pass)
      - 13,226
      - ``release_1_1.rst``, ``signoff.csv``
+   * - release run, release 1.1 (clean clone, ``make setup && make release``)
+     - cb03cd4
+     - everything; SIGNOFF PASS under the release bars, 30 passed; own checks
+       12 of 12
+     - +17.6 (func SS)
+     - 0.0
+     - +12.8 (SS), +10.3 (FF)
+     - 0
+     - 0 (sign-off drc and lvs pass)
+     - 13,226
+     - ``release_1_1.rst``; equal to run H
+   * - closure run I (run H's databases to the memory clock delay, ``SCAN_LEAF_ORDER=tree``)
+     - cb03cd4 with the ``tree`` order built in (the code of 97a2f39's setting); ``make``
+       from the repair after the tree, views, ``signoff run --record`` in its own folder
+     - everything; SIGNOFF PASS, 29 passed; not released
+     - +18.3 (func SS)
+     - 0.0
+     - +12.8 (SS), +11.1 (FF)
+     - 0
+     - 0 (sign-off drc and lvs pass)
+     - 13,174
+     - ``release_1_1.rst`` (figures not in ``signoff.csv``)

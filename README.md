@@ -7,7 +7,28 @@ sends four max-log LLRs per tone to the FEC decoder in tone order. Tables and co
 written over AHB-Lite at 400 MHz. Each lane's tone table sits on four fakeram7_128x64, and
 the reorder buffers on eight fakeregfile_32x46, in ASAP7.
 
-![routed layout of closure run H](runs/run_h.png)
+![routed layout of release 1.1 (closure run H)](runs/run_h.png)
+
+**Release 1.1 is commit cb03cd4.** Its release run (`runs/release_1_1.rst`, "Release run:
+release 1.1"), one `make setup && make release` from a clean clone of that commit beside the
+locked limits at eight threads, built every stage and every view and ended **SIGNOFF PASS**
+under the release bars (`signoff run signoff/dmap.toml --release`: 30 checks passed, `rebuilt` and `record` among
+them; `frozen`, `antenna`, `levels` and `faults` not applicable), with the own checks 12 of
+12 (`make check-views` among them). It rebuilt closure
+run H (commit b42faf7) exactly: every stage log from the floorplan to the final database
+equals run H's or, before the memory clock delay, release 1.0's (times aside), the final DEF
+and netlist equal run H's byte for byte, and `rebuilt` found the committed views equal to the
+rebuilt ones. So run H's figures are release 1.1's. Against release 1.0, release 1.1 has
+2,971 hold buffers at the end against 5,355 (1,581 after the tree against 3,215), 13,226 um2
+of cell area against 13,397, setup +17.6 ps at SS against +12.9, and hold +12.8, +16.9 and
++10.3 ps at SS, TT and FF. The change is in the flow: a memory clock delay stage
+(`flow/memory_delay.tcl`, DR-9's rule now 40 ps of input hold slack at FF, with a 20 ps
+allowance for routing) and an ECO that estimates the nets of new cells, judges port hold
+against the reference register that sign-off takes at each corner
+(`flow/port_references.tcl`) and sizes setup up to 16 ps. The netlist, the outline and the
+placement are release 1.0's: the exact shared-term distances synthesised larger than the
+frozen RTL, and three tries of lane placement regions gave no better timing than placement
+without them.
 
 **Release 1.0 is commit 0f7a4d1.** Its release run (`runs/closure.rst`, "Release run"),
 one `make setup && make release` from a clean clone of that commit beside the locked limits
@@ -19,24 +40,15 @@ which signed off first: all 94 figures of the sign-off report agree but for the 
 simulation's run time, and the rebuilt abstract and timing models equal the committed ones
 byte for byte.
 
-**Release 1.1 is signed off as closure run H and not yet released.** Run H (commit
-b42faf7, `runs/release_1_1.rst`) took release 1.0's netlist and placement through a memory
-clock delay stage (`flow/memory_delay.tcl`, DR-9's rule now 40 ps of input hold slack at FF,
-with a 20 ps allowance for routing) and an ECO that estimates the nets of new cells, judges
-port hold against the reference register that sign-off takes at each corner
-(`flow/port_references.tcl`) and sizes setup up to 16 ps. `signoff run signoff/dmap.toml
---record` on its build gave **SIGNOFF PASS** (29 checks, `rebuilt` 5 of 5), and its timing
-models and figures are committed in `views/` and `runs/signoff.csv`. Against release 1.0 it
-has 2,971 hold buffers at the end against 5,355 (1,581 after the tree against 3,215), 13,226
-um2 of cell area against 13,397, setup +17.6 ps at SS against +12.9, and hold +12.8, +16.9
-and +10.3 ps at SS, TT and FF. Its stages before the delay stage are release 1.0's
-databases, so the release itself, one clean `make setup && make release` of the commit that
-holds run H's views, has not yet run. The netlist, the outline and the placement are
-release 1.0's: the exact shared-term distances synthesised larger than the frozen RTL, and
-three tries of lane placement regions gave no better timing than placement without them.
+**After release 1.1**, the head adds the setting `SCAN_LEAF_ORDER` (default `first`, release
+1.1's scan order) and the records. Closure run I (`runs/release_1_1.rst`, "Closure run I")
+set it to `tree`, which orders each chain's clock leaves along the clock tree, and gave
+**SIGNOFF PASS** with 1,117 hold buffers after the tree (2,184 at the end), meeting the aim of
+1,500, at 2.1% more wire. Its views and figures are not committed and it has no release run;
+`make signoff` and `make release` at the head build release 1.1's order.
 
-Release 1.0 is built again from its commit: `git checkout 0f7a4d1` (tagged `release-1.0` in this repository), then
-`make setup && make release`.
+A release is built again from its commit: `git checkout cb03cd4` for release 1.1 or
+`git checkout 0f7a4d1` for release 1.0, then `make setup && make release`.
 
 The RTL is **frozen** at commit fb998ef: the bench, mutants and coverage pass on it, and no
 closure run called for an RTL change. A later RTL change needs a reason from a report, a
@@ -47,7 +59,8 @@ Every flow stage runs with eight threads, pinned in the `Makefile` (a command-li
 
 ## Targets and results
 
-Figures come from closure run H of `runs/release_1_1.rst` (commit b42faf7), read from its
+Figures are release 1.1's. They come from closure run H of `runs/release_1_1.rst` (commit
+b42faf7), which release 1.1's release run (commit cb03cd4) rebuilt exactly, read from its
 sign-off run's `report.json` and check lines, and from closure run F of `runs/closure.rst`
 (commit 99d19c4, equal to release 1.0's release run) where run H did not measure them again.
 The design is flat, so the sign-off command's flat timing is the block's own timing. Memory
@@ -59,21 +72,21 @@ timing rests on the macros' typical views only and is an estimate.
 | hold, 8 ps uncertainty | 0 ps | met: +12.8 ps at SS, +16.9 ps at TT, +10.3 ps at FF, in func and shift | run H |
 | fabric clock 400 MHz, 75 ps uncertainty | 2.5 ns | met in both modes (sign-off `slack` over both clocks) | run H |
 | modes | func, shift | both timed at SS, TT and FF with extracted parasitics | run H |
-| full scan, clock gating | 16 chains | 8,191 scan flip-flops, 15 chains of 519-520 in clk, 1 of 394 in hclk, ordered by clock leaf, all shifting in simulation; 49 clock gates | run F `make check-scan`, run B gates |
+| full scan, clock gating | 16 chains | 8,191 scan flip-flops, 15 chains of 519-520 in clk, 1 of 394 in hclk, ordered by clock leaf, all shifting in simulation; 49 clock gates | run H `make check-scan`, release run; run B gates |
 | bins input delay (west) | 440 ps | constrained at the mean clock arrival; met: clk port registers at most 20.0 ps from it at SS, 48.8 allowed | run H |
 | LLR output delay (east) | 490 ps | met | run H |
 | AHB input and output delay (south) | 1.0 ns | met | run H |
 | outline | about 1.6:1 | 254.7 x 159.3 um, 1.599; die 40,577 um2 against the 40,600 goal | run H |
 | starting utilization | 52% | 51.9% of the core less the keep-out; 50.4% of the core with macros at sign-off | run B, run H |
-| north-east keep-out | about 10% | no cell, row or M1-M7 shape in it | run B, `make check-floorplan-final` on run F |
+| north-east keep-out | about 10% | no cell, row or M1-M7 shape in it | run B, `make check-floorplan-final` on run H and in the release run |
 | signal layers, power layers | M1-M7, M8/M9 | signals on M2-M7, supply pins on M9; sign-off `drc`, `lvs` and `routing` pass | run H |
 | static IR drop | 2% per rail | met: 1.36% (sign-off `ir`) | run H |
-| SLVT share | at most 28% | met | run F `make check-slvt` |
-| withdrawn fakeram7_64x256 | none | none in the netlists, databases and the GDS | run F `make check-withdrawn` |
+| SLVT share | at most 28% | met | run H `make check-slvt`, release run |
+| withdrawn fakeram7_64x256 | none | none in the netlists, databases and the GDS | run H `make check-withdrawn`, release run |
 | macros | 24 | 16 fakeram7_128x64, 8 fakeregfile_32x46 | run H |
 | memory input hold at FF (DR-9) | 40 ps | met on the routed block: at least 41.8 ps | run H `make memory-hold` |
 | clock slew at register clock pins | 60 ps at TT | met: at most 28.4 ps | run H |
-| cells | planned 100,000 | 96,406 at synthesis, 100,789 placed; cell area 13,226 um2; 1,581 hold buffers after the tree against the aim of 1,500, 2,971 at the end | run H, `make hold-census` |
+| cells | planned 100,000 | 96,406 at synthesis, 100,789 placed; cell area 13,226 um2; 1,581 hold buffers after the tree against the aim of 1,500, 2,971 at the end (run I, not released: 1,117 and 2,184) | run H, `make hold-census` |
 | latency, first bin in to first LLR out | at most 96 cycles | 75 contiguous, 77 worst legal | run H (sign-off `bench`) |
 | throughput | 3.76 bins per cycle | 3.7682 | run H (sign-off `bench`) |
 | bench, coverage, mutants | 90% lines and branches | bench passes on RTL and netlist; lines 100%, branches 99.5%, mutants 100% | run H |
@@ -99,10 +112,11 @@ Closed:
 - Release 1.0 (commit 0f7a4d1): SIGNOFF PASS with `--release` from one clean `make release`,
   which rebuilt run F's databases and views exactly and proved the committed views equal
   (`rebuilt` 5 of 5); own checks 12 of 12.
-- Release 1.1 closure, run H: SIGNOFF PASS with its figures recorded in `runs/signoff.csv`
-  (`signoff run --record`) and its timing models committed. Every target of release 1.0
-  is met again, with setup at least +12.9 ps at SS and hold at least +10 ps at SS, TT and FF
-  in both modes, and every memory keeps DR-9's 40 ps of input hold on the routed block.
+- Release 1.1 (commit cb03cd4): SIGNOFF PASS with `--release` from one clean `make release`,
+  which rebuilt closure run H exactly (`rebuilt` 5 of 5, `record` against run H's figures);
+  own checks 12 of 12. Every target of release 1.0 is met again, with setup at least +12.9
+  ps at SS and hold at least +10 ps at SS, TT and FF in both modes, and every memory keeps
+  DR-9's 40 ps of input hold on the routed block.
 - Hold buffers at their cause: the memories' read data (5,355 hold buffers at the end in
   release 1.0, 2,971 in run H, read data 3,257 against 980).
 - The ECO estimates the nets that new cells split before its last hold repair, and judges port
@@ -120,14 +134,13 @@ Closed:
 
 Open:
 
-- Release 1.1 itself: one clean `make setup && make release` of the commit that holds run H's
-  views, with the own checks. Run H reused release 1.0's databases before the delay stage,
-  and its own checks other than `check-views` were not run.
-- Hold buffers after the tree are 1,581 against the aim of 1,500. The scan inputs (549) and
-  ports (676) are still as in release 1.0. Both pay for clock pessimism without common-path
-  credit, and a trial that orders each chain's leaves by their clock paths from the root gave
-  85 scan-input buffers and 1,117 in all after the tree, not yet placed or routed
-  (`runs/release_1_1.rst`, "Scan-input and port hold buffers").
+- Hold buffers after the tree are 1,581 in release 1.1 against the aim of 1,500. The scan
+  inputs (549) and ports (676) pay for clock pessimism without common-path credit
+  (`runs/release_1_1.rst`, "Scan-input and port hold buffers"). Closure run I, with the scan
+  leaves in clock-tree order (`SCAN_LEAF_ORDER=tree`), signed off with 85 scan-input buffers
+  and 1,117 in all after the tree, but is not released: its 2.1% more wire is over the sign-off
+  record's 2% against release 1.1, so it needs its own recorded figures and views and a release
+  run; of the own checks, its view check was not run. The ports' 676 remain.
 - Hold at FF is +10.3 ps, 0.3 ps over the +10 ps bar, on a scan hop from lane 2 into lane 3.
 - Area: the synthesised netlist is 96,406 cells against the first estimate of about 50,000.
   Three exact shared-term forms of the weighted distances synthesised 4 to 26% larger per
@@ -175,6 +188,7 @@ make setup          # delete the withdrawn memory shape from the installed kit
 make cases          # regenerate tests/cases from the reference model
 make place          # synthesis, floorplan, power grid, scan, placement
 make route          # clock trees, memory and port clocks, repair, shift hold, routing, fill, ECO
+make route SCAN_LEAF_ORDER=tree   # the same with the scan leaves in clock-tree order (run I, not released)
 make gds            # final database, netlist, DEF, SPEF per corner, GDS
 make views pins     # abstract, Liberty, SPEF, netlists, SDC and the pin order in build/views
 make hold-census    # hold buffers of the final database by the class of pin they serve
@@ -197,5 +211,5 @@ reset simulation, the flow through global placement with its checks, `signoff ru
 on the placed database, the floorplan, SLVT and withdrawn-shape checks with their bad
 inputs, and ends with a line `N passed, N failed`. From a clean clone of 84cdf84 it passed
 all 14 steps (916 s of step time) on 8 threads, at low priority beside a flow run; on the
-landing of commit 98c8193 it passed in 1,407 s, and from clean clones of af49bc9 and 33ce338
-it passed all 14 steps again (33ce338: 2,003 s of step time with an empty HOME).
+landing of commit 98c8193 it passed in 1,407 s, and from clean clones of af49bc9, 33ce338
+and 97a2f39 it passed all 14 steps again (97a2f39: 2,211 s of step time with an empty HOME).

@@ -80,7 +80,7 @@ endef
 # RESTARTS
 # A stage whose inputs have the same content as at its last run is dated ahead of them, so
 # that a fresh checkout of the same files restarts nothing.
-STAMPS = $(SYNTH_ODB).inputs $(sort $(wildcard $(FLOW_BUILD)/*.odb.inputs)) $(wildcard $(FLOW_BUILD)/*.gds.inputs)
+STAMPS = $(SYNTH_ODB).inputs $(wildcard build/eco/src/applied.inputs) $(sort $(wildcard $(FLOW_BUILD)/*.odb.inputs)) $(wildcard $(FLOW_BUILD)/*.gds.inputs)
 REFRESHED := $(shell bash scripts/stage_stamp.sh refresh $(STAMPS))
 
 $(FLOW_BUILD)/2_1_floorplan.odb: $(SYNTH_ODB) flow/floorplan.tcl $(STAGE_SCRIPTS)
@@ -529,3 +529,41 @@ lane-regions-trial: $(TRIAL_INPUT)
 	INPUT_ODB=$(TRIAL_BUILD)/$(REGION_TYPE).odb OUTPUT_BOXES=$(TRIAL_BUILD)/boxes.txt \
 		openroad -exit -no_init scripts/layout_picture.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(TRIAL_BUILD)/boxes.txt $(TRIAL_BUILD)/$(REGION_TYPE).png
+
+# ECO: LLR SIGN
+# Release 1.2 is release 1.1's routed block with a functional ECO. The base RTL, bench and
+# cases stay as release 1.1's, so that the stages above rebuild its database exactly. The
+# ECO's RTL and test changes are patches in eco/, applied here to a copy of the sources, and
+# the model in that copy writes the cases again: the old cases' stimuli are unchanged and their
+# expected outputs follow the new model. The new case is committed in tests/cases/llr_sign.
+ECO_BUILD = build/eco
+ECO_SRC = $(ECO_BUILD)/src
+ECO_PATCHES = eco/rtl.patch eco/bench.patch
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_SOURCES = $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh model/*.py sim/*.sv) $(ECO_PATCHES) \
+	$(wildcard tests/cases/llr_sign/*)
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(ECO_SOURCES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model sim $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+		patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 $(ECO_SRC)/model/gen_cases.py --output $(ECO_SRC)/tests/cases
+	diff -r tests/cases/llr_sign $(ECO_SRC)/tests/cases/llr_sign
+	bash scripts/stage_stamp.sh record $@ $^
+	touch $@
+
+# The patched RTL is synthesised with the base's settings in a work folder of its own.
+ECO_ORFS_WORK = $(ECO_BUILD)/orfs
+ECO_SYNTH = $(ECO_ORFS_WORK)/results/asap7/dmap/base/1_2_yosys.v
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH)
+
+$(ECO_SYNTH): $(ECO_SRC)/applied flow/config.mk
+	$(MAKE) --no-print-directory synth ORFS_WORK=$(ECO_ORFS_WORK) RTL_FILES="$(ECO_RTL_FILES)"

@@ -80,7 +80,7 @@ endef
 # RESTARTS
 # A stage whose inputs have the same content as at its last run is dated ahead of them, so
 # that a fresh checkout of the same files restarts nothing.
-STAMPS = $(SYNTH_ODB).inputs $(wildcard build/eco/src/applied.inputs) $(sort $(wildcard $(FLOW_BUILD)/*.odb.inputs)) $(wildcard $(FLOW_BUILD)/*.gds.inputs)
+STAMPS = $(SYNTH_ODB).inputs $(wildcard build/eco/src/applied.inputs build/eco/flow/*.inputs) $(sort $(wildcard $(FLOW_BUILD)/*.odb.inputs)) $(wildcard $(FLOW_BUILD)/*.gds.inputs)
 REFRESHED := $(shell bash scripts/stage_stamp.sh refresh $(STAMPS))
 
 $(FLOW_BUILD)/2_1_floorplan.odb: $(SYNTH_ODB) flow/floorplan.tcl $(STAGE_SCRIPTS)
@@ -448,14 +448,17 @@ OWN_CHECKS = check-floorplan-final check-floorplan-bad check-scan check-scan-bad
 # SIGNOFF_ARGS=--release applies the release bars (no open item may remain); 'make release'
 # is that run: one 'make signoff' from a clean checkout, with --release on the sign-off run.
 SIGNOFF_ARGS ?=
+SIGNOFF_THREADS ?= $(NUM_CORES)
 
+# 'make release' builds release 1.1's block and the ECO on it, and gives each its sign-off run
+# with --release and its own checks, the two side by side (scripts/release.sh).
 .PHONY: release
 release:
-	$(MAKE) signoff SIGNOFF_ARGS=--release
+	bash scripts/release.sh
 
 # The views are built first, because the sign-off run compares the committed ones with them.
 signoff: $(FLOW_BUILD)/6_final.gds $(VIEW_FILES) $(VIEWS)/dmap_pins.csv
-	signoff run signoff/dmap.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $(FLOW_BUILD)/signoff.out; \
+	signoff run signoff/dmap.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(FLOW_BUILD)/signoff.out; \
 		signoff_status=$${PIPESTATUS[0]}; \
 		$(MAKE) --no-print-directory own-checks; own_status=$$?; \
 		tail -n 1 $(FLOW_BUILD)/signoff.out; \
@@ -567,3 +570,100 @@ eco-synth: $(ECO_SYNTH)
 
 $(ECO_SYNTH): $(ECO_SRC)/applied flow/config.mk
 	$(MAKE) --no-print-directory synth ORFS_WORK=$(ECO_ORFS_WORK) RTL_FILES="$(ECO_RTL_FILES)"
+
+# ECO STAGES
+# The ECO starts from the base's final database. Its stages write into build/eco/flow, and
+# the base's final stage, GDS and view recipes then run there unchanged.
+ECO_FLOW = $(ECO_BUILD)/flow
+ECO_SYNTH_ODB = $(ECO_ORFS_WORK)/results/asap7/dmap/base/1_synth.odb
+
+define eco_stage
+	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	FLOW_BUILD=$(ECO_FLOW) INPUT_ODB=$(1) OUTPUT_ODB=$(2) $(4) /usr/bin/time -f "$(3): %e s elapsed, %M kB" \
+		openroad -exit -no_init -threads $(NUM_CORES) -log $(ECO_FLOW)/logs/$(3).log eco/$(3).tcl
+	bash scripts/stage_stamp.sh record $@ $^
+endef
+
+.PHONY: eco-cones eco-splice eco-repair eco-final eco-gds eco-views
+
+$(ECO_FLOW)/cones.tcl: $(ECO_SYNTH) eco/cones.tcl
+	@mkdir -p $(ECO_FLOW)/logs
+	ECO_SYNTH_ODB=$(ECO_SYNTH_ODB) ECO_CONES=$@ openroad -exit -no_init -threads 1 \
+		-log $(ECO_FLOW)/logs/cones.log eco/cones.tcl
+	bash scripts/stage_stamp.sh record $@ $^
+
+# New cells, the negation behind the LLR registers and the chains' new links are placed and
+# routed with every start cell in place.
+# The new logic is repaired before routing, on the start block's extracted wires and Steiner
+# estimates for the changed nets.
+$(ECO_FLOW)/7_1_splice.odb: $(FLOW_BUILD)/6_final.odb $(ECO_FLOW)/cones.tcl eco/splice.tcl eco/procs.tcl \
+		flow/port_references.tcl flow/gap_fill.tcl $(TIMING_INPUTS)
+	$(call eco_stage,$<,$@,splice,ECO_CONES=$(ECO_FLOW)/cones.tcl CORNERS="$(ALL_CORNERS)" \
+		START_SPEF_STEM=$(FLOW_BUILD)/6_final)
+
+# The routed splice is extracted and judged at SS, TT and FF; where it misses release 1.1's
+# bars, the new logic is repaired again and its nets routed again.
+$(ECO_FLOW)/7_2_repair.odb: $(ECO_FLOW)/7_1_splice.odb eco/repair.tcl eco/procs.tcl flow/port_references.tcl \
+		flow/extract_child.tcl flow/gap_fill.tcl $(TIMING_INPUTS)
+	$(call eco_stage,$<,$@,repair,CORNERS="$(ALL_CORNERS)" SPLICE_CELLS=$(ECO_FLOW)/reports/splice_cells.txt)
+	REPORT_MODE=func CORNERS="$(ALL_CORNERS)" REPORT_STEM=repair SPEF_FILE=$(ECO_FLOW)/7_2_repair.spef \
+		INPUT_ODB=$@ FLOW_BUILD=$(ECO_FLOW) openroad -exit -no_init -threads $(NUM_CORES) \
+		-log $(ECO_FLOW)/logs/repair_func.log flow/mode_report.tcl
+	REPORT_MODE=shift CORNERS="$(ALL_CORNERS)" REPORT_STEM=repair SPEF_FILE=$(ECO_FLOW)/7_2_repair.spef \
+		INPUT_ODB=$@ FLOW_BUILD=$(ECO_FLOW) openroad -exit -no_init -threads $(NUM_CORES) \
+		-log $(ECO_FLOW)/logs/repair_shift.log flow/mode_report.tcl
+
+$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/7_2_repair.odb flow/final.tcl $(TIMING_INPUTS)
+	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	FLOW_BUILD=$(ECO_FLOW) INPUT_ODB=$< CORNERS="$(ALL_CORNERS)" /usr/bin/time -f "final: %e s elapsed, %M kB" \
+		openroad -exit -no_init -threads $(NUM_CORES) -log $(ECO_FLOW)/logs/final.log flow/final.tcl
+	bash scripts/stage_stamp.sh record $@ $^
+
+eco-cones: $(ECO_FLOW)/cones.tcl
+eco-splice: $(ECO_FLOW)/7_1_splice.odb
+eco-repair: $(ECO_FLOW)/7_2_repair.odb
+eco-final: $(ECO_FLOW)/6_final.odb
+
+# The GDS, the views and the checks are the base's recipes on the ECO's folders.
+ECO_VARIABLES = FLOW_BUILD=$(ECO_FLOW) VIEWS=$(ECO_BUILD)/views SCAN_BUILD=$(ECO_BUILD)/scan_sim
+
+eco-gds: $(ECO_FLOW)/6_final.odb
+	$(MAKE) --no-print-directory $(ECO_VARIABLES) -o $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds
+
+eco-views: $(ECO_FLOW)/6_final.odb
+	$(MAKE) --no-print-directory $(ECO_VARIABLES) -o $(ECO_FLOW)/6_final.odb views pins
+
+# ECO CHECKS
+# The project's own checks on the ECO's build, by the base's recipes on its folders.
+ECO_ODB = $(ECO_FLOW)/6_final.odb
+ECO_OWN_CHECKS = eco-check-floorplan-final eco-check-scan eco-check-scan-bad eco-check-reset-x \
+	eco-check-slvt eco-check-withdrawn eco-check-views eco-check-views-bad check-sign-capture \
+	check-sign-capture-bad
+ECO_CHECK = $(MAKE) --no-print-directory $(ECO_VARIABLES) -o $(ECO_ODB)
+
+.PHONY: $(ECO_OWN_CHECKS) eco-own-checks eco-signoff
+
+eco-check-floorplan-final: $(ECO_ODB)
+	INPUT_ODB=$(ECO_ODB) openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+eco-check-scan eco-check-scan-bad eco-check-slvt eco-check-views eco-check-views-bad: $(ECO_ODB)
+	$(ECO_CHECK) $(patsubst eco-%,%,$@) SLVT_ODB=$(ECO_ODB)
+
+eco-check-reset-x: $(ECO_SRC)/applied
+	DESIGN_JSON=eco/design.json RESET_X_BUILD=$(ECO_BUILD)/checks/reset_x bash scripts/reset_x.sh
+
+eco-check-withdrawn: $(ECO_ODB)
+	bash scripts/withdrawn_search.sh $(wildcard $(ECO_ORFS_WORK)/results/asap7/dmap/base/*.v \
+		$(ECO_ORFS_WORK)/results/asap7/dmap/base/*.odb $(ECO_FLOW)/*.v $(ECO_FLOW)/*.odb $(ECO_FLOW)/*.gds \
+		$(ECO_BUILD)/views/*.v)
+
+eco-own-checks:
+	OWN_CHECKS_SUMMARY=$(ECO_BUILD)/checks/summary.txt bash scripts/own_checks.sh $(ECO_OWN_CHECKS)
+
+# ECO SIGN-OFF
+eco-signoff: eco-gds eco-views
+	signoff run signoff/dmap_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_FLOW)/signoff.out; \
+		signoff_status=$${PIPESTATUS[0]}; \
+		$(MAKE) --no-print-directory eco-own-checks; own_status=$$?; \
+		tail -n 1 $(ECO_FLOW)/signoff.out; \
+		test $$signoff_status -eq 0 -a $$own_status -eq 0

@@ -603,3 +603,68 @@ Latency and throughput
    * - sustained output, 32 beats in 34 cycles
      - 128 bins per 34 cycles (3.76)
      - 3.76
+
+LLR sign change (release 1.2)
+-----------------------------
+
+Release 1.2 adds ``LLR_SIGN`` (CTRL bit 1) as a functional ECO on release 1.1's routed
+block. The base RTL, bench and flow stay as release 1.1's, so that the flow still rebuilds
+that database exactly. The ECO's RTL and test changes are patches in ``eco/`` that the
+Makefile applies to a copy in the build folder, and the ECO is a scripted set of stages on
+release 1.1's final database (``eco/cones.tcl``, ``eco/splice.tcl``, ``eco/repair.tcl``).
+
+The sign travels as ``LLR_SHIFT`` does, and is applied after the S10 register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+     - clock
+   * - AHB slave
+     - ``ctrl_sign``, the ``hclk`` copy, reset by ``~hresetn | core_reset_fabric``; read
+       data bit 1 returns it, and ID bits 8 and 9 carry the revision 0x02
+     - ``hclk``
+   * - table writer
+     - ``ctrl_sign``, the core's copy, taken from queue entry bit 1 with LLR_SHIFT
+     - ``clk``
+   * - schedule
+     - ``group_sign``, the value in force at T_k, beside ``group_shift``
+     - ``clk``
+   * - each lane
+     - ``sign_taken`` and ``sign`` beside ``shift_taken`` and ``shift``
+     - the lane's gated clock
+   * - each LLR unit
+     - ``sign_tone`` beside ``llr_tone``, and the negation of each field on the way out
+     - the lane's gated clock
+
+Fifteen flip-flops are added. Each takes the clock net and scan enable of its neighbour in
+the RTL (``ctrl_page``, ``group_page``, ``shift_taken[0]``, ``shift[0]``, ``llr_tone[0]``),
+so the lane's registers stay behind the lane's clock gate, and each enters its neighbour's
+chain just ahead of it. Chain 15 grows by one flip-flop and the chains of the other fourteen
+new registers by one each, and every added flip-flop adds one inversion to its chain.
+
+We place the negation behind the ``llr_tone`` registers rather than in front of them. On
+release 1.1's routed block the S10 paths into ``llr_tone`` keep 38.5 ps of setup slack at SS,
+and the negation is three gate levels (an OR, an OA31 and an XOR, about 40 ps at SS). The
+paths from ``llr_tone`` to the output reorder keep 316 ps at SS, so the negation costs nothing
+there. Negating after the register needs the sign of the tone that the register holds, which
+is ``sign_tone``, loaded from ``sign`` on every edge of the lane clock. A field of 0 stays 0,
+and -16 never occurs after the clamp.
+
+Cones are taken in two ways:
+
+- The new registers' cones, and those of read-data bits 1, 8 and 9, come from the patched
+  RTL's synthesis, cut at registers, memories, clock gates and ports. Gate names of the two
+  syntheses do not match, so each cone is built anew, and the old cones of the three read-data
+  bits are swept back to the last cell that still has a load.
+- The negation is built by the ECO script from the ``llr_tone`` registers' existing output
+  nets (``lane_llr_tone``), and the output reorder's loads move to the negated nets. Bit j of
+  a field is inverted when the sign is set and any lower bit is 1, so bit 0 needs no gate.
+
+A trial of the splice on release 1.1's database gave 184 cone cells (synthesis buffers are
+passed through), 148 negation cells (9 a field and one sign inverter a lane) and the 15
+flip-flops, 347 in all, with 9 cells of the old read-data cones removed. Repair is allowed
+for about 100 more, mostly hold buffers on the new scan links, so the plan is 450 cells
+added; the ECO's sign-off goal allows twice that. Every start cell keeps its master and its
+place, and repair may only size and buffer the new logic and the nets that it joins.

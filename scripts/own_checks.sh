@@ -4,7 +4,8 @@
 set -uo pipefail
 
 mkdir -p build/checks/logs
-summary=build/checks/summary.txt
+summary=${OWN_CHECKS_SUMMARY:-build/checks/summary.txt}
+mkdir -p "$(dirname "$summary")"
 : > "$summary"
 failed=0
 for target in "$@"; do

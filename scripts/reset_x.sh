@@ -4,9 +4,11 @@ set -u
 # INPUTS
 # An optional folder of sed scripts, each named after the RTL file that it damages.
 patches=${1:-}
-work=build/checks/reset_x/$(basename "${patches:-clean}")
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 2
-macro_models=$(python3 -c 'import json; print(" ".join(m["model"] for m in json.load(open("design.json"))["macros"]))') || exit 2
+# DESIGN_JSON and RESET_X_BUILD select another design's sources, such as the ECO's copy.
+design=${DESIGN_JSON:-design.json}
+work=${RESET_X_BUILD:-build/checks/reset_x}/$(basename "${patches:-clean}")
+rtl_files=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))") || exit 2
+macro_models=$(python3 -c "import json; print(' '.join(m['model'] for m in json.load(open('$design'))['macros']))") || exit 2
 
 for tool in iverilog vvp; do
     if ! command -v $tool > /dev/null; then

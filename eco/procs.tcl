@@ -1,0 +1,247 @@
+# The base flow's scripts are frozen with release 1.1, so the ECO's stages keep their own
+# copies of the routed repair's extraction, figures, legalisation and fill.
+
+# PARASITICS
+# Extraction runs in a session of its own on a copy of the database, because it rewrites every
+# wire that it reads.
+proc extract_routed {spef} {
+    global corners flow_build threads
+    set scratch $flow_build/eco_extract.odb
+    write_db $scratch
+    exec env INPUT_ODB=$scratch OUTPUT_SPEF=$spef openroad -exit -no_init -no_splash -threads $threads \
+        -log $flow_build/logs/eco_extract.log flow/extract_child.tcl >@ stdout 2>@ stderr
+    file delete $scratch
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+}
+
+# est::estimate_parasitic_net puts a Steiner estimate on one net at every corner and leaves the
+# other nets as extracted. It does not tell the timer, so every delay is invalidated after it.
+proc estimate_nets {nets} {
+    foreach net $nets {
+        if {![$net isSpecial]} {
+            est::estimate_parasitic_net [get_nets [$net getName]]
+        }
+    }
+    sta::delays_invalid
+}
+
+proc nets_of {insts} {
+    set nets [dict create]
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    return [dict values $nets]
+}
+
+proc route_violations {file} {
+    if {![file exists $file]} {
+        error "eco: the router wrote no report $file"
+    }
+    set stream [open $file]
+    set count [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+    return $count
+}
+
+# FIGURES
+# Setup is judged at SS, hold at every corner, and the electrical limits over all corners.
+proc electrical_violations {} {
+    global reports
+    set file $reports/eco_electrical_count.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+    set stream [open $file]
+    set count [regexp -all -line {\(VIOLATED\)$} [read $stream]]
+    close $stream
+    return $count
+}
+
+proc report_figures {stage when} {
+    global corners
+    set worst_setup 1e9
+    set worst_hold 1e9
+    foreach corner $corners {
+        set scene [sta::find_scene $corner]
+        foreach {side check} {max setup min hold} {
+            set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+            puts [format "%s: %s, %s at %s: worst %.1f ps, total %.1f ps" $stage $when $check $corner $worst $total]
+            if {$check eq "hold"} {
+                set worst_hold [expr {min($worst_hold, $worst)}]
+            } elseif {$corner eq "ss"} {
+                set worst_setup [expr {min($worst_setup, $worst)}]
+            }
+        }
+    }
+    set electrical [electrical_violations]
+    puts [format "%s: %s, slew, capacitance and fanout: %d violations" $stage $when $electrical]
+    return [list $worst_setup $worst_hold $electrical]
+}
+
+# START CELLS
+# Start cells keep their masters and places, and a start net keeps its wires unless a new cell
+# joins it, so repair can only size and buffer the new logic and the nets that it joins.
+proc hold_start {start_names} {
+    global block
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_names [$inst getName]]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set joined 0
+        foreach iterm [$net getITerms] {
+            if {![dict exists $start_names [[$iterm getInst] getName]]} {
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            $net setDoNotTouch 1
+        }
+    }
+    return $held
+}
+
+proc release_start {} {
+    global block
+    foreach inst [$block getInsts] {
+        $inst setDoNotTouch 0
+    }
+    foreach net [$block getNets] {
+        $net setDoNotTouch 0
+    }
+}
+
+# Start cells are locked while the legaliser places the others.
+proc legalise_new {start_cells} {
+    set locked {}
+    foreach inst $start_cells {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Hold, then setup by sizing, then hold again on the nets of each legalised pass until a
+# repair changes nothing. Only cells outside start_names may change.
+proc repair_new {start_names setup_margin hold_margin passes} {
+    global block slew_margin cap_margin fast_cells
+    set start_cells [hold_start $start_names]
+    set_dont_use $fast_cells
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    unset_dont_use $fast_cells
+    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal
+    for {set pass 1} {1} {incr pass} {
+        legalise_new $start_cells
+        set changed {}
+        foreach inst [$block getInsts] {
+            if {![dict exists $start_names [$inst getName]]} {
+                lappend changed $inst
+            }
+        }
+        estimate_nets [nets_of $changed]
+        if {$pass > $passes || ![repair_timing -hold -hold_margin $hold_margin]} {
+            break
+        }
+    }
+    release_start
+}
+
+# FILL
+proc record_fill {} {
+    global block fill_cells
+    set fill {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0} {
+            lappend fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        }
+    }
+    return $fill
+}
+
+# Fill and decaps go back to their places under their own names, except where a changed cell
+# now stands; those places are returned as row spans for gap fill.
+proc restore_fill {fill changed} {
+    global block
+    set boxes {}
+    foreach inst $changed {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set spans {}
+    set restored 0
+    foreach entry $fill {
+        lassign $entry name master_name x y orient
+        set master [[ord::get_db] findMaster $master_name]
+        set x_max [expr {$x + [$master getWidth]}]
+        set y_max [expr {$y + [$master getHeight]}]
+        set free 1
+        foreach box $boxes {
+            lassign $box bx1 by1 bx2 by2
+            if {$x < $bx2 && $x_max > $bx1 && $y < $by2 && $y_max > $by1} {
+                set free 0
+                break
+            }
+        }
+        if {!$free} {
+            regexp {_ASAP7_75t_([A-Z]+)$} $master_name -> flavour
+            lappend spans [list $x $y $x_max $flavour]
+            continue
+        }
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr restored
+    }
+    puts "eco: $restored of [llength $fill] fill and decap cells back in place"
+    global_connect
+    return $spans
+}
+
+# ROUTES
+# Nets of changed cells lose their wires and are routed again, globally and in detail.
+proc route_changed {changed touched reports stem} {
+    set nets [dict create]
+    foreach net [concat [nets_of $changed] $touched] {
+        dict set nets [$net getName] $net
+    }
+    set rerouted 0
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+    global_route -end_incremental -congestion_report_file $reports/congestion_$stem.rpt
+    puts "eco: [dict size $nets] nets to route, wires of $rerouted taken out"
+    return [dict size $nets]
+}
+
+proc detail_route {reports stem} {
+    global detail_route_iterations
+    detailed_route -output_drc $reports/${stem}_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+    set left [route_violations $reports/${stem}_drc.rpt]
+    if {$left > 0} {
+        error "eco: $left routing violations left after $stem"
+    }
+}

@@ -1,0 +1,106 @@
+set ::clock_tree_built 1
+source flow/load.tcl
+source flow/port_references.tcl
+source flow/gap_fill.tcl
+source eco/procs.tcl
+
+set reports $flow_build/reports
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+if {![grt::have_routes]} {
+    error "repair: the database holds no global route"
+}
+
+# START CELLS
+# Every cell that the splice did not add is a start cell.
+set added [dict create]
+set stream [open $::env(SPLICE_CELLS)]
+foreach line [split [read $stream] "\n"] {
+    if {[lindex $line 0] eq "added"} {
+        dict set added [lindex $line 1] 1
+    }
+}
+close $stream
+
+# TARGETS
+# The bars are release 1.1's: setup +12.9 ps at SS and hold +10 ps at every corner. A round
+# repairs with the routed repair's margins over them and routes the changed nets again; none
+# runs when the routed splice meets the bars on its extracted wires.
+set repair_setup_margin 16
+set repair_hold_margin 12
+set repair_setup_target 12.9
+set repair_hold_target 10
+set repair_rounds 2
+set repair_hold_passes 3
+
+extract_routed $flow_build/7_2_repair.spef
+align_port_references
+lassign [report_figures repair "routed splice"] worst_setup worst_hold electrical
+set met [expr {$worst_setup >= $repair_setup_target && $worst_hold >= $repair_hold_target && $electrical == 0}]
+
+for {set round 1} {!$met && $round <= $repair_rounds} {incr round} {
+    set start_names [dict create]
+    foreach inst [$block getInsts] {
+        if {![dict exists $added [$inst getName]] && [lsearch -exact $fill_cells [[$inst getMaster] getName]] < 0} {
+            dict set start_names [$inst getName] 1
+        }
+    }
+    set fill_before [record_fill]
+    remove_fillers
+    global_route -start_incremental
+
+    # REPAIR
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    repair_new $start_names $repair_setup_margin $repair_hold_margin $repair_hold_passes
+    report_figures repair "round $round, repaired, estimated"
+
+    # CHANGED CELLS
+    # A new or resized cell, or one the legaliser moved; the place it left is filled again.
+    set changed {}
+    set gap_spans {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {![dict exists $before $name]} {
+            lappend changed $inst
+            dict set added $name 1
+        } elseif {[dict get $before $name] ne $now} {
+            lappend changed $inst
+            lassign [dict get $before $name] old_master x y
+            regexp {_ASAP7_75t_([A-Z]+)$} $old_master -> flavour
+            lappend gap_spans [list $x $y [expr {$x + [[$db findMaster $old_master] getWidth]}] $flavour]
+        }
+    }
+
+    route_changed $changed {} $reports repair_$round
+    lappend gap_spans {*}[restore_fill $fill_before $changed]
+    detail_route $reports repair_$round
+    check_antennas -report_file $reports/repair_antennas.txt
+    puts "repair: [gap_fill $gap_spans $plain_fill_cells ECO_REPAIR_FILL_${round}_] plain fill cells in [llength $gap_spans] gaps"
+    check_placement -verbose
+    global_connect
+
+    extract_routed $flow_build/7_2_repair.spef
+    lassign [report_figures repair "round $round, routed"] worst_setup worst_hold electrical
+    set met [expr {$worst_setup >= $repair_setup_target && $worst_hold >= $repair_hold_target && $electrical == 0}]
+}
+if {!$met} {
+    puts "repair: the bars (setup $repair_setup_target ps, hold $repair_hold_target ps) are not met"
+}
+
+# REPORTS
+foreach corner $corners {
+    report_checks -path_delay min -scenes $corner -group_path_count 3 > $reports/repair_hold_$corner.txt
+}
+report_checks -path_delay max -scenes ss -group_path_count 3 > $reports/repair_setup_ss.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/repair_electrical.txt
+set stream [open $reports/repair_cells.txt w]
+foreach name [lsort [dict keys $added]] {
+    puts $stream $name
+}
+close $stream
+
+write_db $::env(OUTPUT_ODB)

@@ -243,6 +243,72 @@ diff -ruN -x rtl -x __pycache__ a/tb/dmap_tb.sv b/tb/dmap_tb.sv
  
    // STATUS BITS
    localparam int STATUS_PAGE = 0;
+@@ -183,21 +183,11 @@
+   end
+ 
+   // RUN SELECTION
+-  initial begin
+-    string test;
+-    int seed;
+-    test = "workload";
+-    seed = 1;
+-    void'($value$plusargs("test=%s", test));
+-    void'($value$plusargs("seed=%d", seed));
+-    void'($value$plusargs("period_ns=%f", clk_period_ns));
+-    random_state = random_state ^ (32'h9e37_79b9 * seed);
+-    $display("run %s, seed %0d", test, seed);
+-    start_clocks();
+-    initial_reset();
+-
++  // A run holds one test or several separated by commas, with both resets between them.
++  task automatic run_test(input string test);
++    $display("test %s", test);
+     case (test)
+-      "workload", "idle_positions", "overrun", "stream_errors", "pages", "corners":
++      "workload", "idle_positions", "overrun", "stream_errors", "pages", "corners", "llr_sign":
+         run_case(test);
+       "ahb":
+         run_ahb();
+@@ -207,9 +197,38 @@
+         run_reset_fabric();
+       "reset_both":
+         run_reset_both();
++      "reset_sign":
++        run_reset_sign();
+       default:
+-        fail($sformatf("unknown run %s", test));
++        fail($sformatf("unknown test %s", test));
+     endcase
++  endtask
++
++  initial begin
++    string tests;
++    int seed;
++    int first;
++    int last;
++    tests = "workload";
++    seed = 1;
++    void'($value$plusargs("test=%s", tests));
++    void'($value$plusargs("seed=%d", seed));
++    void'($value$plusargs("period_ns=%f", clk_period_ns));
++    random_state = random_state ^ (32'h9e37_79b9 * seed);
++    $display("run %s, seed %0d", tests, seed);
++    start_clocks();
++    initial_reset();
++
++    first = 0;
++    while (first <= tests.len()) begin
++      last = first;
++      while (last < tests.len() && tests[last] != ",")
++        last++;
++      if (first > 0)
++        restart_run();
++      run_test(tests.substr(first, last - 1));
++      first = last + 1;
++    end
+ 
+     end_run();
+   end
 diff -ruN -x rtl -x __pycache__ a/tb/dmap_tb_cases.svh b/tb/dmap_tb_cases.svh
 --- a/tb/dmap_tb_cases.svh
 +++ b/tb/dmap_tb_cases.svh
@@ -255,6 +321,39 @@ diff -ruN -x rtl -x __pycache__ a/tb/dmap_tb_cases.svh b/tb/dmap_tb_cases.svh
      foreach (case_meta[line])
        case_meta[line] = {1'b1, 32'h0};
      foreach (case_setup[line])
+@@ -250,6 +250,7 @@
+       expected.first_beat = base + symbol_first[line / BEATS];
+       expected.start = base + symbol_start[line / BEATS];
+       expected.shift_up = 0;
++      expected.negate = 1'b0;
+       scoreboard.push_back(expected);
+     end
+   endtask
+diff -ruN -x rtl -x __pycache__ a/tb/dmap_tb_resets.svh b/tb/dmap_tb_resets.svh
+--- a/tb/dmap_tb_resets.svh
++++ b/tb/dmap_tb_resets.svh
+@@ -118,6 +118,21 @@
+     wait_core_ready();
+   endtask
+ 
++  // NEXT TEST
++  // A further test in the same run starts as after power-up: both resets, and the output
++  // counts cleared.
++  task automatic restart_run();
++    wait_stream_done(8);
++    ahb_drain();
++    fabric_reset_schedule(hclk_cycle + 1, FABRIC_RESET_MINIMUM + 2);
++    core_reset_pulse(CORE_RESET_MINIMUM + 8);
++    wait_fabric_reset_rise();
++    wait_core_ready();
++    output_beats = 0;
++    first_output_cycle = -1;
++    last_output_cycle = -1;
++  endtask
++
+   // RANDOM BUS ACTIVITY
+   // Reads, failed transfers and table rows rewritten with the values they already hold, so
+   // that any outcome of a reset leaves the tables as they were.
 diff -ruN -x rtl -x __pycache__ a/tb/dmap_tb_runs.svh b/tb/dmap_tb_runs.svh
 --- a/tb/dmap_tb_runs.svh
 +++ b/tb/dmap_tb_runs.svh
@@ -266,7 +365,24 @@ diff -ruN -x rtl -x __pycache__ a/tb/dmap_tb_runs.svh b/tb/dmap_tb_runs.svh
    endfunction
  
    function automatic int case_shift();
-@@ -154,11 +154,11 @@
+@@ -41,13 +41,15 @@
+   endtask
+ 
+   // Replays count symbols from a random case symbol at the case's own spacing.
+-  task automatic replay_and_check(input int count, input int at, input int shift_up = 0);
++  task automatic replay_and_check(input int count, input int at, input int shift_up = 0, input bit negate = 1'b0);
+     int first_symbol;
+     first_symbol = random_range(0, case_symbols - count);
+     replay_shift_up = shift_up;
++    replay_negate = negate;
+     replay(first_symbol, count, at);
+     wait_stream_done(4);
+     replay_shift_up = 0;
++    replay_negate = 1'b0;
+   endtask
+ 
+   // CASE RUNS
+@@ -154,11 +156,11 @@
      ahb_drain();
  
      // IDLE and BUSY, and a transfer for another slave
@@ -281,3 +397,172 @@ diff -ruN -x rtl -x __pycache__ a/tb/dmap_tb_runs.svh b/tb/dmap_tb_runs.svh
      void'(push_read_check(CTRL_ADDRESS, ctrl));
      ahb_drain();
  
+@@ -463,6 +465,85 @@
+     report_latency();
+   endtask
+ 
++  // LLR SIGN ACROSS RESETS
++  // LLR_SIGN is set while the workload is replayed, and each reset alone comes in mid-traffic.
++  // CTRL must then read with the bit clear, and the symbols that start later must leave with
++  // CTRL's reset values. A CTRL write in the first transfer after each reset sets it again.
++  localparam logic [31:0] CTRL_SIGN = 32'h0000_0002;
++
++  task automatic run_reset_sign();
++    logic [31:0] signed_ctrl;
++    int closed;
++    int id;
++    load_case("workload");
++    if (failures != 0)
++      return;
++    if (case_shift() > 12)
++      fail("the case's LLR_SHIFT is above the reset value, so the symbols after a reset cannot be checked");
++    signed_ctrl = case_ctrl | CTRL_SIGN;
++    prepare_copied_pages();
++    write_register(ERROR_CLEAR_ADDRESS, 32'h0000_0008);
++    void'(push_write(CTRL_ADDRESS, signed_ctrl));
++    void'(push_read_check(CTRL_ADDRESS, signed_ctrl));
++    wait_queue_empty();
++    replay_and_check(2, cycle + 4, 0, 1'b1);
++
++    // rst_n alone while negated symbols are in flight
++    replay_negate = 1'b1;
++    replay(random_range(0, case_symbols - 8), 8, cycle + 4);
++    wait_cycles(random_range(60, 250));
++    random_activity(4, 1'b0);
++    core_reset_pulse(CORE_RESET_MINIMUM);
++    replay_negate = 1'b0;
++    ahb_drain();
++    wait_core_ready();
++    read_check(CTRL_ADDRESS, CTRL_RESET_VALUE);
++    program_bit_loading();
++    wait_queue_empty();
++    replay_and_check(2, cycle + 4, 12 - case_shift());
++
++    // rst_n again, and LLR_SIGN set by the write in the first transfer after it
++    core_reset_pulse(CORE_RESET_MINIMUM);
++    first_access_after_core_reset(signed_ctrl);
++    program_bit_loading();
++    wait_queue_empty();
++    replay_and_check(2, cycle + 4, 0, 1'b1);
++    read_check(STATUS_ADDRESS, 32'h0000_0008 | case_ctrl[0], 32'h0000_007d);
++
++    // hresetn alone just after a negated symbol's start, CTRL read in the first transfer after
++    // it. That symbol keeps its sign, and the next ones take CTRL's reset values.
++    replay_negate = 1'b1;
++    replay(random_range(0, case_symbols - 8), 8, cycle + 4);
++    wait_cycles(random_range(60, 150));
++    closed = online_closed;
++    wait (online_closed > closed);
++    wait_until_cycle(online_last_start + random_range(2, 5));
++    replay_negate = 1'b0;
++    replay_shift_up = 12 - case_shift();
++    random_activity(2, 1'b0);
++    fabric_reset_schedule(hclk_cycle + 1, FABRIC_RESET_MINIMUM);
++    wait_fabric_reset_fall();
++    ahb_flush_queue();
++    id = push_read_check(CTRL_ADDRESS, CTRL_RESET_VALUE);
++    ahb_wait(id);
++    if (ahb_results[id].address_cycle != fabric_reset_rise_cycle)
++      fail("bench: the CTRL read after hresetn did not go out in the first cycle");
++    wait_stream_done(4);
++    replay_shift_up = 0;
++
++    // hresetn again, and LLR_SIGN set by the write in the first transfer after it
++    fabric_reset_schedule(hclk_cycle + 1, FABRIC_RESET_MINIMUM);
++    wait_fabric_reset_fall();
++    id = push_write(CTRL_ADDRESS, signed_ctrl);
++    void'(push_read_check(CTRL_ADDRESS, signed_ctrl));
++    ahb_drain();
++    if (ahb_results[id].address_cycle != fabric_reset_rise_cycle)
++      fail("bench: the CTRL write after hresetn did not go out in the first cycle");
++    wait_queue_empty();
++    replay_and_check(2, cycle + 4, 0, 1'b1);
++    report_latency();
++  endtask
++
+   // END OF RUN
+   task automatic end_run();
+     wait_cycles(8);
+diff -ruN -x rtl -x __pycache__ a/tb/dmap_tb_stream.svh b/tb/dmap_tb_stream.svh
+--- a/tb/dmap_tb_stream.svh
++++ b/tb/dmap_tb_stream.svh
+@@ -90,6 +90,7 @@
+     int first_beat;    // cycle of the symbol's first input beat
+     int start;         // the symbol's start cycle
+     int shift_up;      // LLR_SHIFT in force exceeds the case's by this much
++    bit negate;        // LLR_SIGN set where the case has it clear
+   } expected_beat;
+ 
+   expected_beat scoreboard [$];
+@@ -122,11 +123,13 @@
+     return $signed(seen) >= low && $signed(seen) <= high;
+   endfunction
+ 
+-  function automatic string shift_note(input int shift_up);
++  function automatic string shift_note(input int shift_up, input bit negate);
+     string note;
+     note = "";
+     if (shift_up != 0)
+       note = $sformatf(" at the case's LLR_SHIFT, %0d below the one in force", shift_up);
++    if (negate)
++      note = {note, ", before LLR_SIGN negates it"};
+     return note;
+   endfunction
+ 
+@@ -149,12 +152,12 @@
+       for (int field = 0; field < 4; field++) begin
+         seen_field = llr_data[20 * tone + 5 * field +: 5];
+         expected_field = expected.data[20 * tone + 5 * field +: 5];
+-        if (!field_matches(seen_field, expected_field, expected.shift_up)) begin
++        if (!field_matches(expected.negate ? -seen_field : seen_field, expected_field, expected.shift_up)) begin
+           if (differences == 0)
+             first_difference = $sformatf("cycle %0d, symbol %0d, beat %0d, tone %0d, field %0d: LLR %0d, expected %0d%s",
+                                          cycle, expected.symbol, expected.beat, 4 * expected.beat + tone, field,
+                                          $signed(seen_field), $signed(expected_field),
+-                                         shift_note(expected.shift_up));
++                                         shift_note(expected.shift_up, expected.negate));
+           else
+             $display("  also tone %0d, field %0d: LLR %0d, expected %0d", 4 * expected.beat + tone, field,
+                      $signed(seen_field), $signed(expected_field));
+@@ -217,7 +220,7 @@
+   endfunction
+ 
+   function automatic void expect_symbol(input int symbol, input int start, input int first_beat, input bit capture,
+-                                        input int case_line, input int shift_up);
++                                        input int case_line, input int shift_up, input bit negate = 1'b0);
+     expected_beat expected;
+     for (int beat = 0; beat < BEATS; beat++) begin
+       expected.cycle = start + OUTPUT_DELAY + beat;
+@@ -229,6 +232,7 @@
+       expected.first_beat = first_beat;
+       expected.start = start;
+       expected.shift_up = shift_up;
++      expected.negate = negate;
+       scoreboard.push_back(expected);
+     end
+   endfunction
+@@ -260,6 +264,9 @@
+   bit online_on = 1'b0;
+   bit replay_capture = 1'b0;
+   int replay_shift_up = 0;
++  bit replay_negate = 1'b0;
++  int online_closed = 0;
++  int online_last_start = -1;
+ 
+   function automatic void push_beat(input int at, input logic [95:0] word, input int tag);
+     stream_entry entry;
+@@ -297,9 +304,12 @@
+ 
+     if (online_on && word[89]) begin
+       schedule_beat(online_schedule, word[88], cycle, tag, closed, first, start, closed_tag);
+-      if (closed && closed_tag != NO_TAG)
++      if (closed && closed_tag != NO_TAG) begin
+         expect_symbol(closed_tag, start, first, replay_capture, closed_tag >= 0 ? BEATS * closed_tag : 0,
+-                      replay_shift_up);
++                      replay_shift_up, replay_negate);
++        online_closed++;
++        online_last_start = start;
++      end
+     end
+ 
+     while (event_queue.size() > 0 && event_queue[0].cycle <= cycle) begin

@@ -71,17 +71,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=idle_positions",
-      "+test=overrun",
-      "+test=stream_errors",
-      "+test=pages",
+      "+test=idle_positions,pages",
+      "+test=overrun,stream_errors",
       "+test=corners",
+      "+test=llr_sign",
       "+test=ahb",
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both",
       "+test=reset_core +seed=2",
-      "+test=reset_both +seed=2"
+      "+test=reset_both +seed=2",
+      "+test=reset_sign"
     ]
   },
   "spec": "doc/spec.rst",

@@ -553,6 +553,7 @@ $(ECO_SRC)/applied: $(ECO_SOURCES)
 	for patch in $(ECO_PATCHES); do \
 		patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
 	done
+	python3 $(ECO_SRC)/model/test_model.py
 	python3 $(ECO_SRC)/model/gen_cases.py --output $(ECO_SRC)/tests/cases
 	diff -r tests/cases/llr_sign $(ECO_SRC)/tests/cases/llr_sign
 	bash scripts/stage_stamp.sh record $@ $^
@@ -567,3 +568,20 @@ eco-synth: $(ECO_SYNTH)
 
 $(ECO_SYNTH): $(ECO_SRC)/applied flow/config.mk
 	$(MAKE) --no-print-directory synth ORFS_WORK=$(ECO_ORFS_WORK) RTL_FILES="$(ECO_RTL_FILES)"
+
+# LLR_SIGN CAPTURE
+# Our own testbench drives the patched copy through its ports and reads, without driving, the
+# core's CTRL apply and each symbol start. A symbol must be negated exactly when the apply came
+# before its start, and the trials must place applies at T_k-1, T_k and T_k+1 in both directions.
+# Each bad case plants one fault in a copy of the patched RTL, and the check must fail it with
+# status 1.
+.PHONY: check-sign-capture check-sign-capture-bad
+
+check-sign-capture: $(ECO_SRC)/applied
+	bash scripts/sign_capture.sh
+
+check-sign-capture-bad: $(ECO_SRC)/applied
+	for case in tests/cases/sign_capture_bad/*/; do \
+		bash scripts/sign_capture.sh $$case; test $$? -eq 1 || exit 1; \
+	done
+	@echo "check-sign-capture-bad: the check failed every planted fault, as it must"

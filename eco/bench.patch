@@ -1,4 +1,4 @@
-diff -ruN -x rtl -x __pycache__ a/model/dmap_model.py b/model/dmap_model.py
+diff -ruN a/model/dmap_model.py b/model/dmap_model.py
 --- a/model/dmap_model.py
 +++ b/model/dmap_model.py
 @@ -275,7 +275,7 @@
@@ -115,7 +115,7 @@ diff -ruN -x rtl -x __pycache__ a/model/dmap_model.py b/model/dmap_model.py
      beats.sort()
 -    return CaseResult(beats, status, accepted, dropped, faults, pages, shifts, latencies, results, windows)
 +    return CaseResult(beats, status, accepted, dropped, faults, pages, shifts, signs, latencies, results, windows)
-diff -ruN -x rtl -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
+diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -331,8 +331,8 @@
@@ -185,7 +185,7 @@ diff -ruN -x rtl -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
  }
  
  
-diff -ruN -x rtl -x __pycache__ a/model/test_model.py b/model/test_model.py
+diff -ruN a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -58,6 +58,18 @@
@@ -229,7 +229,410 @@ diff -ruN -x rtl -x __pycache__ a/model/test_model.py b/model/test_model.py
  
  # STREAM SCHEDULE
  
-diff -ruN -x rtl -x __pycache__ a/tb/dmap_tb.sv b/tb/dmap_tb.sv
+diff -ruN a/tb/dmap_sign_capture_tb.sv b/tb/dmap_sign_capture_tb.sv
+--- a/tb/dmap_sign_capture_tb.sv
++++ b/tb/dmap_sign_capture_tb.sv
+@@ -0,0 +1,399 @@
++// Capture of LLR_SIGN at a symbol's start, with the core's CTRL apply placed around it.
++`timescale 1ns/1ps
++
++module dmap_sign_capture_tb;
++
++  localparam int BEATS = 32;
++  localparam int TONES = 128;
++  localparam logic [15:0] CTRL_ADDRESS = 16'h3000;
++  localparam logic [15:0] STATUS_ADDRESS = 16'h3004;
++  localparam logic [15:0] BIT_LOADING_ADDRESS = 16'h2000;
++  localparam logic [31:0] CTRL_PLAIN = 32'h0000_0a00;   // page 0, LLR_SHIFT 10
++  localparam logic [31:0] CTRL_SIGN = 32'h0000_0002;
++  localparam int OFFSET_LIMIT = 5;                      // applies aimed at T_k-5 to T_k+5
++
++  // PORTS
++  logic clk = 1'b0;
++  logic rst_n = 1'b0;
++  logic bin_valid = 1'b0;
++  logic bin_sos = 1'b0;
++  logic [87:0] bin_data = '0;
++  wire llr_valid;
++  wire llr_sos;
++  wire [79:0] llr_data;
++  logic hclk = 1'b0;
++  logic hresetn = 1'b0;
++  logic hsel = 1'b0;
++  logic hwrite = 1'b0;
++  logic hready = 1'b1;
++  logic [15:0] haddr = '0;
++  logic [1:0] htrans = 2'b00;
++  logic [2:0] hsize = 3'b010;
++  logic [31:0] hwdata = '0;
++  wire hreadyout;
++  wire hresp;
++  wire [31:0] hrdata;
++  logic scan_en = 1'b0;
++  logic test_mode = 1'b0;
++  logic [15:0] scan_in = '0;
++  wire [15:0] scan_out;
++
++  dmap dut (
++    .clk       (clk),
++    .rst_n     (rst_n),
++    .bin_valid (bin_valid),
++    .bin_sos   (bin_sos),
++    .bin_data  (bin_data),
++    .llr_valid (llr_valid),
++    .llr_sos   (llr_sos),
++    .llr_data  (llr_data),
++    .hclk      (hclk),
++    .hresetn   (hresetn),
++    .hsel      (hsel),
++    .hwrite    (hwrite),
++    .hready    (hready),
++    .haddr     (haddr),
++    .htrans    (htrans),
++    .hsize     (hsize),
++    .hwdata    (hwdata),
++    .hreadyout (hreadyout),
++    .hresp     (hresp),
++    .hrdata    (hrdata),
++    .scan_en   (scan_en),
++    .test_mode (test_mode),
++    .scan_in   (scan_in),
++    .scan_out  (scan_out)
++  );
++
++  // CLOCKS
++  always #0.488 clk = ~clk;
++
++  initial begin
++    #0.377;
++    forever #1.25 hclk = ~hclk;
++  end
++
++  // A cycle is counted at the rising edge that starts it, and every probe and port is read
++  // or driven at the falling edge inside it.
++  int cycle = 0;
++
++  always @(posedge clk) cycle <= cycle + 1;
++
++  int failures = 0;
++
++  function automatic void fail(input string text);
++    failures++;
++    $display("sign_capture: FAIL, %s", text);
++  endfunction
++
++  // RANDOM NUMBERS
++  int unsigned random_state = 32'h6b8b_4567;
++
++  function automatic int unsigned random_word();
++    random_state ^= random_state << 13;
++    random_state ^= random_state >> 17;
++    random_state ^= random_state << 5;
++    return random_state;
++  endfunction
++
++  // CORE PROBES
++  // Read only. A CTRL entry applied in cycle A is in the core's copy from cycle A + 1, and the
++  // schedule takes that copy at the end of the start cycle T_k.
++  int apply_cycle = -1;
++  int start_cycles [$];
++
++  always @(negedge clk) begin
++    if (dut.u_table_writer.apply_ctrl)
++      apply_cycle = cycle;
++    if (dut.u_schedule.symbol_start)
++      start_cycles.push_back(cycle);
++  end
++
++  // STREAM
++  // Every symbol carries the same bins, so its LLRs differ only by LLR_SIGN.
++  logic [87:0] symbol_beats [0:BEATS-1];
++  int first_beats [$];
++
++  always @(negedge clk) begin
++    bin_valid = 1'b0;
++    bin_sos = 1'b0;
++    bin_data = '0;
++    if (first_beats.size() > 0 && cycle >= first_beats[0] && cycle < first_beats[0] + BEATS) begin
++      bin_valid = 1'b1;
++      bin_sos = cycle == first_beats[0];
++      bin_data = symbol_beats[cycle - first_beats[0]];
++      if (cycle == first_beats[0] + BEATS - 1)
++        void'(first_beats.pop_front());
++    end
++  end
++
++  // OUTPUT
++  logic [79:0] received [0:63][0:BEATS-1];
++  int received_count = 0;
++  int received_beat = 0;
++
++  always @(negedge clk) begin
++    if (llr_valid) begin
++      if (llr_sos) begin
++        received_count++;
++        received_beat = 0;
++      end
++      if (received_count > 0 && received_count <= 64 && received_beat < BEATS)
++        received[received_count - 1][received_beat] = llr_data;
++      received_beat++;
++    end
++  end
++
++  // AHB-LITE
++  // One transfer at a time, the address phase from a falling edge of hclk.
++  task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
++                              output logic [31:0] read_data);
++    @(negedge hclk);
++    hsel = 1'b1;
++    htrans = 2'b10;
++    hwrite = write;
++    haddr = address;
++    @(negedge hclk);
++    hsel = 1'b0;
++    htrans = 2'b00;
++    hwrite = 1'b0;
++    hwdata = data;
++    while (!hreadyout)
++      @(negedge hclk);
++    if (hresp)
++      fail($sformatf("ERROR response at 0x%04h", address));
++    read_data = hrdata;
++    @(posedge hclk);
++  endtask
++
++  task automatic ahb_write(input logic [15:0] address, input logic [31:0] data);
++    logic [31:0] ignored;
++    ahb_transfer(1'b1, address, data, ignored);
++  endtask
++
++  task automatic ahb_read(input logic [15:0] address, output logic [31:0] data);
++    ahb_transfer(1'b0, address, 32'h0, data);
++  endtask
++
++  task automatic wait_queue_empty();
++    logic [31:0] status;
++    status = 32'h0;
++    for (int poll = 0; poll < 200 && !status[1]; poll++)
++      ahb_read(STATUS_ADDRESS, status);
++    if (!status[1])
++      fail("the write queue never emptied");
++  endtask
++
++  // TABLES AND BINS
++  // Page 0 only. Codes 0 to 4 in turn, so every lane has tones that carry each field and
++  // tones that carry none. Zero kernels, and centroid exponents from 2 to 6 to spread the LLRs.
++  task automatic program_page();
++    logic [31:0] word;
++    logic [191:0] centroids;
++    logic [11:0] centroid;
++    for (int group = 0; group < 16; group++) begin
++      word = 32'h0;
++      for (int index = 0; index < 8; index++)
++        word[4 * index +: 3] = 3'((8 * group + index) % 5);
++      ahb_write(BIT_LOADING_ADDRESS + 16'(4 * group), word);
++    end
++    for (int tone = 0; tone < TONES; tone++) begin
++      for (int c = 0; c < 16; c++) begin
++        centroid[3:0] = 4'(random_word() % 5 - 2);
++        centroid[7:4] = 4'(random_word() % 5 - 2);
++        centroid[11:8] = 4'(2 + random_word() % 5);
++        centroids[12 * c +: 12] = centroid;
++      end
++      ahb_write({4'h0, tone[6:0], 3'd0, 2'b00}, 32'h0);
++      ahb_write({4'h0, tone[6:0], 3'd1, 2'b00}, 32'h0);
++      for (int row = 0; row < 3; row++) begin
++        ahb_write({4'h0, tone[6:0], 3'(2 * row + 2), 2'b00}, centroids[64 * row +: 32]);
++        ahb_write({4'h0, tone[6:0], 3'(2 * row + 3), 2'b00}, centroids[64 * row + 32 +: 32]);
++      end
++    end
++    for (int beat = 0; beat < BEATS; beat++)
++      symbol_beats[beat] = {random_word(), random_word(), random_word()};
++  endtask
++
++  // SYMBOLS
++  // Sends symbols whose first beats are in the given cycles and waits for their outputs.
++  task automatic send_symbols(input int first_a, input int first_b = -1);
++    int expected;
++    expected = received_count + (first_b < 0 ? 1 : 2);
++    first_beats.push_back(first_a);
++    if (first_b >= 0)
++      first_beats.push_back(first_b);
++    wait (received_count == expected && received_beat >= BEATS);
++    @(negedge clk);
++  endtask
++
++  // 1 for the reference LLRs, -1 for all of them negated, 0 for anything else.
++  function automatic int sign_of(input int index, input int reference);
++    bit same;
++    bit negated;
++    logic [4:0] seen;
++    logic [4:0] plain;
++    same = 1'b1;
++    negated = 1'b1;
++    for (int beat = 0; beat < BEATS; beat++)
++      for (int field = 0; field < 16; field++) begin
++        seen = received[index][beat][5 * field +: 5];
++        plain = received[reference][beat][5 * field +: 5];
++        same &= seen == plain;
++        negated &= seen == 5'(-plain);
++      end
++    return same ? 1 : negated ? -1 : 0;
++  endfunction
++
++  function automatic string at_start(input int offset);
++    return offset < 0 ? $sformatf("T_k%0d", offset) : $sformatf("T_k+%0d", offset);
++  endfunction
++
++  function automatic string describe(input int sign);
++    return sign == 1 ? "plain" : sign == -1 ? "negated" : "neither plain nor negated";
++  endfunction
++
++  // REFERENCE
++  // Every lane and every field must hold a nonzero LLR, so that a lane or a field left out
++  // of the negation shows.
++  int reference = -1;
++  int first_to_start = 0;
++
++  task automatic check_reference();
++    bit nonzero [4][4];
++    logic [4:0] value;
++    int tone;
++    foreach (nonzero[lane, field])
++      nonzero[lane][field] = 1'b0;
++    for (int beat = 0; beat < BEATS; beat++)
++      for (int slot = 0; slot < 4; slot++)
++        for (int field = 0; field < 4; field++) begin
++          tone = 4 * beat + slot;
++          value = received[reference][beat][20 * slot + 5 * field +: 5];
++          if (value == 5'b10000)
++            fail($sformatf("tone %0d, field %0d reads -16", tone, field));
++          if (value != 0)
++            nonzero[(tone >> 4) & 3][field] = 1'b1;
++        end
++    foreach (nonzero[lane, field])
++      if (!nonzero[lane][field])
++        fail($sformatf("the reference symbol has no nonzero LLR in lane %0d, field %0d", lane, field));
++  endtask
++
++  // TRIALS
++  // The write that flips LLR_SIGN is issued so that its apply lands near the start of symbol
++  // A. A takes the new sign exactly when the apply came before T_k, and B, which starts well
++  // after, always takes it. The clocks' phases spread the applies over neighbouring cycles.
++  int write_latency = 0;
++  int start_latency = 0;
++  int seen [2][3];
++
++  task automatic trial(input bit sign_before, input int aim);
++    int first_a;
++    int first_b;
++    int start_a;
++    int start_b;
++    int offset;
++    int expected;
++    int sign_a;
++    int sign_b;
++    int issued;
++    first_a = cycle + 8;
++    first_b = first_a + BEATS + 60;
++    start_cycles.delete();
++    fork
++      send_symbols(first_a, first_b);
++      begin
++        while (cycle < first_a + start_latency + aim - write_latency)
++          @(negedge clk);
++        issued = cycle;
++        ahb_write(CTRL_ADDRESS, CTRL_PLAIN | (sign_before ? 32'h0 : CTRL_SIGN));
++      end
++    join
++    if (start_cycles.size() != 2) begin
++      fail($sformatf("%0d starts seen for two symbols", start_cycles.size()));
++      return;
++    end
++    start_a = start_cycles[0];
++    start_b = start_cycles[1];
++    offset = apply_cycle - start_a;
++    if (apply_cycle < issued || offset >= start_b - start_a) begin
++      fail($sformatf("CTRL applied in cycle %0d, outside the trial", apply_cycle));
++      return;
++    end
++    expected = (offset < 0) != sign_before ? -1 : 1;
++    sign_a = sign_of(received_count - 2, reference);
++    sign_b = sign_of(received_count - 1, reference);
++    $display("sign_capture: LLR_SIGN %0d to %0d applied at %s: symbol A %s, B %s", sign_before, !sign_before,
++             at_start(offset), describe(sign_a), describe(sign_b));
++    if (sign_a != expected)
++      fail($sformatf("symbol A is %s with the apply at %s, %s expected", describe(sign_a), at_start(offset),
++                     describe(expected)));
++    if (sign_b != (sign_before ? 1 : -1))
++      fail($sformatf("symbol B is %s, %s expected", describe(sign_b), describe(sign_before ? 1 : -1)));
++    if (offset >= -1 && offset <= 1)
++      seen[sign_before][offset + 1]++;
++  endtask
++
++  // RUN
++  initial begin
++    logic [31:0] data;
++    int issued;
++    int first;
++    #0.01;
++    repeat (20) @(posedge clk);
++    @(negedge clk);
++    rst_n = 1'b1;
++    repeat (4) @(posedge hclk);
++    hresetn <= 1'b1;
++    repeat (10) @(posedge clk);
++    program_page();
++    ahb_write(CTRL_ADDRESS, CTRL_PLAIN);
++    wait_queue_empty();
++
++    // reference, and the write and symbol latencies
++    issued = cycle;
++    ahb_write(CTRL_ADDRESS, CTRL_PLAIN);
++    wait (apply_cycle >= issued);
++    write_latency = apply_cycle - issued;
++    start_cycles.delete();
++    first = cycle + 8;
++    send_symbols(first);
++    start_latency = start_cycles[0] - first;
++    reference = received_count - 1;
++    check_reference();
++
++    // LLR_SIGN alone, read back, then the same bins negated
++    ahb_write(CTRL_ADDRESS, CTRL_PLAIN | CTRL_SIGN);
++    ahb_read(CTRL_ADDRESS, data);
++    if (data != (CTRL_PLAIN | CTRL_SIGN))
++      fail($sformatf("CTRL reads 0x%08h after writing 0x%08h", data, CTRL_PLAIN | CTRL_SIGN));
++    wait_queue_empty();
++    send_symbols(cycle + 8);
++    if (sign_of(received_count - 1, reference) != -1)
++      fail($sformatf("with LLR_SIGN set the symbol is %s", describe(sign_of(received_count - 1, reference))));
++
++    for (int aim = -OFFSET_LIMIT; aim <= OFFSET_LIMIT; aim++) begin
++      trial(1'b1, aim);
++      trial(1'b0, aim);
++    end
++
++    for (int old_sign = 0; old_sign < 2; old_sign++)
++      for (int offset = -1; offset <= 1; offset++)
++        if (seen[old_sign][offset + 1] == 0)
++          fail($sformatf("no trial applied LLR_SIGN %0d to %0d at %s", old_sign, !old_sign, at_start(offset)));
++    if (failures == 0) begin
++      $display("sign_capture: PASS, %0d applies at T_k-1, %0d at T_k and %0d at T_k+1", seen[0][0] + seen[1][0],
++               seen[0][1] + seen[1][1], seen[0][2] + seen[1][2]);
++      $finish;
++    end else begin
++      $fatal(1, "sign_capture: %0d failures", failures);
++    end
++  end
++
++  initial begin
++    #100000;
++    $fatal(2, "sign_capture: watchdog, the run did not end");
++  end
++
++endmodule
+diff -ruN a/tb/dmap_tb.sv b/tb/dmap_tb.sv
 --- a/tb/dmap_tb.sv
 +++ b/tb/dmap_tb.sv
 @@ -18,8 +18,8 @@
@@ -309,7 +712,7 @@ diff -ruN -x rtl -x __pycache__ a/tb/dmap_tb.sv b/tb/dmap_tb.sv
  
      end_run();
    end
-diff -ruN -x rtl -x __pycache__ a/tb/dmap_tb_cases.svh b/tb/dmap_tb_cases.svh
+diff -ruN a/tb/dmap_tb_cases.svh b/tb/dmap_tb_cases.svh
 --- a/tb/dmap_tb_cases.svh
 +++ b/tb/dmap_tb_cases.svh
 @@ -55,7 +55,7 @@
@@ -329,7 +732,7 @@ diff -ruN -x rtl -x __pycache__ a/tb/dmap_tb_cases.svh b/tb/dmap_tb_cases.svh
        scoreboard.push_back(expected);
      end
    endtask
-diff -ruN -x rtl -x __pycache__ a/tb/dmap_tb_resets.svh b/tb/dmap_tb_resets.svh
+diff -ruN a/tb/dmap_tb_resets.svh b/tb/dmap_tb_resets.svh
 --- a/tb/dmap_tb_resets.svh
 +++ b/tb/dmap_tb_resets.svh
 @@ -118,6 +118,21 @@
@@ -354,7 +757,7 @@ diff -ruN -x rtl -x __pycache__ a/tb/dmap_tb_resets.svh b/tb/dmap_tb_resets.svh
    // RANDOM BUS ACTIVITY
    // Reads, failed transfers and table rows rewritten with the values they already hold, so
    // that any outcome of a reset leaves the tables as they were.
-diff -ruN -x rtl -x __pycache__ a/tb/dmap_tb_runs.svh b/tb/dmap_tb_runs.svh
+diff -ruN a/tb/dmap_tb_runs.svh b/tb/dmap_tb_runs.svh
 --- a/tb/dmap_tb_runs.svh
 +++ b/tb/dmap_tb_runs.svh
 @@ -1,6 +1,6 @@
@@ -483,7 +886,7 @@ diff -ruN -x rtl -x __pycache__ a/tb/dmap_tb_runs.svh b/tb/dmap_tb_runs.svh
    // END OF RUN
    task automatic end_run();
      wait_cycles(8);
-diff -ruN -x rtl -x __pycache__ a/tb/dmap_tb_stream.svh b/tb/dmap_tb_stream.svh
+diff -ruN a/tb/dmap_tb_stream.svh b/tb/dmap_tb_stream.svh
 --- a/tb/dmap_tb_stream.svh
 +++ b/tb/dmap_tb_stream.svh
 @@ -90,6 +90,7 @@
@@ -566,3 +969,25 @@ diff -ruN -x rtl -x __pycache__ a/tb/dmap_tb_stream.svh b/tb/dmap_tb_stream.svh
      end
  
      while (event_queue.size() > 0 && event_queue[0].cycle <= cycle) begin
+diff -ruN a/tb/sign_capture_clock_gate.sv b/tb/sign_capture_clock_gate.sv
+--- a/tb/sign_capture_clock_gate.sv
++++ b/tb/sign_capture_clock_gate.sv
+@@ -0,0 +1,18 @@
++// Model of the kit's clock gate cell for the LLR_SIGN capture check.
++module ICGx1_ASAP7_75t_L (
++  output logic GCLK,
++  input  logic ENA,
++  input  logic SE,
++  input  logic CLK
++);
++
++  logic latched;
++
++  always_latch begin
++    if (!CLK)
++      latched = ENA | SE;
++  end
++
++  assign GCLK = CLK & latched;
++
++endmodule

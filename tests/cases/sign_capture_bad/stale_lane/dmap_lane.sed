@@ -1,0 +1,1 @@
+s/^      sign <= sign_taken;$/      sign <= (LANE == 2) ? sign : sign_taken;/

@@ -472,7 +472,8 @@ clean-flow:
 
 # TEST CASES
 # The cases are generated from the reference model and committed. check-cases regenerates
-# them in the build folder and fails if the committed ones differ.
+# them in the build folder and fails if the committed ones differ. The ECO's llr_sign case
+# comes from the patched model, and eco-src checks it.
 .PHONY: cases check-cases check-floorplan-bad picture
 
 cases:
@@ -481,7 +482,7 @@ cases:
 check-cases:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/gen_cases.py --output build/cases
-	diff -r --exclude='*_bad' tests/cases build/cases
+	diff -r --exclude='*_bad' --exclude=llr_sign tests/cases build/cases
 
 # The floorplan check must fail on a damaged copy of the placed database.
 check-floorplan-bad: $(PLACED_ODB)

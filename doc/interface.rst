@@ -229,6 +229,10 @@ CTRL
      - PAGE
      - 0
      - table and bit-loading page for the next symbols
+   * - 1
+     - LLR_SIGN
+     - 0
+     - when set, every LLR field of the next symbols is negated (``spec.rst``, LLRs)
    * - 12:8
      - LLR_SHIFT
      - 12
@@ -239,8 +243,10 @@ CTRL
      - writes are ignored, reads return zero
 
 CTRL is read from a copy on the ``hclk`` side, updated when the write completes. The core's
-copy follows through the queue and is taken at each symbol's start (cycle T_k). A read in
-the transfer right after a CTRL write returns the new value.
+copy follows through the queue and is taken at each symbol's start (cycle T_k), with PAGE,
+LLR_SIGN and LLR_SHIFT together, and holds for the whole symbol. A write that lands in the
+core within the queue's crossing time of a start may be taken by that symbol or by the next
+one. A read in the transfer right after a CTRL write returns the new value.
 
 STATUS
 ~~~~~~
@@ -292,7 +298,10 @@ ignored.
 ID
 ~~
 
-0x444D01NN, where NN is the value of ``LLR_CANDIDATES`` as a binary byte (0x09 for nine).
+0x444D02NN, where NN is the value of ``LLR_CANDIDATES`` as a binary byte (0x09 for nine).
+The third byte is the revision. Revision 0x02 has CTRL.LLR_SIGN and revision 0x01 (release
+1.1) does not. In revision 0x01, CTRL bit 1 is ignored and reads zero, and the LLRs are
+never negated.
 
 Where requests meet
 -------------------
@@ -312,10 +321,10 @@ Where requests meet
        free
    * - table or bit-loading write to the other page
      - in place before the first symbol that starts after it lands
-   * - CTRL.PAGE write during a symbol
-     - the symbol in flight keeps its page; the first symbol whose start follows the
-       landing uses the new page; a start within the queue's crossing time may take
-       either
+   * - CTRL write during a symbol
+     - the symbol in flight keeps its PAGE, LLR_SIGN and LLR_SHIFT; the first symbol whose
+       start follows the landing takes the new values; a start within the queue's crossing
+       time may take the old or the new value
    * - CTRL write, then CTRL read in the next transfer
      - the read returns the new value
    * - queued write while the queue is full
@@ -328,8 +337,13 @@ Where requests meet
      - ERROR, nothing changes
    * - writes accepted before the ``hclk`` side sees a core reset
      - may be lost; STATUS.LOST is set
+   * - ``rst_n`` alone during traffic
+     - symbols in flight are lost, tables are kept, the bit loading and both copies of
+       CTRL return to their reset values (LLR_SIGN 0), so CTRL reads 0x00000C00 and the
+       next symbols are not negated
    * - ``hresetn`` alone during traffic
-     - symbols in flight finish, tables and bit loading are kept, CTRL returns to its
-       reset value at the next symbol start, queued writes not yet applied are lost
+     - symbols in flight finish with the CTRL values that they took, tables and bit
+       loading are kept, CTRL reads its reset value at once and the core takes it (LLR_SIGN
+       0) at the next symbol start, queued writes not yet applied are lost
    * - access in the first ``hclk`` cycle after ``hresetn`` rises
      - accepted and completed normally

@@ -116,8 +116,9 @@ Tone k of an output beat is ``llr_data[20k+19:20k]``, four 5-bit fields. Field f
      - Q magnitude
 
 A field is a two's complement LLR in -15 to 15. A positive LLR means the bit is more
-likely 0. Fields for bits that the tone does not carry are zero, so an off tone gives
-zero in all four. ``llr_data`` and ``llr_sos`` are zero whenever ``llr_valid`` is low.
+likely 0, or more likely 1 when CTRL.LLR_SIGN is set. Fields for bits that the tone does
+not carry are zero, so an off tone gives zero in all four. ``llr_data`` and ``llr_sos`` are
+zero whenever ``llr_valid`` is low.
 
 Lane mapping
 ------------
@@ -257,8 +258,16 @@ and D1 the smallest over those with b = 1. Then
 .. code-block:: text
 
    LLR_b = clamp((D1 - D0) >>> LLR_SHIFT, -15, 15)
+   field_b = LLR_SIGN ? -LLR_b : LLR_b
 
-with an arithmetic shift, LLR_SHIFT from CTRL (0 to 31, reset value 12).
+with an arithmetic shift, LLR_SHIFT from CTRL (0 to 31, reset value 12) and LLR_SIGN from
+CTRL (reset value 0). The negation follows the clamp, so a field stays in -15 to 15, and a
+bit that the tone does not carry stays 0. It is not the same as swapping D1 and D0, because
+the shift rounds toward minus infinity. At LLR_SHIFT 12, D1 - D0 = -1 gives -1, which
+LLR_SIGN turns into 1, while the swap would give 0.
+
+In each lane the sign travels beside the shift and is applied after the S10 register, which
+leaves the clamp's timing as it was.
 
 Tables
 ------
@@ -317,8 +326,9 @@ Let L_k be the cycle of the 32nd beat of accepted symbol k. Its start cycle is
 
 - Cycles T_k and T_k+1 read the seven lower-edge words (the lane below's pair 7), and
   step 0 of chain 0 is at S0 = T_k + 2. Chain h, step j is at S0 + 2j + h.
-- The CTRL page and LLR_SHIFT in force at cycle T_k are used for the whole symbol. The
-  bit loading is read tone by tone from that page.
+- The CTRL page, LLR_SIGN and LLR_SHIFT in force at cycle T_k are used for the whole
+  symbol. A CTRL write applied in the core in cycle T_k - 1 or earlier counts, and one
+  applied in cycle T_k does not. The bit loading is read tone by tone from that page.
 - The symbol's input page is released after cycle T_k + 33, its last read. A symbol that
   opens in cycle T_k + 34 or later finds it free.
 - The first output beat of symbol k is in cycle T_k + 43, and beat n in T_k + 43 + n.
@@ -401,8 +411,8 @@ flip-flops with a reset has the domain's reset ORed into its enable.
 
 - stops the stream, drops the symbols in flight and drives ``llr_valid`` low from the
   third ``clk`` edge after ``rst_n`` falls;
-- returns the bit loading, both copies of CTRL and the stream errors to their reset
-  values and empties the queue; table contents are kept;
+- returns the bit loading, both copies of CTRL (PAGE, LLR_SIGN and LLR_SHIFT) and the
+  stream errors to their reset values and empties the queue; table contents are kept;
 - sets STATUS.LOST on the ``hclk`` side when the fabric side sees it, because writes
   accepted before then may be lost;
 - lets STATUS be read throughout, with STATUS.CORE_RESET set, and answers ERROR to every
@@ -417,8 +427,9 @@ rises.
 - stops pushes into the queue at once, and clears the queue's write pointer at the third
   ``hclk`` edge of the reset, after the core's copy of the reset has stopped queue reads;
   the queue words have no reset;
-- returns the core's copy of CTRL to its reset values, which the core takes at its next
-  symbol start; symbols in flight finish, and the tables and bit loading are kept.
+- returns the core's copy of CTRL to its reset values, LLR_SIGN 0 among them, which the
+  core takes at its next symbol start; symbols in flight finish with the values that they
+  took, and the tables and bit loading are kept.
 
 Both together act as each alone. The 16-cycle minimum of ``rst_n`` covers the three
 ``hclk`` cycles the fabric side needs to see it. The core's copy of ``hresetn`` is taken

@@ -908,16 +908,18 @@ diff -ruN a/tb/dmap_tb_stream.svh b/tb/dmap_tb_stream.svh
      if (shift_up != 0)
        note = $sformatf(" at the case's LLR_SHIFT, %0d below the one in force", shift_up);
 +    if (negate)
-+      note = {note, ", before LLR_SIGN negates it"};
++      note = {note, ", the case's LLR negated"};
      return note;
    endfunction
  
-@@ -149,12 +152,12 @@
+@@ -149,12 +152,14 @@
        for (int field = 0; field < 4; field++) begin
          seen_field = llr_data[20 * tone + 5 * field +: 5];
          expected_field = expected.data[20 * tone + 5 * field +: 5];
 -        if (!field_matches(seen_field, expected_field, expected.shift_up)) begin
 +        if (!field_matches(expected.negate ? -seen_field : seen_field, expected_field, expected.shift_up)) begin
++          if (expected.negate)
++            expected_field = -expected_field;
            if (differences == 0)
              first_difference = $sformatf("cycle %0d, symbol %0d, beat %0d, tone %0d, field %0d: LLR %0d, expected %0d%s",
                                           cycle, expected.symbol, expected.beat, 4 * expected.beat + tone, field,
@@ -927,7 +929,7 @@ diff -ruN a/tb/dmap_tb_stream.svh b/tb/dmap_tb_stream.svh
            else
              $display("  also tone %0d, field %0d: LLR %0d, expected %0d", 4 * expected.beat + tone, field,
                       $signed(seen_field), $signed(expected_field));
-@@ -217,7 +220,7 @@
+@@ -217,7 +222,7 @@
    endfunction
  
    function automatic void expect_symbol(input int symbol, input int start, input int first_beat, input bit capture,
@@ -936,7 +938,7 @@ diff -ruN a/tb/dmap_tb_stream.svh b/tb/dmap_tb_stream.svh
      expected_beat expected;
      for (int beat = 0; beat < BEATS; beat++) begin
        expected.cycle = start + OUTPUT_DELAY + beat;
-@@ -229,6 +232,7 @@
+@@ -229,6 +234,7 @@
        expected.first_beat = first_beat;
        expected.start = start;
        expected.shift_up = shift_up;
@@ -944,7 +946,7 @@ diff -ruN a/tb/dmap_tb_stream.svh b/tb/dmap_tb_stream.svh
        scoreboard.push_back(expected);
      end
    endfunction
-@@ -260,6 +264,9 @@
+@@ -260,6 +266,9 @@
    bit online_on = 1'b0;
    bit replay_capture = 1'b0;
    int replay_shift_up = 0;
@@ -954,7 +956,7 @@ diff -ruN a/tb/dmap_tb_stream.svh b/tb/dmap_tb_stream.svh
  
    function automatic void push_beat(input int at, input logic [95:0] word, input int tag);
      stream_entry entry;
-@@ -297,9 +304,12 @@
+@@ -297,9 +306,12 @@
  
      if (online_on && word[89]) begin
        schedule_beat(online_schedule, word[88], cycle, tag, closed, first, start, closed_tag);

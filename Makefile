@@ -475,7 +475,8 @@ clean-flow:
 
 # TEST CASES
 # The cases are generated from the reference model and committed. check-cases regenerates
-# them in the build folder and fails if the committed ones differ.
+# them in the build folder and fails if the committed ones differ. The ECO's llr_sign case
+# comes from the patched model, and eco-src checks it.
 .PHONY: cases check-cases check-floorplan-bad picture
 
 cases:
@@ -484,7 +485,7 @@ cases:
 check-cases:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/gen_cases.py --output build/cases
-	diff -r --exclude='*_bad' tests/cases build/cases
+	diff -r --exclude='*_bad' --exclude=llr_sign tests/cases build/cases
 
 # The floorplan check must fail on a damaged copy of the placed database.
 check-floorplan-bad: $(PLACED_ODB)
@@ -556,6 +557,7 @@ $(ECO_SRC)/applied: $(ECO_SOURCES)
 	for patch in $(ECO_PATCHES); do \
 		patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
 	done
+	python3 $(ECO_SRC)/model/test_model.py
 	python3 $(ECO_SRC)/model/gen_cases.py --output $(ECO_SRC)/tests/cases
 	diff -r tests/cases/llr_sign $(ECO_SRC)/tests/cases/llr_sign
 	bash scripts/stage_stamp.sh record $@ $^
@@ -667,3 +669,20 @@ eco-signoff: eco-gds eco-views
 		$(MAKE) --no-print-directory eco-own-checks; own_status=$$?; \
 		tail -n 1 $(ECO_FLOW)/signoff.out; \
 		test $$signoff_status -eq 0 -a $$own_status -eq 0
+
+# LLR_SIGN CAPTURE
+# Our own testbench drives the patched copy through its ports and reads, without driving, the
+# core's CTRL apply and each symbol start. A symbol must be negated exactly when the apply came
+# before its start, and the trials must place applies at T_k-1, T_k and T_k+1 in both directions.
+# Each bad case plants one fault in a copy of the patched RTL, and the check must fail it with
+# status 1.
+.PHONY: check-sign-capture check-sign-capture-bad
+
+check-sign-capture: $(ECO_SRC)/applied
+	bash scripts/sign_capture.sh
+
+check-sign-capture-bad: $(ECO_SRC)/applied
+	for case in tests/cases/sign_capture_bad/*/; do \
+		bash scripts/sign_capture.sh $$case; test $$? -eq 1 || exit 1; \
+	done
+	@echo "check-sign-capture-bad: the check failed every planted fault, as it must"

@@ -635,6 +635,13 @@ eco-gds: $(ECO_FLOW)/6_final.odb
 eco-views: $(ECO_FLOW)/6_final.odb
 	$(MAKE) --no-print-directory $(ECO_VARIABLES) -o $(ECO_FLOW)/6_final.odb views pins
 
+# The ECO's abstract, timing models and pin order are committed under views/eco after its
+# recorded sign-off run, apart from the base's.
+.PHONY: eco-commit-views
+eco-commit-views: eco-views
+	mkdir -p views/eco
+	cp $(addprefix $(ECO_BUILD)/views/,dmap.lef dmap_ss.lib dmap_tt.lib dmap_ff.lib dmap_pins.csv) views/eco/
+
 # ECO CHECKS
 # The project's own checks on the ECO's build, by the base's recipes on its folders.
 ECO_ODB = $(ECO_FLOW)/6_final.odb

@@ -181,3 +181,111 @@ Second review
      - LOST is set whenever the ``hclk`` side sees a core reset, and means that earlier
        writes may be lost.
      - ``test=reset_core``.
+
+LLR sign change (release 1.2)
+-----------------------------
+
+The plan of the ECO (``spec.rst``, "LLR sign change (release 1.2)") was read twice against the
+specification and the RTL, by readers who had no part in it, before and after its first
+splice trial. ER rows are the first reading, EP rows the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ER-1
+     - ``corners`` writes random values into CTRL's unused bits, so bit 1 is set in 6 of its
+       18 symbols; release 1.1's expected outputs, CTRL read-back mask (0x1F01) and ID
+       (0x444D01NN) then fail on the patched RTL.
+     - serious
+     - The old cases keep their stimuli and their expected outputs are written again from the
+       patched model (185 lines of ``corners/expect.hex`` change, every other old case is
+       byte-identical); the bench patch takes mask 0x1F03 and ID 0x444D02NN.
+     - ``test=corners``, ``test=ahb`` on the patched copy; ``make eco-src`` compares the new
+       case with the committed one.
+   * - ER-2
+     - A CTRL apply in cycle T_k must not reach symbol k, and one in T_k-1 must. The model
+       calls a write near a start undefined, so no port-level case places it, and a sign taken
+       one cycle early is invisible to legal traffic.
+     - serious
+     - The rule is stated in ``spec.rst``. An own testbench reads the table writer's apply and
+       the schedule's start without driving them, and aims trials from T_k-5 to T_k+5.
+     - ``make check-sign-capture`` (applies at T_k-1, T_k and T_k+1 in both directions);
+       ``make check-sign-capture-bad`` fails on four planted faults (a symbol late, one lane
+       stale, one field not negated, the apply seen in its own cycle); the ``llr_sign``
+       case's writes in stream gaps.
+   * - ER-3
+     - Copying the ``llr_tone`` registers' fan-in cones from a new synthesis rebuilds the S10
+       stage of four lanes, some thousands of cells, since gate names do not match.
+     - serious
+     - The negation is built by the ECO script from the registers' existing output nets, and
+       only the new registers' cones (and three read-data bits) come from the synthesis. The
+       negation stands behind the registers, where the output path has 316 ps of slack at SS
+       against 38.5 ps in front of them.
+     - Sign-off ``equiv`` and ``rtl`` on the ECO netlist; ``frozen`` figure ``cells_added``
+       against the goal.
+   * - ER-4
+     - The ``hclk`` copy of LLR_SIGN must clear on ``rst_n`` alone, as PAGE does; if it did
+       not, CTRL would read the bit set after a core reset while the core's copy is clear.
+     - serious
+     - The ``hclk`` copy resets on ``~hresetn | core_reset_fabric`` with PAGE and LLR_SHIFT.
+     - ``test=reset_sign``: LLR_SIGN set, each reset alone in mid-traffic, CTRL read and a CTRL
+       write in the first transfer after each, outputs not negated.
+   * - ER-5
+     - Under ``--release``, ``rebuilt`` and ``record`` of the ECO's configuration compare with
+       views and figures already committed, so one run cannot both record and release.
+     - moderate
+     - An ECO run records the figures and views first, then a release run of the commit.
+     - The ECO run and the release run in ``runs/release_1_2.rst``.
+   * - ER-6
+     - A repair that resizes or moves a start cell breaks ``frozen`` placement; a synthesis in
+       the base's work folder overwrites the base's ``files.synth``; views built into the base's
+       folders overwrite the base's; a new flip-flop is a new clock-tree sink.
+     - moderate
+     - Start cells and the nets that no new cell joins are held (do-not-touch) during repair;
+       the patched RTL is synthesised in ``build/eco/orfs``; the ECO's views go to
+       ``build/eco/views`` and ``views/eco/``; each new flip-flop is listed under ``frozen``
+       ``except``.
+     - Sign-off ``frozen`` (placement, clock tree) and ``rebuilt`` of the ECO's configuration.
+   * - EP-1
+     - The fourteen new ``clk`` flip-flops, each put on its neighbour's chain, land on eight
+       chains and leave them 519 to 523 long; the floorplan check allows a spread of 2.
+     - serious
+     - Each new flip-flop enters a chain ahead of a flip-flop on its own clock leaf, or where
+       that leaf's chains are full, on another leaf of the same clock gate; the chains are
+       chosen together so that the ``clk`` chains end 519 to 521 long.
+     - ``make eco-check-floorplan-final``; ``make eco-check-scan`` shifts every chain.
+   * - EP-2
+     - A cone input from a port was taken after the port's first buffer, ahead of the hold
+       buffers that the port's old paths pass (``hwdata[1]``, ``rst_n``), so new paths from
+       the port lose that delay.
+     - moderate
+     - A port's cone input follows the whole chain of hold and input buffers to its end.
+     - Sign-off ``slack`` (hold from every port at SS, TT and FF in both modes).
+   * - EP-3
+     - The 15 leaf nets that gain a sink are routed again, which moves the clock arrival of
+       142 existing flip-flops whose paths repair may not change; their worst hold at FF is
+       14.8 ps.
+     - moderate
+     - None in the script: the leaf must be routed again to reach the new sink. The routed
+       splice is extracted and judged on every endpoint before anything else runs.
+     - The repair stage's figures after the routed splice, and sign-off ``slack``.
+   * - EP-4
+     - 70 of the 184 cone cells duplicated logic that the block has under the same nets
+       (core resets, queue outputs, group valid and chain), and loaded synchroniser outputs.
+     - minor
+     - Cones stop at the nets between units whose logic the change leaves alone, taken from
+       the block; 118 cone cells remain.
+     - Sign-off ``equiv`` and ``crossings`` on the ECO netlist.
+   * - EP-5
+     - ``interface.rst`` still said CTRL bit 1 reads as zero and ID is 0x444D01NN, so software
+       written to it would not know that LLRs can be negated.
+     - minor
+     - CTRL bit 1, its crossing, the ID revision (0x02 has LLR_SIGN, 0x01 not) and the reset
+       rows are in ``interface.rst``, and "Output LLRs" gives the sign rule.
+     - Review of ``interface.rst``.

@@ -651,9 +651,12 @@ The sign travels as ``LLR_SHIFT`` does, and is applied after the S10 register:
 
 Fifteen flip-flops are added. Each takes the clock net and scan enable of its neighbour in
 the RTL (``ctrl_page``, ``group_page``, ``shift_taken[0]``, ``shift[0]``, ``llr_tone[0]``),
-so the lane's registers stay behind the lane's clock gate, and each enters its neighbour's
-chain just ahead of it. Chain 15 grows by one flip-flop and the chains of the other fourteen
-new registers by one each, and every added flip-flop adds one inversion to its chain.
+so the lane's registers stay behind the lane's clock gate. Each enters a chain just ahead of a
+flip-flop on its own clock leaf, so that every chain still visits each of its leaves once.
+A leaf offers only a few chains, so the chains are chosen together, and where a leaf's chains
+are full the flip-flop goes on another leaf of the same clock gate. The ``clk`` chains then
+end 519 to 521 long and chain 15 at 395, and each added flip-flop adds one inversion to its
+chain.
 
 We place the negation behind the ``llr_tone`` registers rather than in front of them. On
 release 1.1's routed block the S10 paths into ``llr_tone`` keep 38.5 ps of setup slack at SS,
@@ -666,16 +669,22 @@ and -16 never occurs after the clamp.
 Cones are taken in two ways:
 
 - The new registers' cones, and those of read-data bits 1, 8 and 9, come from the patched
-  RTL's synthesis, cut at registers, memories, clock gates and ports. Gate names of the two
-  syntheses do not match, so each cone is built anew, and the old cones of the three read-data
-  bits are swept back to the last cell that still has a load.
+  RTL's synthesis, cut at registers, memories, clock gates and ports, and at the nets between
+  units whose logic the change leaves alone (core resets, queue outputs, group valid and
+  chain), which are taken from the block. Gate names of the two syntheses do not match, so
+  each cone is built anew, and the old cones of the three read-data bits are swept back to the
+  last cell that still has a load. A cone input from a port is taken after the port's hold and
+  input buffers, so that new paths keep the port's hold delay.
 - The negation is built by the ECO script from the ``llr_tone`` registers' existing output
   nets (``lane_llr_tone``), and the output reorder's loads move to the negated nets. Bit j of
   a field is inverted when the sign is set and any lower bit is 1, so bit 0 needs no gate.
 
-A trial of the splice on release 1.1's database gave 184 cone cells (synthesis buffers are
+A trial of the splice on release 1.1's database gave 118 cone cells (synthesis buffers are
 passed through), 148 negation cells (9 a field and one sign inverter a lane) and the 15
-flip-flops, 347 in all, with 9 cells of the old read-data cones removed. Repair is allowed
-for about 100 more, mostly hold buffers on the new scan links, so the plan is 450 cells
+flip-flops, 281 in all, with 7 cells of the old read-data cones removed. Repair is allowed
+for about 100 more, mostly hold buffers on the new scan links, so the plan is 400 cells
 added; the ECO's sign-off goal allows twice that. Every start cell keeps its master and its
-place, and repair may only size and buffer the new logic and the nets that it joins.
+place. Repair runs before routing, on the start block's extracted wires and estimates for the
+changed nets, may only size and buffer the new logic and the nets that it joins, and repairs
+hold on the endpoints that the change reaches. The routed result is extracted and judged at
+SS, TT and FF before any second repair.

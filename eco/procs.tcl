@@ -18,10 +18,35 @@ proc extract_routed {spef} {
 
 # est::estimate_parasitic_net puts a Steiner estimate on one net at every corner and leaves the
 # other nets as extracted. It does not tell the timer, so every delay is invalidated after it.
+# The timer names objects without the database's escapes, and find_net misses a net whose name
+# holds a slash, so such a net is found through a pin of one of its cells.
+proc timer_net {net} {
+    set name [string map [list "\\" ""] [$net getName]]
+    set found [sta::find_net $name]
+    if {$found ne "NULL" && $found ne ""} {
+        return $found
+    }
+    foreach iterm [$net getITerms] {
+        set inst_name [string map [list "\\" ""] [[$iterm getInst] getName]]
+        set pattern [string map {[ ? ] ? * ? ? ?} $inst_name]
+        foreach cell [get_cells -quiet $pattern] {
+            if {[get_full_name $cell] ne $inst_name} {
+                continue
+            }
+            foreach pin [get_pins -of_objects $cell] {
+                if {[get_full_name $pin] eq "$inst_name/[[$iterm getMTerm] getName]"} {
+                    return [sta::Pin_net $pin]
+                }
+            }
+        }
+    }
+    error "eco: the timer has no net $name"
+}
+
 proc estimate_nets {nets} {
     foreach net $nets {
         if {![$net isSpecial]} {
-            est::estimate_parasitic_net [get_nets [$net getName]]
+            est::estimate_parasitic_net [timer_net $net]
         }
     }
     sta::delays_invalid
@@ -86,16 +111,11 @@ proc report_figures {stage when} {
 
 # START CELLS
 # Start cells keep their masters and places, and a start net keeps its wires unless a new cell
-# joins it, so repair can only size and buffer the new logic and the nets that it joins.
-proc hold_start {start_names} {
+# joins it, so repair can only size and buffer the new logic and buffer the nets that it joins.
+# Hold repair only inserts buffers, and may buffer in front of a start cell's input on such a
+# net, so the start cells are held for sizing alone.
+proc hold_start_nets {start_names} {
     global block
-    set held {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $start_names [$inst getName]]} {
-            $inst setDoNotTouch 1
-            lappend held $inst
-        }
-    }
     foreach net [$block getNets] {
         if {[$net isSpecial]} {
             continue
@@ -111,7 +131,15 @@ proc hold_start {start_names} {
             $net setDoNotTouch 1
         }
     }
-    return $held
+}
+
+proc hold_start_cells {start_names value} {
+    global block
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_names [$inst getName]]} {
+            $inst setDoNotTouch $value
+        }
+    }
 }
 
 proc release_start {} {
@@ -139,30 +167,123 @@ proc legalise_new {start_cells} {
     }
 }
 
-# Hold, then setup by sizing, then hold again on the nets of each legalised pass until a
-# repair changes nothing. Only cells outside start_names may change.
+# ECO ENDPOINTS
+# The register, memory and clock-gate inputs that a changed cell or net reaches through logic.
+# Hold repair sees only these: every other endpoint gets a false path for this session, since
+# repair would otherwise try the start block's endpoints under the margin, whose cells it may
+# not change (RSZ-3009, no loads to buffer).
+proc eco_endpoints {nets} {
+    set endpoints [dict create]
+    set seen [dict create]
+    set pending $nets
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getId]] || [$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        dict set seen [$net getId] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential] || [$master isBlock]} {
+                if {[[$iterm getMTerm] getName] ne "CLK"} {
+                    dict set endpoints "[$inst getName]/[[$iterm getMTerm] getName]" 1
+                }
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $endpoints
+}
+
+proc hold_false_paths {kept} {
+    set plain [dict create]
+    foreach name [dict keys $kept] {
+        dict set plain [string map [list "\\" ""] $name] 1
+    }
+    set others {}
+    foreach pin [all_registers -data_pins] {
+        if {![dict exists $plain [get_full_name $pin]]} {
+            lappend others $pin
+        }
+    }
+    set_false_path -hold -to $others
+    puts "eco: hold repair on [dict size $kept] endpoints, [llength $others] others set aside"
+    return $others
+}
+
+proc output_nets {insts} {
+    set nets {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    return $nets
+}
+
+proc changed_cells {start_names} {
+    global block
+    set changed {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $start_names [$inst getName]]} {
+            lappend changed $inst
+        }
+    }
+    return $changed
+}
+
+# Slew and setup by sizing with the start cells held, then hold by buffers on the ECO's
+# endpoints, again on the nets of each legalised pass until a repair changes nothing. A start
+# cell whose master changed stops the stage.
 proc repair_new {start_names setup_margin hold_margin passes} {
     global block slew_margin cap_margin fast_cells
-    set start_cells [hold_start $start_names]
+    set masters [dict create]
+    set start_cells {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_names [$inst getName]]} {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
+            lappend start_cells $inst
+        }
+    }
+    set others [hold_false_paths [eco_endpoints [output_nets [changed_cells $start_names]]]]
+    hold_start_nets $start_names
+
+    hold_start_cells $start_names 1
     set_dont_use $fast_cells
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     unset_dont_use $fast_cells
-    repair_timing -hold -hold_margin $hold_margin
     repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal
+    hold_start_cells $start_names 0
+
+    repair_timing -hold -hold_margin $hold_margin
     for {set pass 1} {1} {incr pass} {
         legalise_new $start_cells
-        set changed {}
-        foreach inst [$block getInsts] {
-            if {![dict exists $start_names [$inst getName]]} {
-                lappend changed $inst
-            }
-        }
-        estimate_nets [nets_of $changed]
+        estimate_nets [nets_of [changed_cells $start_names]]
         if {$pass > $passes || ![repair_timing -hold -hold_margin $hold_margin]} {
             break
         }
     }
+    unset_path_exceptions -hold -to $others
     release_start
+
+    dict for {name master} $masters {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+            error "eco: repair changed start cell $name"
+        }
+    }
 }
 
 # FILL

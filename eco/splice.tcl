@@ -525,8 +525,8 @@ puts "splice: [llength $new_cells] cells added ($new_flops flip-flops), [llength
 # REPAIR
 # The new logic and the nets it joins are repaired before routing, on Steiner estimates over
 # the start block's extracted wires, with the routed repair's margins over release 1.1's bars.
-estimate_nets [concat [nets_of $new_cells] [dict values $touched]]
-report_figures splice "spliced, estimated"
+# The estimates come after the first repair, because estimating a net before any repair has
+# run stops the session (signal 11 in est::EstimateParasitics::computeAverageCutResistance).
 repair_new $start_masters 16 12 3
 report_figures splice "repaired, estimated"
 

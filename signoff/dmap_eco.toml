@@ -126,10 +126,10 @@ except = ["u_ahb/ctrl_sign*", "u_table_writer/ctrl_sign*", "u_schedule/group_sig
 reason = "functional ECO for CTRL.LLR_SIGN on release 1.1: fifteen new flip-flops join their neighbours' clock leaves, and the old read-data cones of bits 1, 8 and 9 are replaced"
 
 # ECO GOALS
-# Release 1.1's bars, and at most twice the plan's 450 added cells.
+# Release 1.1's bars, and at most twice the plan's 400 added cells.
 [[goal]]
 figure = "cells_added"
-max = 900
+max = 800
 
 [[goal]]
 figure = "cells_moved"

@@ -218,7 +218,6 @@ proc hold_false_paths {kept} {
     }
     set_false_path -hold -to $others
     puts "eco: hold repair on [dict size $kept] endpoints, [llength $others] others set aside"
-    return $others
 }
 
 proc output_nets {insts} {
@@ -244,9 +243,11 @@ proc changed_cells {start_names} {
     return $changed
 }
 
-# Slew and setup by sizing with the start cells held, then hold by buffers on the ECO's
-# endpoints, again on the nets of each legalised pass until a repair changes nothing. A start
-# cell whose master changed stops the stage.
+# Slew and setup by sizing and buffering with the start cells held, then hold by buffers on
+# the ECO's endpoints; again on the nets of each legalised pass, with their estimates, until a
+# hold repair changes nothing. A start cell whose master changed stops the stage. Hold repair
+# sees only the ECO's endpoints for the rest of the session, since removing the false paths
+# again would also remove the constraints' own exceptions on the same pins.
 proc repair_new {start_names setup_margin hold_margin passes} {
     global block slew_margin cap_margin fast_cells
     set masters [dict create]
@@ -257,25 +258,23 @@ proc repair_new {start_names setup_margin hold_margin passes} {
             lappend start_cells $inst
         }
     }
-    set others [hold_false_paths [eco_endpoints [output_nets [changed_cells $start_names]]]]
+    hold_false_paths [eco_endpoints [output_nets [changed_cells $start_names]]]
     hold_start_nets $start_names
 
-    hold_start_cells $start_names 1
-    set_dont_use $fast_cells
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    unset_dont_use $fast_cells
-    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal
-    hold_start_cells $start_names 0
-
-    repair_timing -hold -hold_margin $hold_margin
     for {set pass 1} {1} {incr pass} {
+        hold_start_cells $start_names 1
+        set_dont_use $fast_cells
+        repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+        unset_dont_use $fast_cells
+        repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal
+        hold_start_cells $start_names 0
+        set repaired [repair_timing -hold -hold_margin $hold_margin]
         legalise_new $start_cells
         estimate_nets [nets_of [changed_cells $start_names]]
-        if {$pass > $passes || ![repair_timing -hold -hold_margin $hold_margin]} {
+        if {$pass > $passes || ($pass > 1 && !$repaired)} {
             break
         }
     }
-    unset_path_exceptions -hold -to $others
     release_start
 
     dict for {name master} $masters {

@@ -23,14 +23,16 @@ foreach line [split [read $stream] "\n"] {
 close $stream
 
 # TARGETS
-# The bars are release 1.1's: setup +12.9 ps at SS and hold +10 ps at every corner. A round
-# repairs with the routed repair's margins over them and routes the changed nets again; none
-# runs when the routed splice meets the bars on its extracted wires.
+# The bars are release 1.1's: setup +12.9 ps at SS and hold +10 ps at every corner. When the
+# routed splice misses them on its extracted wires, one round repairs with the routed repair's
+# margins over them and routes the changed nets again. Its result is judged on every endpoint
+# by the mode reports after this stage and by the final stage, since this session keeps hold
+# repair on the ECO's endpoints.
 set repair_setup_margin 16
 set repair_hold_margin 12
 set repair_setup_target 12.9
 set repair_hold_target 10
-set repair_rounds 2
+set repair_rounds 1
 set repair_hold_passes 3
 
 extract_routed $flow_build/7_2_repair.spef
@@ -55,7 +57,7 @@ for {set round 1} {!$met && $round <= $repair_rounds} {incr round} {
         dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     }
     repair_new $start_names $repair_setup_margin $repair_hold_margin $repair_hold_passes
-    report_figures repair "round $round, repaired, estimated"
+    report_figures repair "round $round, repaired, estimated, hold on the ECO's endpoints"
 
     # CHANGED CELLS
     # A new or resized cell, or one the legaliser moved; the place it left is filled again.
@@ -84,11 +86,10 @@ for {set round 1} {!$met && $round <= $repair_rounds} {incr round} {
     global_connect
 
     extract_routed $flow_build/7_2_repair.spef
-    lassign [report_figures repair "round $round, routed"] worst_setup worst_hold electrical
-    set met [expr {$worst_setup >= $repair_setup_target && $worst_hold >= $repair_hold_target && $electrical == 0}]
+    report_figures repair "round $round, routed, hold on the ECO's endpoints"
 }
-if {!$met} {
-    puts "repair: the bars (setup $repair_setup_target ps, hold $repair_hold_target ps) are not met"
+if {$round == 1} {
+    puts "repair: the routed splice meets the bars, so nothing is repaired"
 }
 
 # REPORTS

@@ -528,7 +528,7 @@ puts "splice: [llength $new_cells] cells added ($new_flops flip-flops), [llength
 # The estimates come after the first repair, because estimating a net before any repair has
 # run stops the session (signal 11 in est::EstimateParasitics::computeAverageCutResistance).
 repair_new $start_masters 16 12 3
-report_figures splice "repaired, estimated"
+report_figures splice "repaired, estimated, hold on the ECO's endpoints"
 
 # ROUTES
 set changed {}

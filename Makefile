@@ -510,6 +510,13 @@ picture: $(PICTURE_ODB)
 		openroad -exit -no_init scripts/layout_picture.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_BUILD)/boxes.txt $(PICTURE)
 
+# The ECO's layout with its cells marked.
+.PHONY: eco-picture
+eco-picture: $(ECO_FLOW)/6_final.odb
+	INPUT_ODB=$(ECO_FLOW)/6_final.odb ECO_CELLS=$(ECO_FLOW)/reports/repair_cells.txt \
+		OUTPUT_BOXES=$(ECO_FLOW)/boxes.txt openroad -exit -no_init scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO_FLOW)/boxes.txt runs/run_j.png
+
 # DISTANCE FORMS
 # Trial forms of the weighted distances, each compared with release 1.0's on random vectors
 # and synthesised alone; runs/synth_candidates.rst records what they gave.

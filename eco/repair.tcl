@@ -15,9 +15,11 @@ if {![grt::have_routes]} {
 # Every cell that the splice did not add is a start cell.
 set added [dict create]
 set stream [open $::env(SPLICE_CELLS)]
+# Names hold backslashes, so lines are split on spaces rather than read as lists.
 foreach line [split [read $stream] "\n"] {
-    if {[lindex $line 0] eq "added"} {
-        dict set added [lindex $line 1] 1
+    lassign [split $line " "] kind name
+    if {$kind eq "added"} {
+        dict set added $name 1
     }
 }
 close $stream

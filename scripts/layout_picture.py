@@ -18,6 +18,7 @@ colours = {
     "lane2": "#17becf",
     "lane3": "#d62728",
     "macro": "#404040",
+    "eco": "#e6007e",
 }
 
 layout = db.Layout()
@@ -44,6 +45,10 @@ labels = {
     "in_reorder": "input reorder", "out_reorder": "output reorder", "control": "control",
     "other": "clock and repair buffers, fill", "macro": "memories", "blockage": "keep-out",
 }
+# The ECO's cells get a swatch only where the picture has them.
+with open(boxes_file) as boxes:
+    if any(line.startswith("eco ") for line in boxes):
+        labels["eco"] = "ECO cells"
 die = top.dbbox()
 size = die.height() / 30
 x = die.left

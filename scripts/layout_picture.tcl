@@ -15,9 +15,29 @@ foreach blockage [$block getBlockages] {
     puts $out "blockage [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]"
 }
 
+# An ECO's cells, when a list of them is given, are drawn as markers 2.5 um wide on top.
+set eco_cells [dict create]
+if {[info exists ::env(ECO_CELLS)] && $::env(ECO_CELLS) ne ""} {
+    set stream [open $::env(ECO_CELLS)]
+    foreach line [split [read $stream] "\n"] {
+        if {[string trim $line] ne ""} {
+            dict set eco_cells [string trim $line] 1
+        }
+    }
+    close $stream
+}
+set marker [expr {1.25 * $dbu}]
+
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$inst getName]
+    if {[dict exists $eco_cells $name]} {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        puts $out "eco [expr {($x - $marker) / double($dbu)}] [expr {($y - $marker) / double($dbu)}] [expr {($x + $marker) / double($dbu)}] [expr {($y + $marker) / double($dbu)}]"
+        continue
+    }
     if {[$master isBlock]} {
         set group macro
     } elseif {[regexp {^gen_lane\\?\[(\d)} $name -> lane]} {

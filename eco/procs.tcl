@@ -338,11 +338,52 @@ proc restore_fill {fill changed} {
 }
 
 # ROUTES
-# Nets of changed cells lose their wires and are routed again, globally and in detail.
+# Nets of changed cells lose their wires and are routed again, globally and in detail, and so
+# do the nets of start cells that stand within a micron of a changed cell in the same or the
+# next row: on a routed block the detailed router can find such a neighbour's pin without an
+# access point (DRT-1231) while its old wire stays.
+proc neighbour_nets {changed} {
+    global block
+    set margin [expr {[$block getDbUnitsPerMicron]}]
+    set row_height [[lindex [$block getRows] 0] getBBox]
+    set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+    set by_row [dict create]
+    foreach inst $changed {
+        set box [$inst getBBox]
+        dict lappend by_row [expr {[$box yMin] / $row_height}] [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+    }
+    set nets {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set row [expr {[$box yMin] / $row_height}]
+        set near 0
+        foreach other_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+            if {![dict exists $by_row $other_row]} {
+                continue
+            }
+            foreach span [dict get $by_row $other_row] {
+                if {[$box xMax] > [lindex $span 0] && [$box xMin] < [lindex $span 1]} {
+                    set near 1
+                    break
+                }
+            }
+            if {$near} {
+                break
+            }
+        }
+        if {$near} {
+            lappend nets {*}[nets_of [list $inst]]
+        }
+    }
+    return $nets
+}
+
 proc route_changed {changed touched reports stem} {
     set nets [dict create]
-    foreach net [concat [nets_of $changed] $touched] {
-        dict set nets [$net getName] $net
+    foreach net [concat [nets_of $changed] $touched [neighbour_nets $changed]] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
     }
     set rerouted 0
     dict for {name net} $nets {
@@ -357,9 +398,40 @@ proc route_changed {changed touched reports stem} {
     return [dict size $nets]
 }
 
-proc detail_route {reports stem} {
-    global detail_route_iterations
-    detailed_route -output_drc $reports/${stem}_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+# Where the router still stops on a pin without an access point, that pin's net loses its wire
+# too and the route runs again, up to twice. The pins are read from the stage's log.
+proc detail_route {reports stem log} {
+    global block detail_route_iterations
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route -output_drc $reports/${stem}_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1} message]} {
+            break
+        }
+        if {$attempt > 2 || ![string match *DRT-1231* $message]} {
+            error $message
+        }
+        set stream [open $log]
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
+        close $stream
+        set ripped 0
+        foreach {match pin} $pins {
+            if {$match eq "" || ![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} {
+                continue
+            }
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set net [[$inst findITerm $pin_name] getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr ripped
+            }
+        }
+        if {$ripped == 0} {
+            error "eco: DRT-1231 without a pin to free in $log"
+        }
+        puts "eco: detailed route stopped on a pin without an access point; $ripped nets routed again"
+    }
     set left [route_violations $reports/${stem}_drc.rpt]
     if {$left > 0} {
         error "eco: $left routing violations left after $stem"

@@ -357,6 +357,10 @@ them as black boxes until then.
 FEC decoder
 -----------
 
-A positive LLR means the bit is more likely 0, and the fields are 5-bit two's complement
-in -15 to 15. Field order and bit labels are in ``spec.rst``. The decoder's owner must
-confirm this sign convention, since a block-level test cannot see an inverted sign.
+With CTRL.LLR_SIGN at its reset value 0, a positive LLR means the bit is more likely 0, and
+the fields are 5-bit two's complement in -15 to 15. Field order and bit labels are in
+``spec.rst``. From release 1.2 (ID revision byte 0x02), software sets LLR_SIGN to 1 for a
+decoder that takes a positive LLR as more likely 1: every field is then negated, and a field
+for a bit that the tone does not carry stays 0. The decoder's owner must still say which
+convention the decoder takes, since a block-level test cannot see an inverted sign; the
+block serves either. Release 1.1 (revision 0x01) has only the first.

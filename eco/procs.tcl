@@ -399,22 +399,24 @@ proc route_changed {changed touched reports stem} {
 }
 
 # Where the router still stops on a pin without an access point, that pin's net loses its wire
-# too and the route runs again, up to twice. The pins are read from the stage's log.
-proc detail_route {reports stem log} {
+# too and the route runs again, up to three times. The router's messages are kept in a string
+# as they print, since the stage's log is not yet written out when the router stops.
+proc detail_route {reports stem} {
     global block detail_route_iterations
     for {set attempt 1} {1} {incr attempt} {
-        if {![catch {detailed_route -output_drc $reports/${stem}_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1} message]} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $reports/${stem}_drc.rpt \
+            -droute_end_iter $detail_route_iterations -verbose 1} message]
+        set printed [utl::teeStringEnd]
+        if {!$failed} {
             break
         }
-        if {$attempt > 2 || ![string match *DRT-1231* $message]} {
+        if {$attempt > 3 || ![string match *DRT-1231* $message]} {
             error $message
         }
-        set stream [open $log]
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
-        close $stream
         set ripped 0
-        foreach {match pin} $pins {
-            if {$match eq "" || ![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} {
+        foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $printed] {
+            if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} {
                 continue
             }
             set inst [$block findInst $inst_name]
@@ -428,7 +430,7 @@ proc detail_route {reports stem log} {
             }
         }
         if {$ripped == 0} {
-            error "eco: DRT-1231 without a pin to free in $log"
+            error "eco: DRT-1231 without a routed net to free"
         }
         puts "eco: detailed route stopped on a pin without an access point; $ripped nets routed again"
     }

@@ -81,7 +81,7 @@ for {set round 1} {!$met && $round <= $repair_rounds} {incr round} {
 
     route_changed $changed {} $reports repair_$round
     lappend gap_spans {*}[restore_fill $fill_before $changed]
-    detail_route $reports repair_$round $flow_build/logs/repair.log
+    detail_route $reports repair_$round
     check_antennas -report_file $reports/repair_antennas.txt
     puts "repair: [gap_fill $gap_spans $plain_fill_cells ECO_REPAIR_FILL_${round}_] plain fill cells in [llength $gap_spans] gaps"
     check_placement -verbose

@@ -539,7 +539,7 @@ foreach inst [$block getInsts] {
 }
 route_changed $changed [dict values $touched] $reports splice
 set gap_spans [restore_fill $fill_before $changed]
-detail_route $reports splice $flow_build/logs/splice.log
+detail_route $reports splice
 
 # GAPS
 puts "splice: [gap_fill $gap_spans $plain_fill_cells ECO_SPLICE_FILL_] plain fill cells in [llength $gap_spans] gaps"

@@ -187,7 +187,10 @@ LLR sign change (release 1.2)
 
 The plan of the ECO (``spec.rst``, "LLR sign change (release 1.2)") was read twice against the
 specification and the RTL, by readers who had no part in it, before and after its first
-splice trial. ER rows are the first reading, EP rows the second.
+splice trial. ER rows are the first reading, EP rows the second. The bench, the capture check
+and the reset simulation that cover them have run and pass on the patched RTL; the ECO's
+routed database has not yet been built, so the rows covered by its sign-off run or its
+stages' figures are still open (``runs/release_1_2.rst``).
 
 .. list-table::
    :header-rows: 1

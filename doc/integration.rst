@@ -16,6 +16,11 @@ now delayed for their read data, so the earliest ``clk`` insertion delay, at a m
 at most 5.1 ps, and the port requirements and clock-to-output by at most 52 ps, the most at
 the ``clk`` scan inputs. The timing models are new; the abstract is unchanged.
 
+Release 1.2, in work, adds CTRL.LLR_SIGN (bit 1) and moves ID's revision byte to 0x02
+(``interface.rst``), as a functional ECO on release 1.1's routed block. Its ports, pins and pin
+order are release 1.1's by its sign-off configuration (``[frozen]``), and its views will go to
+``views/eco``; none has been built yet, so the figures below are release 1.1's.
+
 Hand-off views
 --------------
 

@@ -514,6 +514,8 @@ Chains are stitched by placement, and after the clock tree each chain is ordered
 that it visits each of its clock leaves once, which removes most of the hold buffers that
 hops between leaves would need. No chain ends on a synchroniser's first stage. The
 macros are not in the chains. The scan ports stand in the RTL with ``scan_out`` tied low.
+In release 1.1 the ``clk`` chains hold 519 or 520 flip-flops and chain 15 holds 394; the
+release 1.2 ECO adds one or two to twelve of the ``clk`` chains (519 to 521) and one to chain 15.
 
 - Mode ``func``: ``scan_en`` = 0 and ``test_mode`` = 0.
 - Mode ``shift``: both clocks at 10 ns, ``scan_en`` = 1 and ``test_mode`` = 1.

@@ -270,3 +270,42 @@ What the bench does not check
 - The table rows are read back only through the LLRs they change, so a wrong write to a
   row that no replayed symbol uses, or to the page not in use, goes unseen except where
   the page is later used.
+
+The ECO's bench (release 1.2)
+-----------------------------
+
+The LLR_SIGN ECO keeps this bench, its cases and its model as release 1.1's, and carries its
+changes as ``eco/bench.patch``, which ``make eco-src`` applies to a copy in ``build/eco/src``
+beside the patched RTL. The copy's model negates a field when LLR_SIGN is set and writes every
+case again: the old cases keep their stimuli, and only ``corners``, whose random writes to
+CTRL's unused bits set bit 1 in 6 of its 18 symbols, changes its expected outputs. The
+patched bench reads CTRL back under the mask 0x1F03 and ID as 0x444D02NN, and marks an
+expected beat as negated where the model says so.
+
+Twelve runs stay the limit, so a run may name two tests (``+test=idle_positions,pages`` and
+``+test=overrun,stream_errors``), with both resets and cleared counters between them. The two
+freed runs are new:
+
+- ``llr_sign``: the case ``tests/cases/llr_sign``, 14 symbols on two pages with different bit
+  loadings, LLR_SHIFT 12 and 10, and six CTRL writes in stream gaps that turn LLR_SIGN on and
+  off, alone and with PAGE and LLR_SHIFT.
+- ``reset_sign``: LLR_SIGN set, then ``rst_n`` alone and ``hresetn`` alone in mid-traffic, a
+  CTRL read and a CTRL write in the first transfer after each, and symbols after each that
+  must not be negated (CTRL reads 0x00000C00).
+
+A CTRL apply at T_k must not reach symbol k, and one at T_k-1 must; the bench cannot place an
+apply on a known core cycle from its ports. ``make check-sign-capture`` therefore runs an own
+testbench (``tb/dmap_sign_capture_tb.sv`` in the patch) that drives the patched RTL through its
+ports, reads the table writer's apply and the schedule's start without driving them, and
+aims 22 trials from T_k-5 to T_k+5; it fails unless applies land at T_k-1, T_k and T_k+1 in
+both directions and each symbol is negated exactly when its apply came before T_k.
+``make check-sign-capture-bad`` plants four faults in copies of the patched RTL (the sign
+taken a symbol late, one lane's sign stale, one field not negated, the apply seen in its own
+cycle) and must see the check fail on each.
+
+On the patched copy the bench passes 16 of 16 items, the lines reach 100% and the branches
+99.5% (the ``test_mode`` arm of ``dmap_reset_sync``), and the mutants 30 of 30 over all modules
+and 19 of 20 in control logic. The survivor inverts ``sign_taken``'s load condition, which
+legal traffic cannot show: ``group_sign`` holds one value from T_k+1 until the next start, at
+least 34 cycles later, so loading it on every group but the first still gives each symbol its
+sign.

@@ -398,44 +398,64 @@ proc route_changed {changed touched reports stem} {
     return [dict size $nets]
 }
 
-# Where the router still stops on a pin without an access point, that pin's net loses its wire
-# too and the route runs again, up to three times. The router's messages are kept in a string
-# as they print, since the stage's log is not yet written out when the router stops.
-proc detail_route {reports stem} {
-    global block detail_route_iterations
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $reports/${stem}_drc.rpt \
-            -droute_end_iter $detail_route_iterations -verbose 1} message]
-        set printed [utl::teeStringEnd]
-        if {!$failed} {
-            break
+# Where the router stops on a pin without an access point, that pin's net loses its wire too
+# and the route runs again, once. The router's messages are kept in a string as they print,
+# since the stage's log is not yet written out when the router stops. Where the route still
+# stops or leaves violations, every signal wire is taken out and the block is routed again in
+# detail from its global routes, as the base flow's detailed route stage does.
+proc free_pins {printed} {
+    global block
+    set ripped 0
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $printed] {
+        if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} {
+            continue
         }
-        if {$attempt > 3 || ![string match *DRT-1231* $message]} {
-            error $message
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            continue
         }
-        set ripped 0
-        foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $printed] {
-            if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} {
-                continue
-            }
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL"} {
-                continue
-            }
-            set net [[$inst findITerm $pin_name] getNet]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr ripped
-            }
+        set net [[$inst findITerm $pin_name] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr ripped
         }
-        if {$ripped == 0} {
-            error "eco: DRT-1231 without a routed net to free"
-        }
-        puts "eco: detailed route stopped on a pin without an access point; $ripped nets routed again"
     }
-    set left [route_violations $reports/${stem}_drc.rpt]
-    if {$left > 0} {
-        error "eco: $left routing violations left after $stem"
+    return $ripped
+}
+
+proc route_once {reports stem} {
+    global detail_route_iterations
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/${stem}_drc.rpt \
+        -droute_end_iter $detail_route_iterations -verbose 1} message]
+    set printed [utl::teeStringEnd]
+    if {$failed} {
+        return [list stopped $message $printed]
+    }
+    return [list left [route_violations $reports/${stem}_drc.rpt] $printed]
+}
+
+proc detail_route {reports stem} {
+    global block
+    lassign [route_once $reports $stem] outcome detail printed
+    if {$outcome eq "stopped" && [string match *DRT-1231* $detail] && [free_pins $printed] > 0} {
+        puts "eco: detailed route stopped on a pin without an access point; its net is routed again"
+        lassign [route_once $reports $stem] outcome detail printed
+    }
+    if {$outcome eq "left" && $detail == 0} {
+        return
+    }
+    puts "eco: the incremental route [expr {$outcome eq "stopped" ? "stopped: $detail" : "left $detail violations"}]; every signal net is routed again in detail"
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    lassign [route_once $reports ${stem}_full] outcome detail printed
+    if {$outcome eq "stopped"} {
+        error "eco: the full detailed route stopped: $detail"
+    }
+    if {$detail > 0} {
+        error "eco: $detail routing violations left after the full detailed route of $stem"
     }
 }

@@ -54,4 +54,5 @@ Release 1.2
 
 Release 1.2 adds CTRL.LLR_SIGN as a functional ECO on release 1.1's routed block
 (``release_1_2.rst``). The base RTL, bench, cases and flow stay as release 1.1's, so the flow
-rebuilds release 1.1's database, and the ECO's stages run on it.
+rebuilds release 1.1's database, and the ECO's stages run on it. Its first run placed and repaired the change but
+did not finish its detailed route; release 1.2 has no commit or release run yet.

@@ -309,3 +309,15 @@ router's checker after detailed routing.
      - 0 (sign-off drc and lvs pass)
      - 13,174
      - ``release_1_1.rst`` (figures not in ``signoff.csv``)
+   * - ECO run J, first attempt (LLR_SIGN on release 1.1's final database)
+     - 8715aa2; ``make -o build/flow/6_final.odb eco-repair`` on release 1.1's release run's
+       build
+     - splice placed and repaired (306 cells added, 7 removed); detailed route stopped
+       (DRT-1231), then 149 violations left after 64 iterations; no database written
+     - +17.6 (SS, estimated, before routing)
+     - 0.0
+     - +41.1 (SS), +15.8 (FF) on the ECO's 225 endpoints, estimated
+     - 0
+     - 149 (router)
+     -
+     - ``release_1_2.rst``

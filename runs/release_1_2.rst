@@ -1,0 +1,153 @@
+Release 1.2: LLR sign as a functional ECO
+=========================================
+
+Release 1.2 adds CTRL.LLR_SIGN (bit 1), which negates every LLR field after the clamp, as a
+functional ECO on release 1.1's routed block. The plan is in ``doc/spec.rst``, "LLR sign change
+(release 1.2)", and its two readings in ``doc/design_review.rst`` (ER and EP rows). The base
+RTL, bench, cases and flow are release 1.1's; the RTL and test changes are ``eco/rtl.patch``
+and ``eco/bench.patch``, which ``make eco-src`` applies to a copy in ``build/eco/src``.
+
+The ECO's stages start from release 1.1's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - what it does
+   * - cones
+     - ``eco/cones.tcl``
+     - reads the patched RTL's synthesis (``build/eco/orfs``) and writes the fan-in cones of
+       the 15 new registers and of read-data bits 1, 8 and 9
+   * - 7_1 splice
+     - ``eco/splice.tcl``
+     - builds the cones and the new scan flip-flops on balanced chains, the negation behind
+       the ``llr_tone`` registers, repairs the new logic on the start block's extracted wires,
+       and routes the changed nets
+   * - 7_2 repair
+     - ``eco/repair.tcl``
+     - extracts the routed splice and judges it at SS, TT and FF; repairs once more only
+       where it misses release 1.1's bars
+   * - final, GDS, views
+     - ``flow/final.tcl`` and the base's recipes
+     - in ``build/eco/flow`` and ``build/eco/views``
+
+What failed on the way
+----------------------
+
+Each of these stopped a trial of the splice on release 1.1's database; the fix is in the
+scripts named above.
+
+- The first splice put each new flip-flop on its RTL neighbour's chain. The chains ended 519
+  to 523 long, against the floorplan check's spread of 2 (EP-1). The chains are now chosen
+  together over each leaf's chains, and the ``clk`` chains end 519 to 521 long.
+- The first cones held 184 cells, 70 of them copies of logic that the block has (EP-4). They
+  now stop at the nets between unchanged units, and hold 118.
+- Estimating a net's parasitics before any repair had run stopped the session:
+
+  .. code-block:: text
+
+     Signal 11 received
+      2# est::EstimateParasitics::computeAverageCutResistance(sta::Scene*)
+
+  The estimates now follow the first repair.
+- With every start cell held (do-not-touch), hold repair stopped on a port's input buffer,
+  where the paths under the margin ended at start cells:
+
+  .. code-block:: text
+
+     [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+     [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'input13329/Y'.
+
+  Hold repair now sees only the ECO's endpoints (the inputs that a changed cell reaches
+  through logic, 225 of 26,618), with a hold false path to every other endpoint for the
+  session, and may buffer in front of a start cell; start cells are held for sizing only,
+  and a start cell whose master changes stops the stage.
+- Removing those false paths again with ``unset_path_exceptions`` also removed the
+  constraints' own exceptions on the same pins, and the splice then reported hold of -352.8
+  ps at SS on the reset and queue synchronisers' first stages. The false paths now stay for
+  the session, whose hold figures after repair are the ECO's endpoints only; the next stage
+  judges every endpoint in a new session.
+- The new nets had no parasitics at the first slew repair, so the lane 1 sign inverter,
+  71 um from its loads, left 22 slew violations (395 ps against 320). Slew is now repaired
+  again after each pass's estimates (22 buffers in 9 nets).
+- The timer does not find a net whose name holds a slash with ``find_net``, nor with
+  ``get_nets`` once the name has escaped brackets; such a net is now found through a pin of
+  one of its cells.
+- The detailed route stopped twice on a pin of a start cell that the splice had not touched,
+  about 25 minutes in:
+
+  .. code-block:: text
+
+     [ERROR DRT-1231] Pin u_in_reorder/hold_first\[173\]$_DFF_P_/D does not have access point
+     [ERROR DRT-1231] Pin u_write_queue/gen_entry\[2\].word\[46\]$_DFF_P_/SI does not have access point
+
+  The second came after the nets of start cells within a micron of a changed cell were
+  routed again with the changed nets. The router's messages are now captured as they print,
+  and the net of each such pin loses its wire before the route runs again, up to three times.
+  The stage's log could not serve, since it is not yet written out when the router stops.
+
+ECO run J, first attempt
+------------------------
+
+``make -o build/flow/6_final.odb eco-repair`` on commit 8715aa2, with release 1.1's release
+run's final database as the start (its build folder, the base stages not run again), at eight
+threads. The patched synthesis equals the trial's (``1_synth.odb`` SHA-1 4ecd2473...), and
+the cones hold 118 cells for 18 registers over 87 cut nets.
+
+The splice placed and repaired the change as planned, and its detailed route did not finish.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - start (release 1.1)
+     - splice, repaired, estimated
+   * - cells added
+     - 
+     - 306: 118 cone cells, 148 negation cells, 15 flip-flops, 3 hold buffers, 22 slew
+       buffers in 9 nets
+   * - cells removed
+     - 
+     - 7 (the old cones of read-data bits 1, 8 and 9)
+   * - start cells moved or resized
+     - 
+     - 0 (the legaliser moved only new cells, at most 0.5 um on the last pass)
+   * - setup at SS, TT, FF
+     - +17.6, +195.0, +274.5 ps
+     - +17.6, +194.9, +274.4 ps
+   * - hold at SS, TT, FF
+     - +12.8, +16.9, +10.3 ps
+     - +41.1, +24.2, +15.8 ps on the 225 ECO endpoints
+   * - slew, capacitance, fanout
+     - 0
+     - 0
+   * - ``clk`` chains, chain 15
+     - 519 to 520, 394
+     - 519 to 521, 395
+
+The route took out the wires of 2,963 of 3,269 nets (the changed nets and those of start cells
+within a micron of a changed cell). The detailed router stopped in its third iteration on a
+pin of an untouched queue flip-flop, its net was freed and the route ran again, and the second
+route came down to 149 violations by its fifth iteration and held there to its 64th:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_write_queue/gen_entry\[2\].word\[46\]$_DFF_P_/SI does not have access point
+   eco: detailed route stopped on a pin without an access point; 1 nets routed again
+   [INFO DRT-0199]   Number of violations = 149.
+   Error: splice.tcl, 542 eco: 149 routing violations left after splice
+
+The 149 are 41 end-of-line keep-outs, 40 rechecks, 28 shorts, 17 cut spacings, 16 metal
+spacings (17 against VDD or VSS on M3) and 7 end-of-line spacings, 83 of them on M2 and 35 on
+M3. The stage took 3,813 s, of which the two routes took about 50 minutes. No database was
+written, so nothing after the splice ran, and nothing was signed off.
+
+What is not known yet: why an untouched pin loses its access points in the third iteration
+(both stops were on flip-flop pins within a few microns of new cells), and whether the
+second route sticks because it starts from the first route's half-repaired wires. The route
+of the ECO's stages now follows the base flow's answer to a stuck incremental route
+(``flow/eco.tcl``): after one retry that frees the stopped pin's net, every signal wire is
+taken out and the block is routed again in detail from its global routes, as the base's
+detailed route stage does (53 minutes in release 1.1's release run). That path has not run
+yet.

@@ -7,55 +7,12 @@ sends four max-log LLRs per tone to the FEC decoder in tone order. Tables and co
 written over AHB-Lite at 400 MHz. Each lane's tone table sits on four fakeram7_128x64, and
 the reorder buffers on eight fakeregfile_32x46, in ASAP7.
 
+Release 1.1 is the signed-off block. The head also holds release 1.2 in work: a selectable
+LLR sign (CTRL.LLR_SIGN) as a functional ECO on release 1.1's routed block, whose patches,
+stages, checks and sign-off configuration are in place and whose routed database is not yet
+built.
+
 ![routed layout of release 1.1 (closure run H)](runs/run_h.png)
-
-**Release 1.1 is commit cb03cd4.** Its release run (`runs/release_1_1.rst`, "Release run:
-release 1.1"), one `make setup && make release` from a clean clone of that commit beside the
-locked limits at eight threads, built every stage and every view and ended **SIGNOFF PASS**
-under the release bars (`signoff run signoff/dmap.toml --release`: 30 checks passed, `rebuilt` and `record` among
-them; `frozen`, `antenna`, `levels` and `faults` not applicable), with the own checks 12 of
-12 (`make check-views` among them). It rebuilt closure
-run H (commit b42faf7) exactly: every stage log from the floorplan to the final database
-equals run H's or, before the memory clock delay, release 1.0's (times aside), the final DEF
-and netlist equal run H's byte for byte, and `rebuilt` found the committed views equal to the
-rebuilt ones. So run H's figures are release 1.1's. Against release 1.0, release 1.1 has
-2,971 hold buffers at the end against 5,355 (1,581 after the tree against 3,215), 13,226 um2
-of cell area against 13,397, setup +17.6 ps at SS against +12.9, and hold +12.8, +16.9 and
-+10.3 ps at SS, TT and FF. The change is in the flow: a memory clock delay stage
-(`flow/memory_delay.tcl`, DR-9's rule now 40 ps of input hold slack at FF, with a 20 ps
-allowance for routing) and an ECO that estimates the nets of new cells, judges port hold
-against the reference register that sign-off takes at each corner
-(`flow/port_references.tcl`) and sizes setup up to 16 ps. The netlist, the outline and the
-placement are release 1.0's: the exact shared-term distances synthesised larger than the
-frozen RTL, and three tries of lane placement regions gave no better timing than placement
-without them.
-
-**Release 1.0 is commit 0f7a4d1.** Its release run (`runs/closure.rst`, "Release run"),
-one `make setup && make release` from a clean clone of that commit beside the locked limits
-at eight threads, built every stage and every view and ended **SIGNOFF PASS** under the
-release bars (`signoff run signoff/dmap.toml --release`: 30 checks passed, `rebuilt` among
-them; `frozen`, `antenna`, `levels` and `faults` not applicable), with the own checks 12 of 12
-(`make check-views` among them). Its figures equal those of closure run F (commit 99d19c4),
-which signed off first: all 94 figures of the sign-off report agree but for the RTL
-simulation's run time, and the rebuilt abstract and timing models equal the committed ones
-byte for byte.
-
-**After release 1.1**, the head adds the setting `SCAN_LEAF_ORDER` (default `first`, release
-1.1's scan order) and the records. Closure run I (`runs/release_1_1.rst`, "Closure run I")
-set it to `tree`, which orders each chain's clock leaves along the clock tree, and gave
-**SIGNOFF PASS** with 1,117 hold buffers after the tree (2,184 at the end), meeting the aim of
-1,500, at 2.1% more wire. Its views and figures are not committed and it has no release run;
-`make signoff` and `make release` at the head build release 1.1's order.
-
-A release is built again from its commit: `git checkout cb03cd4` for release 1.1 or
-`git checkout 0f7a4d1` for release 1.0, then `make setup && make release`.
-
-The RTL is **frozen** at commit fb998ef: the bench, mutants and coverage pass on it, and no
-closure run called for an RTL change. A later RTL change needs a reason from a report, a
-review or a failing test.
-
-Every flow stage runs with eight threads, pinned in the `Makefile` (a command-line
-`NUM_CORES` is ignored), because routing and repair repeat exactly only at one thread count.
 
 ## Targets and results
 
@@ -92,69 +49,86 @@ timing rests on the macros' typical views only and is an estimate.
 | bench, coverage, mutants | 90% lines and branches | bench passes on RTL and netlist; lines 100%, branches 99.5%, mutants 100% | run H |
 | power | none set | 168.0 mW at TT on the workload (estimate: memory power from Liberty) | run H |
 
+Release 1.2 adds CTRL.LLR_SIGN as a functional ECO on release 1.1's routed block, with its own
+sign-off configuration (`signoff/dmap_eco.toml`): the same locked limits, `[frozen]` against
+release 1.1's final database (ports, pins, pin order, outline, placement and clock tree
+kept) and these goals. It has no signed-off run yet; the column gives what has been run
+(`runs/release_1_2.rst`).
+
+| ECO goal | bar | status |
+|---|---|---|
+| bench, coverage, mutants on the patched RTL | as the block's | passed: 16 of 16 bench items, lines 100%, branches 99.5%, mutants 30 of 30 and 19 of 20 (`signoff run signoff/dmap_eco.toml --only lock,design,bench,coverage,mutants`, and in CI) |
+| LLR_SIGN taken at T_k exactly | own check | `make check-sign-capture` passes, and fails on four planted faults |
+| four-state reset simulation | no unknown control output | passed on the patched RTL (`make eco-check-reset-x`) |
+| cells added | at most 800 (twice the plan's 400) | 306 added and 7 removed at the splice before routing (ECO run J, first attempt); not yet judged by sign-off |
+| start cells moved | 0 | 0 at the splice's legalisation; not yet judged by sign-off |
+| setup at SS | at least +12.9 ps | +17.6 ps at SS in the splice's estimate before routing; not yet routed |
+| hold at SS, TT and FF, func and shift | at least +10 ps | +41.1, +24.2 and +15.8 ps at SS, TT and FF on the ECO's endpoints in the splice's estimate; not yet routed |
+| latency, throughput | 75 and 77 cycles, 3.7682 bins per cycle | 75 and 3.7682 in the patched bench (`signoff run --only bench`) |
+| scan | every chain shifts; clk chains within 2 | chains planned 519 to 521 and 395 in the splice; not yet shifted |
+
+## Releases
+
+| release | commit | release run | what changed |
+|---|---|---|---|
+| 1.0 | 0f7a4d1 | `runs/closure.rst`, "Release run": SIGNOFF PASS under `--release` | first signed-off block (closure run F) |
+| 1.1 | cb03cd4 | `runs/release_1_1.rst`, "Release run: release 1.1": SIGNOFF PASS under `--release` | memory clock delay stage and a better routed ECO: 2,971 hold buffers against 5,355, setup +17.6 ps (closure run H) |
+| 1.2 | not yet | not yet run | CTRL.LLR_SIGN as a functional ECO on release 1.1's routed block (ECO run J) |
+
+What each release changed and how its release run went is in `runs/history.rst`. A release
+is built again from its commit with `make setup && make release`.
+
 ## What is closed and what is open
 
 Closed:
 
-- Specification (planned size corrected to 100,000 cells from trial synthesis), interface,
-  integration notes, design review (both rounds), verification plan.
-- RTL at full size with `LLR_CANDIDATES` = 6, frozen; reference model, cases and testbench.
+- Specification, interface, integration notes, design review (the plan's two rounds and the
+  ECO plan's two readings), verification plan.
+- RTL at full size with `LLR_CANDIDATES` = 6, frozen at release 1.1 for the base; reference
+  model, cases and testbench.
 - The flow from synthesis to GDS as scripted `make` stages that restart from their saved
-  databases: floorplan, macros, pins, power grid with grids of their own over the memories,
-  scan, placement, clock trees with split long leaves, the memories' and port registers'
-  clocks placed by measured arrival, the memories' clocks delayed for their read data by
-  input hold slack, scan chains ordered by clock leaf after the tree, repair,
-  shift-mode hold repair, routing, fill, the routed ECO (repair at SS, TT and FF on the
-  extracted wires, a new route of the touched nets, in up to two rounds, each mode reported
-  after it), final database, netlist, DEF, SPEF per corner, GDS.
-- Closure: SIGNOFF PASS from one clean `make signoff` (run F), own checks 12 of 12, with the
-  flow's figures after the ECO equal to sign-off's to 0.1 ps.
-- Release 1.0 (commit 0f7a4d1): SIGNOFF PASS with `--release` from one clean `make release`,
-  which rebuilt run F's databases and views exactly and proved the committed views equal
-  (`rebuilt` 5 of 5); own checks 12 of 12.
-- Release 1.1 (commit cb03cd4): SIGNOFF PASS with `--release` from one clean `make release`,
-  which rebuilt closure run H exactly (`rebuilt` 5 of 5, `record` against run H's figures);
-  own checks 12 of 12. Every target of release 1.0 is met again, with setup at least +12.9
-  ps at SS and hold at least +10 ps at SS, TT and FF in both modes, and every memory keeps
-  DR-9's 40 ps of input hold on the routed block.
-- Hold buffers at their cause: the memories' read data (5,355 hold buffers at the end in
-  release 1.0, 2,971 in run H, read data 3,257 against 980).
-- The ECO estimates the nets that new cells split before its last hold repair, and judges port
-  hold against sign-off's per-corner reference register.
-- Hand-off views built inside `make signoff`: LEF abstract, Liberty at SS, TT and FF (one
-  session each, no port drivers), netlists with and without supplies, SPEF per corner, SDC
-  per mode, pin order. `make check-views` compares the LEF with the DEF and the Liberty models
-  with flat timing at SS and FF, and fails on a damaged copy. The abstract, the three models
-  and the pin order of run H are committed in `views/` and named under `[[rebuilt]]`; run H's
-  `check-views` passed.
-- Own checks: scan shift through every chain, four-state reset simulation, SLVT share,
-  withdrawn-shape search, outline, keep-out (cells, rows and M1-M7 shapes), pins, macros and
-  the views; each fails on its bad input. `make check-memory-delay-bad` sees the delay stage
-  fail on a late memory clock (run again after the allowance was added).
+  databases (floorplan, macros, pins, power grid, scan, placement, clock trees, the memories'
+  and port registers' clocks, repair, shift-mode hold, routing, fill, the routed ECO, final
+  database, netlist, DEF, SPEF per corner, GDS), and the hand-off views with their check.
+- Releases 1.0 and 1.1: SIGNOFF PASS under `--release` from one clean `make release` each,
+  with the own checks 12 of 12.
+- The LLR_SIGN change as a functional ECO on release 1.1's routed block: the RTL and test
+  changes are patches in `eco/` applied to a copy, and `make` runs the ECO's stages on the
+  base's final database (`eco/cones.tcl`, `eco/splice.tcl`, `eco/repair.tcl`), then the base's
+  final stage, GDS and views in `build/eco`. The ECO has its own sign-off configuration
+  (`signoff/dmap_eco.toml`) with the same locked limits, `[frozen]` against release 1.1's
+  database and release 1.1's bars as goals. The patched bench runs every release 1.1 case
+  and test (the old cases' expected outputs written again from the patched model) and the
+  new `llr_sign` case and `reset_sign` test; `make check-sign-capture` places CTRL applies at
+  T_k-1, T_k and T_k+1 and fails on four planted faults.
 
 Open:
 
-- Hold buffers after the tree are 1,581 in release 1.1 against the aim of 1,500. The scan
-  inputs (549) and ports (676) pay for clock pessimism without common-path credit
-  (`runs/release_1_1.rst`, "Scan-input and port hold buffers"). Closure run I, with the scan
-  leaves in clock-tree order (`SCAN_LEAF_ORDER=tree`), signed off with 85 scan-input buffers
-  and 1,117 in all after the tree, but is not released: its 2.1% more wire is over the sign-off
-  record's 2% against release 1.1, so it needs its own recorded figures and views and a release
-  run; of the own checks, its view check was not run. The ports' 676 remain.
-- Hold at FF is +10.3 ps, 0.3 ps over the +10 ps bar, on a scan hop from lane 2 into lane 3.
-- Area: the synthesised netlist is 96,406 cells against the first estimate of about 50,000.
-  Three exact shared-term forms of the weighted distances synthesised 4 to 26% larger per
-  window than the frozen form (`runs/synth_candidates.rst`), so the distances stay at 32,592
-  cells, not half of them, and the outline stays at release 1.0's 254.7 x 159.3 um. Where
-  the cells are is in `doc/spec.rst`, "Size". No equivalence proof was needed, since no new
-  form was taken.
-- Lane placement regions: three tries (`runs/release_1_1.rst`). The placer takes the regions
-  once they are drawn around its accounting, but its in-placement repair cannot be used with
-  them, and the best try's setup after repair equals placement without regions (-332.6
-  against -338.8 ps) with more congestion. Lane 1 still spreads over the north band.
+- Release 1.2 is not built. The ECO's first run (`runs/release_1_2.rst`, "ECO run J, first
+  attempt") placed and repaired the change as planned, but its detailed route stopped on a pin
+  of an untouched flip-flop (DRT-1231) and, after a retry, held 149 violations. The route now
+  falls back to a full detailed route from the global routes, which has not run. Still to do:
+  the ECO run through its views, `signoff run signoff/dmap_eco.toml --record` with the views
+  committed in `views/eco/`, the scan shift and the view check on the ECO's build, the layout
+  picture with the ECO's cells marked (`make eco-picture`), and then one `make setup && make
+  release` from a clean clone. That release run is estimated at over six hours: release 1.1's
+  build took 3 h 45 min, and the ECO's stages, its sign-off and its own checks follow it.
+- `doc/integration.rst` and `views/README.rst` cannot yet give the ECO's timing models, since
+  none has been built. The register map (CTRL bit 1, ID revision 0x02) is in
+  `doc/interface.rst`.
+- Release 1.1 has 1,581 hold buffers after the tree against the aim of 1,500. Closure run I,
+  with the scan leaves in clock-tree order (`SCAN_LEAF_ORDER=tree`), signed off with 1,117
+  but is not released; it is a flow change, not part of the ECO. The ports' 676 remain.
+- Hold at FF is +10.3 ps in release 1.1, 0.3 ps over the +10 ps bar.
+- Area: 96,406 synthesised cells against the first estimate of about 50,000; three exact
+  shared-term forms of the distances synthesised larger (`runs/synth_candidates.rst`).
+- Lane placement regions: three tries (`runs/release_1_1.rst`), none better than without.
 - The leaf step still buffers four clock gates.
-- The FEC decoder's LLR sign convention must be confirmed by its owner
-  (`doc/integration.rst`).
+- The FEC decoder's owner must say which LLR sign convention the decoder takes; the block
+  serves either from release 1.2 (`doc/integration.rst`, "FEC decoder").
+- One mutant of the patched RTL survives (`sign_taken`'s load condition inverted): legal
+  traffic cannot show it, because `group_sign` holds one value from T_k+1 until the next start
+  at least 34 cycles later. The control draw passes with 19 of 20.
 - The flow's own shift-mode figures leave out paths that sign-off times, since OpenSTA drops
   the scan flops' data hold checks with `scan_en` at 1. Shift is judged by sign-off only.
 
@@ -171,8 +145,10 @@ Open:
 | `constraints/` | SDC for modes `func` and `shift`, by clock and interface |
 | `flow/` | synthesis settings and the Tcl stages from floorplan to the final database and views |
 | `scripts/` | kit set-up script, own checks, stage restarts, layout picture |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
-| `runs/` | run table, run records, sign-off figures and layout pictures |
+| `signoff/` | sign-off configurations of the block and of its ECO, locked limits |
+| `eco/` | the LLR_SIGN ECO: RTL and test patches, its design description and stage scripts |
+| `runs/` | run table, run records, release history, sign-off figures and layout pictures |
+| `views/` | committed abstract, timing models and pin order of release 1.1, and of the ECO in `views/eco` |
 
 ## Tools
 
@@ -193,11 +169,17 @@ make gds            # final database, netlist, DEF, SPEF per corner, GDS
 make views pins     # abstract, Liberty, SPEF, netlists, SDC and the pin order in build/views
 make hold-census    # hold buffers of the final database by the class of pin they serve
 make signoff        # everything from a clean checkout, the views, the sign-off run and the own checks
-make release        # make signoff with the release bars (signoff run ... --release)
+make release        # the base and the ECO with the release bars, side by side (scripts/release.sh)
 make memory-hold    # each memory's input hold slack at FF, SS and TT on the final database
 make check-memory-delay-bad   # the memory clock delay stage must fail on a late memory clock
 make distance-forms # the shared-term distance forms against release 1.0's, and their synthesis
 make lane-regions-trial       # lane placement regions on the scan-flop database (not in the flow)
+make eco-src        # the ECO's patched copy of the sources and its cases in build/eco/src
+make eco-repair     # the ECO's synthesis, cones, splice and repair on the base's final database
+make eco-gds eco-views        # the ECO's final database, GDS and views in build/eco
+make eco-signoff    # the ECO's sign-off run (signoff/dmap_eco.toml) and its own checks
+make eco-commit-views         # copy the ECO's abstract, models and pin order to views/eco
+make eco-picture    # runs/run_j.png, the ECO's layout with its cells marked
 bash .ci/run        # what CI runs on every landing
 ```
 
@@ -206,10 +188,12 @@ nothing that is already built. `make signoff SIGNOFF_ARGS=--record` also writes 
 figures to `runs/signoff.csv`.
 
 The test command is `bash .ci/run`. It runs the kit set-up, the model's self-check,
-`signoff run signoff/dmap.toml --only lock,design,bench,mutants,coverage`, the four-state
-reset simulation, the flow through global placement with its checks, `signoff run --early`
-on the placed database, the floorplan, SLVT and withdrawn-shape checks with their bad
-inputs, and ends with a line `N passed, N failed`. From a clean clone of 84cdf84 it passed
-all 14 steps (916 s of step time) on 8 threads, at low priority beside a flow run; on the
-landing of commit 98c8193 it passed in 1,407 s, and from clean clones of af49bc9, 33ce338
-and 97a2f39 it passed all 14 steps again (97a2f39: 2,211 s of step time with an empty HOME).
+`signoff run signoff/dmap.toml --only lock,design,bench,mutants,coverage`, the ECO's patched
+sources and cases (`make eco-src`) with `signoff run signoff/dmap_eco.toml --only
+lock,design,bench,mutants,coverage` and the capture check with its planted faults, the
+four-state reset simulation, the flow through global placement with its checks, `signoff run
+--early` on the placed database, the floorplan, SLVT and withdrawn-shape checks with their bad
+inputs, and ends with a line `N passed, N failed`. From a clean clone of 8715aa2 with an empty
+HOME it passed all 18 steps (2,012 s of step time) on 8 threads, beside the ECO run; the later
+commits hold documents and the ECO route's fallback, which CI does not run. Earlier, clean
+clones of af49bc9, 33ce338 and 97a2f39 passed all 14 steps of the time.

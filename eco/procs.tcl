@@ -114,10 +114,10 @@ proc report_figures {stage when} {
 # joins it, so repair can only size and buffer the new logic and buffer the nets that it joins.
 # Hold repair only inserts buffers, and may buffer in front of a start cell's input on such a
 # net, so the start cells are held for sizing alone.
-proc hold_start_nets {start_names} {
+proc hold_start_nets {start_names free_nets} {
     global block
     foreach net [$block getNets] {
-        if {[$net isSpecial]} {
+        if {[$net isSpecial] || [dict exists $free_nets [$net getName]]} {
             continue
         }
         set joined 0
@@ -247,8 +247,12 @@ proc changed_cells {start_names} {
 # the ECO's endpoints; again on the nets of each legalised pass, with their estimates, until a
 # hold repair changes nothing. A start cell whose master changed stops the stage. Hold repair
 # sees only the ECO's endpoints for the rest of the session, since removing the false paths
-# again would also remove the constraints' own exceptions on the same pins.
-proc repair_new {start_names setup_margin hold_margin passes} {
+# again would also remove the constraints' own exceptions on the same pins. The routed repair
+# adds the start endpoints that miss a bar to the hold endpoints, and frees the start nets of
+# their paths for hold buffers. Setup repair only sizes: on a start path under its margin the
+# resizer's other moves stopped on a held cell's pin (ODB-0370), so such a path is left as it
+# is.
+proc repair_new {start_names setup_margin hold_margin passes {missed {}} {free_nets {}}} {
     global block slew_margin cap_margin fast_cells
     set masters [dict create]
     set start_cells {}
@@ -258,15 +262,20 @@ proc repair_new {start_names setup_margin hold_margin passes} {
             lappend start_cells $inst
         }
     }
-    hold_false_paths [eco_endpoints [output_nets [changed_cells $start_names]]]
-    hold_start_nets $start_names
+    set endpoints [eco_endpoints [output_nets [changed_cells $start_names]]]
+    foreach name $missed {
+        dict set endpoints $name 1
+    }
+    hold_false_paths $endpoints
+    hold_start_nets $start_names [expr {[llength $free_nets] ? $free_nets : [dict create]}]
 
     for {set pass 1} {1} {incr pass} {
         hold_start_cells $start_names 1
         set_dont_use $fast_cells
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin
         unset_dont_use $fast_cells
-        repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal
+        repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal \
+            -skip_pin_swap -skip_gate_cloning
         hold_start_cells $start_names 0
         set repaired [repair_timing -hold -hold_margin $hold_margin]
         legalise_new $start_cells
@@ -338,124 +347,109 @@ proc restore_fill {fill changed} {
 }
 
 # ROUTES
-# Nets of changed cells lose their wires and are routed again, globally and in detail, and so
-# do the nets of start cells that stand within a micron of a changed cell in the same or the
-# next row: on a routed block the detailed router can find such a neighbour's pin without an
-# access point (DRT-1231) while its old wire stays.
-proc neighbour_nets {changed} {
-    global block
-    set margin [expr {[$block getDbUnitsPerMicron]}]
-    set row_height [[lindex [$block getRows] 0] getBBox]
-    set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
-    set by_row [dict create]
-    foreach inst $changed {
-        set box [$inst getBBox]
-        dict lappend by_row [expr {[$box yMin] / $row_height}] [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
-    }
-    set nets {}
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        set row [expr {[$box yMin] / $row_height}]
-        set near 0
-        foreach other_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-            if {![dict exists $by_row $other_row]} {
-                continue
-            }
-            foreach span [dict get $by_row $other_row] {
-                if {[$box xMax] > [lindex $span 0] && [$box xMin] < [lindex $span 1]} {
-                    set near 1
-                    break
-                }
-            }
-            if {$near} {
-                break
-            }
-        }
-        if {$near} {
-            lappend nets {*}[nets_of [list $inst]]
-        }
-    }
-    return $nets
-}
-
-proc route_changed {changed touched reports stem} {
-    set nets [dict create]
-    foreach net [concat [nets_of $changed] $touched [neighbour_nets $changed]] {
-        if {[$net getSigType] ni {POWER GROUND}} {
-            dict set nets [$net getName] $net
-        }
-    }
-    set rerouted 0
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
-        }
-    }
-    global_route -end_incremental -congestion_report_file $reports/congestion_$stem.rpt
-    puts "eco: [dict size $nets] nets to route, wires of $rerouted taken out"
-    return [dict size $nets]
-}
-
-# Where the router stops on a pin without an access point, that pin's net loses its wire too
-# and the route runs again, once. The router's messages are kept in a string as they print,
-# since the stage's log is not yet written out when the router stops. Where the route still
-# stops or leaves violations, every signal wire is taken out and the block is routed again in
-# detail from its global routes, as the base flow's detailed route stage does.
-proc free_pins {printed} {
-    global block
-    set ripped 0
-    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $printed] {
-        if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} {
-            continue
-        }
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            continue
-        }
-        set net [[$inst findITerm $pin_name] getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr ripped
-        }
-    }
-    return $ripped
-}
-
-proc route_once {reports stem} {
-    global detail_route_iterations
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/${stem}_drc.rpt \
-        -droute_end_iter $detail_route_iterations -verbose 1} message]
-    set printed [utl::teeStringEnd]
-    if {$failed} {
-        return [list stopped $message $printed]
-    }
-    return [list left [route_violations $reports/${stem}_drc.rpt] $printed]
-}
-
-proc detail_route {reports stem} {
-    global block
-    lassign [route_once $reports $stem] outcome detail printed
-    if {$outcome eq "stopped" && [string match *DRT-1231* $detail] && [free_pins $printed] > 0} {
-        puts "eco: detailed route stopped on a pin without an access point; its net is routed again"
-        lassign [route_once $reports $stem] outcome detail printed
-    }
-    if {$outcome eq "left" && $detail == 0} {
-        return
-    }
-    puts "eco: the incremental route [expr {$outcome eq "stopped" ? "stopped: $detail" : "left $detail violations"}]; every signal net is routed again in detail"
+# The block is routed again as the base flow routes it: every signal wire is taken out, and
+# pin access, the global route and the detailed route run over the whole block. An
+# incremental route of the changed nets did not converge on this block: in ECO run J it held
+# 149 and then 147 violations around the new nets for sixty iterations that changed nothing,
+# and it stopped twice on a pin of an untouched scan flip-flop beside a new one (DRT-1231),
+# whose stored access point a new cell covered.
+proc route_all {reports stem} {
+    global block detail_route_iterations
+    set taken 0
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
+            incr taken
         }
     }
-    lassign [route_once $reports ${stem}_full] outcome detail printed
-    if {$outcome eq "stopped"} {
-        error "eco: the full detailed route stopped: $detail"
+    puts "eco: wires of $taken nets taken out; the block is routed again"
+    pin_access
+    global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_$stem.rpt -verbose
+    detailed_route -output_drc $reports/${stem}_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+    set left [route_violations $reports/${stem}_drc.rpt]
+    if {$left > 0} {
+        error "eco: $left routing violations left after the route of $stem"
     }
-    if {$detail > 0} {
-        error "eco: $detail routing violations left after the full detailed route of $stem"
+}
+
+# The routed repair adds few cells, so only the nets of its changed cells lose their wires,
+# and every other wire stays, as in the base flow's routed repair. The router must leave no
+# violation: routing the whole block again would move every path's timing once more.
+proc route_changed {changed reports stem} {
+    global block
+    set nets [dict create]
+    foreach net [nets_of $changed] {
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
     }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    # The block's global route needed its extra iterations to clear overflow, and the
+    # incremental route of a few nets stopped on what remained (GRT-0116) in a trial; the
+    # detailed route judges the result, and its report must be clean.
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_$stem.rpt
+    puts "eco: wires of [dict size $nets] nets taken out and routed again"
+}
+
+proc detail_route_changed {reports stem} {
+    global detail_route_iterations
+    detailed_route -output_drc $reports/${stem}_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+    set left [route_violations $reports/${stem}_drc.rpt]
+    if {$left > 0} {
+        error "eco: $left routing violations left after the route of $stem"
+    }
+}
+
+# MISSED ENDPOINTS
+# The endpoints under a bar on the extracted wires: hold at any corner under the hold bar, setup
+# at SS under the setup bar, in ps with the margin given. Names are the timer's, without the
+# database's escapes. The nets are the database's nets of each such path: for hold the net
+# into the endpoint, for setup every net of the worst path.
+proc missed_endpoints {setup_bar hold_bar} {
+    global corners
+    set endpoints [dict create]
+    set nets [dict create]
+    foreach corner $corners {
+        foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
+                -endpoint_path_count 1 -slack_max $hold_bar] {
+            set pin [$path pin]
+            dict set endpoints [get_full_name $pin] 1
+            foreach net [path_nets [list $pin]] {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 1000 \
+            -endpoint_path_count 1 -slack_max $setup_bar] {
+        foreach net [path_nets [[$path path] pins]] {
+            dict set nets [$net getName] $net
+        }
+    }
+    return [list [dict keys $endpoints] $nets]
+}
+
+# The database net of each timer pin that is a cell's input; clock pins are left out.
+proc path_nets {pins} {
+    set nets {}
+    foreach pin $pins {
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+            if {[llength [get_ports -quiet [get_full_name $pin]]]} {
+                continue
+            }
+            error "eco: no database pin for [get_full_name $pin]"
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+            lappend nets $net
+        }
+    }
+    return $nets
 }

@@ -27,9 +27,10 @@ close $stream
 # TARGETS
 # The bars are release 1.1's: setup +12.9 ps at SS and hold +10 ps at every corner. When the
 # routed splice misses them on its extracted wires, one round repairs with the routed repair's
-# margins over them and routes the changed nets again. Its result is judged on every endpoint
-# by the mode reports after this stage and by the final stage, since this session keeps hold
-# repair on the ECO's endpoints.
+# margins over them: hold on the ECO's endpoints and on every start endpoint within 1 ps of a
+# bar, with the start nets of those paths free to take buffers; then only the changed nets are
+# routed again. Its result is judged on every endpoint by the mode reports after this stage and
+# by the final stage. One round only, since the session's hold false paths stay once set.
 set repair_setup_margin 16
 set repair_hold_margin 12
 set repair_setup_target 12.9
@@ -49,6 +50,8 @@ for {set round 1} {!$met && $round <= $repair_rounds} {incr round} {
             dict set start_names [$inst getName] 1
         }
     }
+    lassign [missed_endpoints [expr {$repair_setup_target + 1}] [expr {$repair_hold_target + 1}]] missed free_nets
+    puts "repair: round $round, [llength $missed] endpoints under the hold bar and [dict size $free_nets] start nets of missed paths freed"
     set fill_before [record_fill]
     remove_fillers
     global_route -start_incremental
@@ -58,7 +61,7 @@ for {set round 1} {!$met && $round <= $repair_rounds} {incr round} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     }
-    repair_new $start_names $repair_setup_margin $repair_hold_margin $repair_hold_passes
+    repair_new $start_names $repair_setup_margin $repair_hold_margin $repair_hold_passes $missed $free_nets
     report_figures repair "round $round, repaired, estimated, hold on the ECO's endpoints"
 
     # CHANGED CELLS
@@ -79,9 +82,9 @@ for {set round 1} {!$met && $round <= $repair_rounds} {incr round} {
         }
     }
 
-    route_changed $changed {} $reports repair_$round
+    route_changed $changed $reports repair_$round
     lappend gap_spans {*}[restore_fill $fill_before $changed]
-    detail_route $reports repair_$round
+    detail_route_changed $reports repair_$round
     check_antennas -report_file $reports/repair_antennas.txt
     puts "repair: [gap_fill $gap_spans $plain_fill_cells ECO_REPAIR_FILL_${round}_] plain fill cells in [llength $gap_spans] gaps"
     check_placement -verbose

@@ -33,7 +33,6 @@ set start_count [dict size $start_masters]
 # stands, under their own names.
 set fill_before [record_fill]
 remove_fillers
-global_route -start_incremental
 
 # NEW NETS
 set new_nets [dict create]
@@ -325,22 +324,30 @@ proc cut_net {name} {
     }
 }
 
+proc eco_name {name} {
+    set cut [string last / $name]
+    return "[string range $name 0 $cut]eco_[string range $name [expr {$cut + 1}] end]"
+}
+
 proc cone_net {name} {
     global cone_cuts
     if {[dict exists $cone_cuts $name]} {
         return [cut_net $name]
     }
-    return [new_net eco/$name]
+    return [new_net [eco_name $name]]
 }
 
 # CONES
-# Gate names of the new synthesis do not match the block's, so every cone is built anew under
-# eco/, with its inputs on the block's nets.
+# Gate names of the new synthesis do not match the block's, so every cone is built anew, each
+# cell and net under its synthesised name with eco_ before the last part, with its inputs on
+# the block's nets. The name keeps the unit's path: the timer finds a name with slashes only
+# along the block's hierarchy, so a cell under a new top-level eco/ had no parasitics
+# annotated from the extracted SPEF (STA-1648 and STA-1650 on every new cell and net).
 dict for {name cell} $cone_cells {
     lassign $cell master pins
-    set inst [odb::dbInst_create $block [$db findMaster $master] eco/$name]
+    set inst [odb::dbInst_create $block [$db findMaster $master] [eco_name $name]]
     if {$inst eq "NULL"} {
-        error "splice: cannot create eco/$name ($master)"
+        error "splice: cannot create [eco_name $name] ($master)"
     }
     lappend new_cells $inst
     foreach {pin net_name} $pins {
@@ -415,8 +422,8 @@ foreach lane {0 1 2 3} {
             set sign_flop [find_inst [lindex $target 1]]
         }
     }
-    set sign [new_net eco/$prefix/sign]
-    new_gate eco/$prefix/sign_buffer INVx2_ASAP7_75t_L [list A [[$sign_flop findITerm QN] getNet]] $sign
+    set sign [new_net $prefix/eco_sign]
+    new_gate $prefix/eco_sign_buffer INVx2_ASAP7_75t_L [list A [[$sign_flop findITerm QN] getNet]] $sign
     for {set field 0} {$field < 4} {incr field} {
         set bits {}
         for {set j 0} {$j < 5} {incr j} {
@@ -427,7 +434,7 @@ foreach lane {0 1 2 3} {
             }
             lappend bits $net
         }
-        set stem eco/$prefix/negate_$field
+        set stem $prefix/eco_negate_$field
         set lower [new_net ${stem}_lower]
         new_gate ${stem}_or OR2x2_ASAP7_75t_L [list A [lindex $bits 0] B [lindex $bits 1]] $lower
         set flips {}
@@ -444,7 +451,7 @@ foreach lane {0 1 2 3} {
             set bit [lindex $bits $j]
             set loads {}
             foreach iterm [$bit getITerms] {
-                if {[$iterm isInputSignal] && ![string match eco/* [[$iterm getInst] getName]]} {
+                if {[$iterm isInputSignal] && ![string match eco_* [lindex [split [[$iterm getInst] getName] /] end]]} {
                     lappend loads $iterm
                 }
             }
@@ -531,15 +538,16 @@ repair_new $start_masters 16 12 3
 report_figures splice "repaired, estimated, hold on the ECO's endpoints"
 
 # ROUTES
+# The new cells stand where fill stood, so fill returns first, and then the block is routed
+# again (eco/procs.tcl, route_all).
 set changed {}
 foreach inst [$block getInsts] {
     if {![dict exists $start_masters [$inst getName]]} {
         lappend changed $inst
     }
 }
-route_changed $changed [dict values $touched] $reports splice
 set gap_spans [restore_fill $fill_before $changed]
-detail_route $reports splice
+route_all $reports splice
 
 # GAPS
 puts "splice: [gap_fill $gap_spans $plain_fill_cells ECO_SPLICE_FILL_] plain fill cells in [llength $gap_spans] gaps"

@@ -4,6 +4,7 @@ source flow/port_references.tcl
 source flow/gap_fill.tcl
 source eco/procs.tcl
 
+set db [ord::get_db]
 set reports $flow_build/reports
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment

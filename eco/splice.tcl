@@ -39,6 +39,9 @@ set new_nets [dict create]
 proc new_net {name} {
     global block new_nets
     if {![dict exists $new_nets $name]} {
+        if {[$block findInst $name] ne "NULL"} {
+            error "splice: net $name would share a cell's name"
+        }
         set net [odb::dbNet_create $block $name]
         if {$net eq "NULL"} {
             error "splice: net $name exists already"
@@ -342,9 +345,14 @@ proc cone_net {name} {
 # cell and net under its synthesised name with eco_ before the last part, with its inputs on
 # the block's nets. The name keeps the unit's path: the timer finds a name with slashes only
 # along the block's hierarchy, so a cell under a new top-level eco/ had no parasitics
-# annotated from the extracted SPEF (STA-1648 and STA-1650 on every new cell and net).
+# annotated from the extracted SPEF (STA-1648 and STA-1650 on every new cell and net). No
+# new net shares a new cell's name: the reader takes a net's inner node "name:n" for a pin of
+# the cell of that name (STA-1652).
 dict for {name cell} $cone_cells {
     lassign $cell master pins
+    if {[$block findNet [eco_name $name]] ne "NULL"} {
+        error "splice: cell [eco_name $name] would share a net's name"
+    }
     set inst [odb::dbInst_create $block [$db findMaster $master] [eco_name $name]]
     if {$inst eq "NULL"} {
         error "splice: cannot create [eco_name $name] ($master)"
@@ -404,6 +412,9 @@ foreach target $targets {
 # the negated nets.
 proc new_gate {name master inputs output} {
     global block db new_cells
+    if {[$block findNet $name] ne "NULL"} {
+        error "splice: cell $name would share a net's name"
+    }
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
     foreach {pin net} $inputs {
         connect_pin $inst $pin $net
@@ -443,7 +454,7 @@ foreach lane {0 1 2 3} {
             2 OA21x2_ASAP7_75t_L [list A1 [lindex $bits 0] A2 [lindex $bits 1] B $sign] \
             3 OA31x2_ASAP7_75t_L [list A1 [lindex $bits 0] A2 [lindex $bits 1] A3 [lindex $bits 2] B1 $sign] \
             4 OA31x2_ASAP7_75t_L [list A1 $lower A2 [lindex $bits 2] A3 [lindex $bits 3] B1 $sign]] {
-            set flip [new_net ${stem}_flip_$j]
+            set flip [new_net ${stem}_flip_${j}_net]
             new_gate ${stem}_flip_$j $master $inputs $flip
             lappend flips $j $flip
         }

@@ -23,11 +23,12 @@ The ECO's stages start from release 1.1's final database:
      - ``eco/splice.tcl``
      - builds the cones and the new scan flip-flops on balanced chains, the negation behind
        the ``llr_tone`` registers, repairs the new logic on the start block's extracted wires,
-       and routes the changed nets
+       and routes the block again, globally and in detail
    * - 7_2 repair
      - ``eco/repair.tcl``
-     - extracts the routed splice and judges it at SS, TT and FF; repairs once more only
-       where it misses release 1.1's bars
+     - extracts the routed splice and judges it at SS, TT and FF; where it misses release
+       1.1's bars, repairs hold on the ECO's endpoints and on the start endpoints within 1 ps
+       of a bar, and routes only the changed nets
    * - final, GDS, views
      - ``flow/final.tcl`` and the base's recipes
      - in ``build/eco/flow`` and ``build/eco/views``
@@ -151,3 +152,46 @@ of the ECO's stages now follows the base flow's answer to a stuck incremental ro
 taken out and the block is routed again in detail from its global routes, as the base's
 detailed route stage does (53 minutes in release 1.1's release run). That path has not run
 yet.
+
+ECO run J, second to fourth attempts
+------------------------------------
+
+Each attempt is ``make -o build/flow/6_final.odb`` of the ECO's stages on the same start as
+the first (release 1.1's release run's build), at eight threads; the patched synthesis and
+the cones are the first attempt's. Each found a fault that the next one's scripts fix; none
+of them is a record run.
+
+**Second attempt: incremental route with crossing wires freed.** The first attempt's 149
+violations held for sixty iterations that took no time, so the router was not working on
+them: it keeps every wire that it is not asked to route as fixed, and 28 of the 149 were
+shorts between such wires and the new scan flip-flops, whose pins and obstructions are on
+metal 2. The route now also freed every net with a metal-1 or metal-2 shape, or a via onto
+them, over a changed cell (809 nets; 3,342 in all), and, after a route that left violations,
+every net in or within 0.2 um of one. The first route stopped again in its third iteration
+with DRT-1231 on the same pin of an untouched queue flip-flop; the second held 147 violations
+(47 end-of-line keep-outs, 35 rechecks, 23 metal spacings, 20 cut spacings, 16 shorts), again
+over iterations that changed nothing, now around the new nets and the new slew buffers'
+nets rather than the new cells. The third route was stopped in its first iteration.
+
+**Third attempt: the block routed again.** The splice now routes as the base flow does:
+every signal wire is taken out, then pin access, the global route (no overflow after its
+extra iterations) and the detailed route run over the whole block. The detailed route came
+to 0 violations in its seventh iteration (23,692, 2,659, 1,470, 22, 2, 2, 0), as release
+1.1's own route did (23,324 to 0), and the stage took 4,496 s. The repair stage then read
+the extracted wires with a warning on every new cell and net:
+
+.. code-block:: text
+
+   [WARNING STA-1648] ... instance eco/u_ahb/_549_:A not found.
+   [WARNING STA-1650] ... net eco/u_ahb/_251_ not found.
+
+The new cells were named under a new top-level ``eco/``, and the timer finds a name with
+slashes only along the block's hierarchy, so none of the new nets had extracted parasitics.
+A single cell renamed to ``u_ahb/eco__549_`` in a trial session lost its warning. The
+attempt was stopped, and its figures (setup +8.2 ps at SS, hold -4.0 ps at FF) are not
+used: they miss the new nets' wires.
+
+**Fourth attempt: new cells under their units' paths.** Each new cell and net now keeps its
+unit's path, with ``eco_`` before the last part of its name. The splice took 4,383 s; its
+route came to 0 violations in its seventh iteration (23,645, 2,619, 1,606, 22, 3, 3, 0) with
+519,861 um of wire against release 1.1's 514,785. On the extracted wires:

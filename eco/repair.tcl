@@ -45,9 +45,12 @@ lassign [report_figures repair "routed splice"] worst_setup worst_hold electrica
 set met [expr {$worst_setup >= $repair_setup_target && $worst_hold >= $repair_hold_target && $electrical == 0}]
 
 for {set round 1} {!$met && $round <= $repair_rounds} {incr round} {
+    # Every placed cell, the splice's included, is held and locked, so the round only adds hold
+    # buffers: in a trial, the legaliser moved splice cells, whose scan-enable net was then
+    # routed again and stopped on a pin beside a new cell (DRT-1231).
     set start_names [dict create]
     foreach inst [$block getInsts] {
-        if {![dict exists $added [$inst getName]] && [lsearch -exact $fill_cells [[$inst getMaster] getName]] < 0} {
+        if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] < 0} {
             dict set start_names [$inst getName] 1
         }
     }

@@ -84,9 +84,9 @@ scripts named above.
      [ERROR DRT-1231] Pin u_write_queue/gen_entry\[2\].word\[46\]$_DFF_P_/SI does not have access point
 
   The second came after the nets of start cells within a micron of a changed cell were
-  routed again with the changed nets. The router's messages are now captured as they print,
-  and the net of each such pin loses its wire before the route runs again, up to three times.
-  The stage's log could not serve, since it is not yet written out when the router stops.
+  routed again with the changed nets. A retry that freed each such pin's net followed, and
+  then a full route; since the fourth attempt the splice routes the whole block instead
+  (below).
 
 ECO run J, first attempt
 ------------------------
@@ -144,14 +144,11 @@ spacings (17 against VDD or VSS on M3) and 7 end-of-line spacings, 83 of them on
 M3. The stage took 3,813 s, of which the two routes took about 50 minutes. No database was
 written, so nothing after the splice ran, and nothing was signed off.
 
-What is not known yet: why an untouched pin loses its access points in the third iteration
-(both stops were on flip-flop pins within a few microns of new cells), and whether the
-second route sticks because it starts from the first route's half-repaired wires. The route
-of the ECO's stages now follows the base flow's answer to a stuck incremental route
-(``flow/eco.tcl``): after one retry that frees the stopped pin's net, every signal wire is
-taken out and the block is routed again in detail from its global routes, as the base's
-detailed route stage does (53 minutes in release 1.1's release run). That path has not run
-yet.
+What was not known after this attempt: why an untouched pin loses its access points in the
+third iteration (both stops were on flip-flop pins within a few microns of new cells), and
+whether the second route sticks because it starts from the first route's half-repaired
+wires. The attempts below did not settle either; the splice now avoids both by routing the
+whole block.
 
 ECO run J, second to fourth attempts
 ------------------------------------
@@ -195,3 +192,64 @@ used: they miss the new nets' wires.
 unit's path, with ``eco_`` before the last part of its name. The splice took 4,383 s; its
 route came to 0 violations in its seventh iteration (23,645, 2,619, 1,606, 22, 3, 3, 0) with
 519,861 um of wire against release 1.1's 514,785. On the extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - start (release 1.1)
+     - fourth attempt, routed splice, extracted
+     - after the repair round, estimated
+   * - setup at SS
+     - +17.6 ps
+     - +19.8 ps
+     - +19.8 ps
+   * - hold at SS, TT, FF
+     - +12.8, +16.9, +10.3 ps
+     - +3.8, +12.3, +3.1 ps (92 endpoints under 11 ps)
+     - +15.2, +24.2, +13.1 ps
+   * - slew, capacitance, fanout
+     - 0
+     - 0
+     - 0
+
+Routing the whole block again moves every path by a few picoseconds, and the start block's
+hold margin at FF was 0.3 ps. The repair stage therefore now adds every start endpoint within
+1 ps of a bar to its hold repair, with the start nets into them free to take buffers, and
+routes only the nets of the cells that it changed, as the base flow's routed repair does.
+Two trials of that stage on the third attempt's database found two faults: the resizer's
+setup moves other than sizing stopped on a held start cell's pin (ODB-0370), so setup repair
+now only sizes; and the incremental global route of a few nets stopped on the block's
+remaining congestion (GRT-0116), so it now allows congestion and the detailed route's report
+judges the result.
+
+The figures above are not a record. The extracted wires of the negation's 64 flip nets were
+still partly unread, because each net had the name of the gate that drives it, and the SPEF
+reader took the net's inner nodes for that gate's pins:
+
+.. code-block:: text
+
+   [WARNING STA-1652] build/eco/flow/7_2_repair.spef line 375327, pin gen_lane\[1\].u_lane/u_llr/eco_negate_1_flip_2:22 not found.
+
+The flip nets now end in ``_net``, and the splice stops if a new net would share a cell's
+name or a new cell a net's; a trial of the splice with these names reached the route with
+the fourth attempt's figures before routing. No extracted SPEF of these names has been read
+yet.
+
+The repair round then stopped in its detailed route (1,702 s into the stage):
+
+.. code-block:: text
+
+   eco: wires of 220 nets taken out and routed again
+   [ERROR DRT-1231] Pin gen_lane\[3\].u_lane/u_llr/class_q\[33\]$_DFF_P_/SE does not have access point
+
+The round held only the start cells, so the legaliser could move the splice's cells while it
+placed the hold buffers, and the nets of a moved new scan flip-flop, its scan-enable net
+among them, were routed again, reaching a pin whose stored access point a new cell now
+covers. The round now holds and locks every placed cell, the splice's included, so that it
+only adds hold buffers on the freed nets. That change has not run.
+
+What is left for the record run: the splice and the repair with these fixes, then the final
+stage, GDS, views, ``make eco-commit-views`` and ``signoff run signoff/dmap_eco.toml
+--record``. The splice takes about 75 minutes (its route 44 minutes at eight threads) and the
+repair about 30.

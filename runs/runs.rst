@@ -321,3 +321,18 @@ router's checker after detailed routing.
      - 149 (router)
      -
      - ``release_1_2.rst``
+   * - ECO run J, second to fourth attempts
+     - 6fb4483 and 564967d (scripts as committed there; the fourth attempt's splice ran before
+       the repair stage's changes, which do not touch it); ``make -o build/flow/6_final.odb``
+       of the ECO's stages
+     - second: incremental route held 147 violations; third: block routed again, 0
+       violations, new nets unannotated; fourth: block routed again, 0 violations, repair
+       round's route stopped (DRT-1231); no ECO database
+     - +19.8 (SS, extracted, fourth)
+     - 0.0
+     - +3.8 (SS), +3.1 (FF) extracted before the repair round (fourth), flip nets partly
+       unannotated
+     - 0 (global route)
+     - 0 (router, splice)
+     -
+     - ``release_1_2.rst``

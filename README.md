@@ -9,8 +9,8 @@ the reorder buffers on eight fakeregfile_32x46, in ASAP7.
 
 Release 1.1 is the signed-off block. The head also holds release 1.2 in work: a selectable
 LLR sign (CTRL.LLR_SIGN) as a functional ECO on release 1.1's routed block, whose patches,
-stages, checks and sign-off configuration are in place and whose routed database is not yet
-built.
+stages, checks and sign-off configuration are in place. Its splice has been routed clean in
+trials; its repair stage has not yet finished, so it has no database, views or sign-off.
 
 ![routed layout of release 1.1 (closure run H)](runs/run_h.png)
 
@@ -60,10 +60,10 @@ kept) and these goals. It has no signed-off run yet; the column gives what has b
 | bench, coverage, mutants on the patched RTL | as the block's | passed: 16 of 16 bench items, lines 100%, branches 99.5%, mutants 30 of 30 and 19 of 20 (`signoff run signoff/dmap_eco.toml --only lock,design,bench,coverage,mutants`, and in CI) |
 | LLR_SIGN taken at T_k exactly | own check | `make check-sign-capture` passes, and fails on four planted faults |
 | four-state reset simulation | no unknown control output | passed on the patched RTL (`make eco-check-reset-x`) |
-| cells added | at most 800 (twice the plan's 400) | 306 added and 7 removed at the splice before routing (ECO run J, first attempt); not yet judged by sign-off |
+| cells added | at most 800 (twice the plan's 400) | 306 added and 7 removed by the splice (ECO run J, first to fourth attempts), before the repair round's hold buffers; not yet judged by sign-off |
 | start cells moved | 0 | 0 at the splice's legalisation; not yet judged by sign-off |
-| setup at SS | at least +12.9 ps | +17.6 ps at SS in the splice's estimate before routing; not yet routed |
-| hold at SS, TT and FF, func and shift | at least +10 ps | +41.1, +24.2 and +15.8 ps at SS, TT and FF on the ECO's endpoints in the splice's estimate; not yet routed |
+| setup at SS | at least +12.9 ps | +19.8 ps on the routed splice's extracted wires (ECO run J, fourth attempt, the negation's flip nets partly unannotated); not yet signed off |
+| hold at SS, TT and FF, func and shift | at least +10 ps | routed splice +3.8, +12.3 and +3.1 ps (92 endpoints under 11 ps, fourth attempt); the repair round estimated +15.2, +24.2 and +13.1 ps and stopped in its route; not yet met |
 | latency, throughput | 75 and 77 cycles, 3.7682 bins per cycle | 75 and 3.7682 in the patched bench (`signoff run --only bench`) |
 | scan | every chain shifts; clk chains within 2 | chains planned 519 to 521 and 395 in the splice; not yet shifted |
 
@@ -104,15 +104,23 @@ Closed:
 
 Open:
 
-- Release 1.2 is not built. The ECO's first run (`runs/release_1_2.rst`, "ECO run J, first
-  attempt") placed and repaired the change as planned, but its detailed route stopped on a pin
-  of an untouched flip-flop (DRT-1231) and, after a retry, held 149 violations. The route now
-  falls back to a full detailed route from the global routes, which has not run. Still to do:
-  the ECO run through its views, `signoff run signoff/dmap_eco.toml --record` with the views
-  committed in `views/eco/`, the scan shift and the view check on the ECO's build, the layout
-  picture with the ECO's cells marked (`make eco-picture`), and then one `make setup && make
-  release` from a clean clone. That release run is estimated at over six hours: release 1.1's
-  build took 3 h 45 min, and the ECO's stages, its sign-off and its own checks follow it.
+- Release 1.2 is not built. ECO run J (`runs/release_1_2.rst`) took four attempts. The
+  incremental route of the changed nets never converged (149, then 147 violations left), so
+  the splice now routes the whole block again as the base flow does, and that route ends
+  clean (0 violations, fourth attempt). The fourth attempt's routed splice missed hold (+3.1
+  ps at FF, 92 endpoints under 11 ps), and its repair round stopped in its detailed route on
+  a pin without an access point (DRT-1231), after the legaliser had moved splice cells. The
+  round now holds and locks every placed cell; the negation's flip nets are renamed so that
+  their extracted wires are read (STA-1652). Neither change has run. Still to do: the ECO
+  run through its views, `make eco-commit-views`, `signoff run signoff/dmap_eco.toml
+  --record`, the ECO's own checks and picture, and then one `make setup && make release`,
+  estimated at about seven hours (release 1.1's build took 3 h 45 min; the ECO's stages,
+  about 2 h with two routes of the block, and its sign-off follow), which is longer than a
+  working session allows; `scripts/release.sh` needs a shorter schedule first.
+- A start path under the setup bar cannot be repaired by the ECO's stages: the resizer only
+  sizes new cells, since its other moves stopped on held start cells (ODB-0370). The fourth
+  attempt's routed splice kept +19.8 ps; the third, whose new nets were unannotated, read
+  +8.2 ps on a start path.
 - `doc/integration.rst` and `views/README.rst` cannot yet give the ECO's timing models, since
   none has been built. The register map (CTRL bit 1, ID revision 0x02) is in
   `doc/interface.rst`.
@@ -195,5 +203,5 @@ four-state reset simulation, the flow through global placement with its checks, 
 --early` on the placed database, the floorplan, SLVT and withdrawn-shape checks with their bad
 inputs, and ends with a line `N passed, N failed`. From a clean clone of 8715aa2 with an empty
 HOME it passed all 18 steps (2,012 s of step time) on 8 threads, beside the ECO run; the later
-commits hold documents and the ECO route's fallback, which CI does not run. Earlier, clean
+commits hold documents and the ECO's stage scripts (splice, repair), which CI does not run. Earlier, clean
 clones of af49bc9, 33ce338 and 97a2f39 passed all 14 steps of the time.

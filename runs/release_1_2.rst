@@ -244,10 +244,14 @@ The repair round then stopped in its detailed route (1,702 s into the stage):
    [ERROR DRT-1231] Pin gen_lane\[3\].u_lane/u_llr/class_q\[33\]$_DFF_P_/SE does not have access point
 
 The round held only the start cells, so the legaliser could move the splice's cells while it
-placed the hold buffers, and the nets of a moved new scan flip-flop, its scan-enable net
-among them, were routed again, reaching a pin whose stored access point a new cell now
-covers. The round now holds and locks every placed cell, the splice's included, so that it
-only adds hold buffers on the freed nets. That change has not run.
+placed the hold buffers. On the reading that a moved new scan flip-flop's scan-enable net was
+routed again, the round now holds and locks every placed cell, the splice's included. That
+reading was wrong: the same round on the same database with every cell locked (commit
+8015ebe) took out the same 220 nets' wires and stopped on the same pin after 1,797 s. Which
+of the 220 nets reaches ``class_q[33]``'s scan-enable pin, or whether the router checks that
+pin's access point without routing its net, is not known yet; the stored access point that
+a hold buffer now covers is the likely fault, as in the splice's first attempts. Locking
+every placed cell stays, since the round has no reason to move the splice's cells.
 
 What is left for the record run: the splice and the repair with these fixes, then the final
 stage, GDS, views, ``make eco-commit-views`` and ``signoff run signoff/dmap_eco.toml

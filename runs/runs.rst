@@ -327,7 +327,8 @@ router's checker after detailed routing.
        of the ECO's stages
      - second: incremental route held 147 violations; third: block routed again, 0
        violations, new nets unannotated; fourth: block routed again, 0 violations, repair
-       round's route stopped (DRT-1231); no ECO database
+       round's route stopped twice (DRT-1231), the second time at 8015ebe with every cell
+       locked; no ECO database
      - +19.8 (SS, extracted, fourth)
      - 0.0
      - +3.8 (SS), +3.1 (FF) extracted before the repair round (fourth), flip nets partly

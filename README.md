@@ -63,7 +63,7 @@ kept) and these goals. It has no signed-off run yet; the column gives what has b
 | cells added | at most 800 (twice the plan's 400) | 306 added and 7 removed by the splice (ECO run J, first to fourth attempts), before the repair round's hold buffers; not yet judged by sign-off |
 | start cells moved | 0 | 0 at the splice's legalisation; not yet judged by sign-off |
 | setup at SS | at least +12.9 ps | +19.8 ps on the routed splice's extracted wires (ECO run J, fourth attempt, the negation's flip nets partly unannotated); not yet signed off |
-| hold at SS, TT and FF, func and shift | at least +10 ps | routed splice +3.8, +12.3 and +3.1 ps (92 endpoints under 11 ps, fourth attempt); the repair round estimated +15.2, +24.2 and +13.1 ps and stopped in its route; not yet met |
+| hold at SS, TT and FF, func and shift | at least +10 ps | routed splice +3.8, +12.3 and +3.1 ps (92 endpoints under 11 ps, fourth attempt); the repair round estimated +15.2, +24.2 and +13.1 ps and stopped twice in its route (DRT-1231); not yet met |
 | latency, throughput | 75 and 77 cycles, 3.7682 bins per cycle | 75 and 3.7682 in the patched bench (`signoff run --only bench`) |
 | scan | every chain shifts; clk chains within 2 | chains planned 519 to 521 and 395 in the splice; not yet shifted |
 
@@ -109,9 +109,9 @@ Open:
   the splice now routes the whole block again as the base flow does, and that route ends
   clean (0 violations, fourth attempt). The fourth attempt's routed splice missed hold (+3.1
   ps at FF, 92 endpoints under 11 ps), and its repair round stopped in its detailed route on
-  a pin without an access point (DRT-1231), after the legaliser had moved splice cells. The
-  round now holds and locks every placed cell; the negation's flip nets are renamed so that
-  their extracted wires are read (STA-1652). Neither change has run. Still to do: the ECO
+  a pin without an access point (DRT-1231), and did so again with every placed cell locked;
+  the cause is not yet known. The negation's flip nets are renamed so that their extracted
+  wires are read (STA-1652); that change has not run through extraction. Still to do: the ECO
   run through its views, `make eco-commit-views`, `signoff run signoff/dmap_eco.toml
   --record`, the ECO's own checks and picture, and then one `make setup && make release`,
   estimated at about seven hours (release 1.1's build took 3 h 45 min; the ECO's stages,

@@ -46,8 +46,7 @@ set met [expr {$worst_setup >= $repair_setup_target && $worst_hold >= $repair_ho
 
 for {set round 1} {!$met && $round <= $repair_rounds} {incr round} {
     # Every placed cell, the splice's included, is held and locked, so the round only adds hold
-    # buffers: in a trial, the legaliser moved splice cells, whose scan-enable net was then
-    # routed again and stopped on a pin beside a new cell (DRT-1231).
+    # buffers and moves nothing that the splice placed.
     set start_names [dict create]
     foreach inst [$block getInsts] {
         if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] < 0} {

@@ -450,8 +450,8 @@ OWN_CHECKS = check-floorplan-final check-floorplan-bad check-scan check-scan-bad
 SIGNOFF_ARGS ?=
 SIGNOFF_THREADS ?= $(NUM_CORES)
 
-# 'make release' builds release 1.1's block and the ECO on it, and gives each its sign-off run
-# with --release and its own checks, the two side by side (scripts/release.sh).
+# 'make release' builds release 1.2 from the patched sources and gives it its sign-off run with
+# --release and its own checks (scripts/release.sh). Release 1.1 is built from its own commit.
 .PHONY: release
 release:
 	bash scripts/release.sh
@@ -510,12 +510,12 @@ picture: $(PICTURE_ODB)
 		openroad -exit -no_init scripts/layout_picture.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_BUILD)/boxes.txt $(PICTURE)
 
-# The ECO's layout with its cells marked.
+# Release 1.2's routed layout.
 .PHONY: eco-picture
 eco-picture: $(ECO_FLOW)/6_final.odb
-	INPUT_ODB=$(ECO_FLOW)/6_final.odb ECO_CELLS=$(ECO_FLOW)/reports/repair_cells.txt \
-		OUTPUT_BOXES=$(ECO_FLOW)/boxes.txt openroad -exit -no_init scripts/layout_picture.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py $(ECO_FLOW)/boxes.txt runs/run_j.png
+	INPUT_ODB=$(ECO_FLOW)/6_final.odb OUTPUT_BOXES=$(ECO_FLOW)/boxes.txt \
+		openroad -exit -no_init scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO_FLOW)/boxes.txt runs/release_1_2.png
 
 # DISTANCE FORMS
 # Trial forms of the weighted distances, each compared with release 1.0's on random vectors
@@ -580,70 +580,27 @@ eco-synth: $(ECO_SYNTH)
 $(ECO_SYNTH): $(ECO_SRC)/applied flow/config.mk
 	$(MAKE) --no-print-directory synth ORFS_WORK=$(ECO_ORFS_WORK) RTL_FILES="$(ECO_RTL_FILES)"
 
-# ECO STAGES
-# The ECO starts from the base's final database. Its stages write into build/eco/flow, and
-# the base's final stage, GDS and view recipes then run there unchanged.
+# RELEASE 1.2 FLOW
+# Release 1.2 is the patched copy taken through every stage above, from synthesis to the
+# views, with the base's scripts and constraints, in build/eco. The patched RTL's synthesis is
+# the one above (eco-synth). The scripts of the earlier functional ECO on release 1.1's routed
+# block (eco/cones.tcl, eco/splice.tcl, eco/repair.tcl, eco/procs.tcl) are not part of the
+# build; they run at commit fbe0ab2, with the LLR_SIGN patch alone.
 ECO_FLOW = $(ECO_BUILD)/flow
-ECO_SYNTH_ODB = $(ECO_ORFS_WORK)/results/asap7/dmap/base/1_synth.odb
+ECO_VARIABLES = FLOW_BUILD=$(ECO_FLOW) ORFS_WORK=$(ECO_ORFS_WORK) RTL_FILES="$(ECO_RTL_FILES)" \
+	VIEWS=$(ECO_BUILD)/views SCAN_BUILD=$(ECO_BUILD)/scan_sim
+ECO_MAKE = $(MAKE) --no-print-directory $(ECO_VARIABLES)
 
-define eco_stage
-	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
-	FLOW_BUILD=$(ECO_FLOW) INPUT_ODB=$(1) OUTPUT_ODB=$(2) $(4) /usr/bin/time -f "$(3): %e s elapsed, %M kB" \
-		openroad -exit -no_init -threads $(NUM_CORES) -log $(ECO_FLOW)/logs/$(3).log eco/$(3).tcl
-	bash scripts/stage_stamp.sh record $@ $^
-endef
+.PHONY: eco-place eco-cts eco-route eco-final eco-gds eco-views
 
-.PHONY: eco-cones eco-splice eco-repair eco-final eco-gds eco-views
+eco-place eco-cts eco-route eco-final eco-gds: $(ECO_SRC)/applied
+	$(ECO_MAKE) $(patsubst eco-%,%,$@)
 
-$(ECO_FLOW)/cones.tcl: $(ECO_SYNTH) eco/cones.tcl
-	@mkdir -p $(ECO_FLOW)/logs
-	ECO_SYNTH_ODB=$(ECO_SYNTH_ODB) ECO_CONES=$@ openroad -exit -no_init -threads 1 \
-		-log $(ECO_FLOW)/logs/cones.log eco/cones.tcl
-	bash scripts/stage_stamp.sh record $@ $^
+eco-views: $(ECO_SRC)/applied
+	$(ECO_MAKE) views pins
 
-# New cells, the negation behind the LLR registers and the chains' new links are placed and
-# routed with every start cell in place.
-# The new logic is repaired before routing, on the start block's extracted wires and Steiner
-# estimates for the changed nets.
-$(ECO_FLOW)/7_1_splice.odb: $(FLOW_BUILD)/6_final.odb $(ECO_FLOW)/cones.tcl eco/splice.tcl eco/procs.tcl \
-		flow/port_references.tcl flow/gap_fill.tcl $(TIMING_INPUTS)
-	$(call eco_stage,$<,$@,splice,ECO_CONES=$(ECO_FLOW)/cones.tcl CORNERS="$(ALL_CORNERS)" \
-		START_SPEF_STEM=$(FLOW_BUILD)/6_final)
-
-# The routed splice is extracted and judged at SS, TT and FF; where it misses release 1.1's
-# bars, the new logic is repaired again and its nets routed again.
-$(ECO_FLOW)/7_2_repair.odb: $(ECO_FLOW)/7_1_splice.odb eco/repair.tcl eco/procs.tcl flow/port_references.tcl \
-		flow/extract_child.tcl flow/gap_fill.tcl $(TIMING_INPUTS)
-	$(call eco_stage,$<,$@,repair,CORNERS="$(ALL_CORNERS)" SPLICE_CELLS=$(ECO_FLOW)/reports/splice_cells.txt)
-	REPORT_MODE=func CORNERS="$(ALL_CORNERS)" REPORT_STEM=repair SPEF_FILE=$(ECO_FLOW)/7_2_repair.spef \
-		INPUT_ODB=$@ FLOW_BUILD=$(ECO_FLOW) openroad -exit -no_init -threads $(NUM_CORES) \
-		-log $(ECO_FLOW)/logs/repair_func.log flow/mode_report.tcl
-	REPORT_MODE=shift CORNERS="$(ALL_CORNERS)" REPORT_STEM=repair SPEF_FILE=$(ECO_FLOW)/7_2_repair.spef \
-		INPUT_ODB=$@ FLOW_BUILD=$(ECO_FLOW) openroad -exit -no_init -threads $(NUM_CORES) \
-		-log $(ECO_FLOW)/logs/repair_shift.log flow/mode_report.tcl
-
-$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/7_2_repair.odb flow/final.tcl $(TIMING_INPUTS)
-	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
-	FLOW_BUILD=$(ECO_FLOW) INPUT_ODB=$< CORNERS="$(ALL_CORNERS)" /usr/bin/time -f "final: %e s elapsed, %M kB" \
-		openroad -exit -no_init -threads $(NUM_CORES) -log $(ECO_FLOW)/logs/final.log flow/final.tcl
-	bash scripts/stage_stamp.sh record $@ $^
-
-eco-cones: $(ECO_FLOW)/cones.tcl
-eco-splice: $(ECO_FLOW)/7_1_splice.odb
-eco-repair: $(ECO_FLOW)/7_2_repair.odb
-eco-final: $(ECO_FLOW)/6_final.odb
-
-# The GDS, the views and the checks are the base's recipes on the ECO's folders.
-ECO_VARIABLES = FLOW_BUILD=$(ECO_FLOW) VIEWS=$(ECO_BUILD)/views SCAN_BUILD=$(ECO_BUILD)/scan_sim
-
-eco-gds: $(ECO_FLOW)/6_final.odb
-	$(MAKE) --no-print-directory $(ECO_VARIABLES) -o $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds
-
-eco-views: $(ECO_FLOW)/6_final.odb
-	$(MAKE) --no-print-directory $(ECO_VARIABLES) -o $(ECO_FLOW)/6_final.odb views pins
-
-# The ECO's abstract, timing models and pin order are committed under views/eco after its
-# recorded sign-off run, apart from the base's.
+# The abstract, timing models and pin order of release 1.2's recorded run are committed under
+# views/eco, apart from the base's.
 .PHONY: eco-commit-views
 eco-commit-views: eco-views
 	mkdir -p views/eco
@@ -676,12 +633,14 @@ eco-check-withdrawn: $(ECO_ODB)
 eco-own-checks:
 	OWN_CHECKS_SUMMARY=$(ECO_BUILD)/checks/summary.txt bash scripts/own_checks.sh $(ECO_OWN_CHECKS)
 
-# ECO SIGN-OFF
+# RELEASE 1.2 SIGN-OFF
+# The sign-off run and the own checks run side by side, the checks' sessions at four threads.
 eco-signoff: eco-gds eco-views
-	signoff run signoff/dmap_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_FLOW)/signoff.out; \
-		signoff_status=$${PIPESTATUS[0]}; \
-		$(MAKE) --no-print-directory eco-own-checks; own_status=$$?; \
-		tail -n 1 $(ECO_FLOW)/signoff.out; \
+	signoff run signoff/dmap_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(ECO_FLOW)/signoff.out 2>&1 & \
+		signoff_pid=$$!; \
+		$(MAKE) --no-print-directory eco-own-checks VIEW_THREADS=4; own_status=$$?; \
+		wait $$signoff_pid; signoff_status=$$?; \
+		cat $(ECO_FLOW)/signoff.out; \
 		test $$signoff_status -eq 0 -a $$own_status -eq 0
 
 # LLR_SIGN CAPTURE

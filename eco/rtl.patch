@@ -1,7 +1,77 @@
 diff -ru a/rtl/dmap.sv b/rtl/dmap.sv
---- a/rtl/dmap.sv
-+++ b/rtl/dmap.sv
-@@ -143,8 +143,10 @@
+--- a/rtl/dmap.sv	2026-12-26 12:48:50.677824266 +0000
++++ b/rtl/dmap.sv	2026-12-26 12:52:33.274229870 +0000
+@@ -53,14 +53,18 @@
+     .reset     (core_reset)
+   );
+ 
+-  // The hresetn port carries the AHB input delay, which leaves no room in a one-period
+-  // crossing bound, so its copy into clk starts from an hclk register.
++  // The hresetn pin reaches one hclk register and nothing else. Every hclk flip-flop that it
++  // clears and the copy into clk take that register, so all of them see an assertion at any
++  // time on the same hclk edge. The release comes in step with hclk and is timed to it.
+   logic hresetn_registered;
++  logic fabric_reset;
+ 
+   always_ff @(posedge hclk) begin
+     hresetn_registered <= hresetn;
+   end
+ 
++  assign fabric_reset = ~hresetn_registered;
++
+   dmap_reset_sync u_reset_sync_fabric_core (
+     .clk       (clk),
+     .test_mode (test_mode),
+@@ -77,6 +81,17 @@
+ 
+   // FABRIC SIDE
+ 
++  // The slave's response flip-flops clear at the second hclk edge of hresetn, with the rest of
++  // the hclk side. From the pin's fall until then, the pin itself holds hreadyout high and hresp
++  // and hrdata low, as AHB-Lite asks of a slave in reset, through gates and no flip-flop.
++  logic        response_ready;
++  logic        response_error;
++  logic [31:0] response_data;
++
++  assign hreadyout = response_ready | ~hresetn;
++  assign hresp = response_error & hresetn;
++  assign hrdata = response_data & {32{hresetn}};
++
+   logic        queue_push;
+   logic [75:0] queue_push_entry;
+   logic        queue_full;
+@@ -93,7 +108,7 @@
+     .LLR_CANDIDATES (LLR_CANDIDATES)
+   ) u_ahb (
+     .hclk              (hclk),
+-    .hresetn           (hresetn),
++    .fabric_reset      (fabric_reset),
+     .hsel              (hsel),
+     .haddr             (haddr),
+     .htrans            (htrans),
+@@ -101,9 +116,9 @@
+     .hsize             (hsize),
+     .hwdata            (hwdata),
+     .hready            (hready),
+-    .hreadyout         (hreadyout),
+-    .hresp             (hresp),
+-    .hrdata            (hrdata),
++    .hreadyout         (response_ready),
++    .hresp             (response_error),
++    .hrdata            (response_data),
+     .queue_push        (queue_push),
+     .queue_push_entry  (queue_push_entry),
+     .queue_full        (queue_full),
+@@ -117,7 +132,7 @@
+ 
+   dmap_write_queue u_write_queue (
+     .hclk              (hclk),
+-    .hresetn           (hresetn),
++    .fabric_reset      (fabric_reset),
+     .core_reset_fabric (core_reset_fabric),
+     .queue_push        (queue_push),
+     .queue_push_entry  (queue_push_entry),
+@@ -143,10 +158,13 @@
    logic                   group_chain;
    logic [3:0]             group_step;
    logic                   group_page;
@@ -10,9 +80,13 @@ diff -ru a/rtl/dmap.sv b/rtl/dmap.sv
    logic                   ctrl_page;
 +  logic                   ctrl_sign;
    logic [4:0]             ctrl_shift;
-   logic [1:0]             table_busy;
+-  logic [1:0]             table_busy;
++  logic [1:0]             table_busy_next;
++  logic [1:0]             table_busy_after;
    logic                   short_seen;
-@@ -170,8 +172,10 @@
+   logic                   stray_seen;
+   logic                   overrun_seen;
+@@ -170,10 +188,13 @@
      .group_chain  (group_chain),
      .group_step   (group_step),
      .group_page   (group_page),
@@ -21,9 +95,23 @@ diff -ru a/rtl/dmap.sv b/rtl/dmap.sv
      .ctrl_page    (ctrl_page),
 +    .ctrl_sign    (ctrl_sign),
      .ctrl_shift   (ctrl_shift),
-     .table_busy   (table_busy),
+-    .table_busy   (table_busy),
++    .table_busy_next  (table_busy_next),
++    .table_busy_after (table_busy_after),
      .page_in_use  (page_in_use),
-@@ -198,6 +202,7 @@
+     .short_seen   (short_seen),
+     .stray_seen   (stray_seen),
+@@ -188,7 +209,8 @@
+     .queue_valid        (queue_valid),
+     .queue_entry        (queue_entry),
+     .queue_pop          (queue_pop),
+-    .table_busy         (table_busy),
++    .table_busy_next    (table_busy_next),
++    .table_busy_after   (table_busy_after),
+     .short_seen         (short_seen),
+     .stray_seen         (stray_seen),
+     .overrun_seen       (overrun_seen),
+@@ -198,6 +220,7 @@
      .table_write_data   (table_write_data),
      .bit_loading        (bit_loading),
      .ctrl_page          (ctrl_page),
@@ -31,7 +119,7 @@ diff -ru a/rtl/dmap.sv b/rtl/dmap.sv
      .ctrl_shift         (ctrl_shift),
      .error_short        (error_short),
      .error_stray        (error_stray),
-@@ -260,6 +265,7 @@
+@@ -260,6 +283,7 @@
        .group_chain        (group_chain),
        .group_step         (group_step),
        .group_page         (group_page),
@@ -40,8 +128,17 @@ diff -ru a/rtl/dmap.sv b/rtl/dmap.sv
        .sample_y           (sample_y[lane]),
        .sample_u           (sample_u[lane]),
 diff -ru a/rtl/dmap_ahb.sv b/rtl/dmap_ahb.sv
---- a/rtl/dmap_ahb.sv
-+++ b/rtl/dmap_ahb.sv
+--- a/rtl/dmap_ahb.sv	2026-12-26 12:48:50.678115111 +0000
++++ b/rtl/dmap_ahb.sv	2026-12-26 12:49:15.648347348 +0000
+@@ -4,7 +4,7 @@
+ ) (
+   // AHB-LITE
+   input  logic        hclk,
+-  input  logic        hresetn,
++  input  logic        fabric_reset,         // hresetn registered on hclk
+   input  logic        hsel,
+   input  logic [15:0] haddr,
+   /* verilator lint_off UNUSEDSIGNAL */
 @@ -35,7 +35,7 @@
    localparam logic [1:0] KIND_TABLE = 2'd0;
    localparam logic [1:0] KIND_CTRL = 2'd2;
@@ -51,7 +148,21 @@ diff -ru a/rtl/dmap_ahb.sv b/rtl/dmap_ahb.sv
    localparam logic [4:0] SHIFT_RESET = 5'd12;
  
    // ADDRESS DECODE
-@@ -156,8 +156,10 @@
+@@ -121,9 +121,11 @@
+ 
+   // The response flip-flops take the decode of the address phase directly, so a wait state
+   // or an ERROR starts in the first data-phase cycle. A low hreadyout is either a wait for
+-  // queue room (hresp low) or the first ERROR cycle (hresp high).
++  // queue room (hresp low) or the first ERROR cycle (hresp high). The registered reset still
++  // holds at the first edge after hresetn rises, and masters drive IDLE while it is low, so a
++  // transfer at that edge is the first one after the release and is accepted.
+   always_ff @(posedge hclk) begin
+-    if (~hresetn) begin
++    if (fabric_reset & ~accept) begin
+       hreadyout <= 1'b1;
+       hresp <= 1'b0;
+       hrdata <= 32'd0;
+@@ -156,28 +158,34 @@
  
    logic       ctrl_write;
    logic       ctrl_page;
@@ -62,9 +173,11 @@ diff -ru a/rtl/dmap_ahb.sv b/rtl/dmap_ahb.sv
    logic [4:0] ctrl_shift_next;
  
    assign ctrl_write = queue_push & (data_kind == KIND_CTRL);
-@@ -166,18 +168,22 @@
+ 
+   // Reads see the value after this edge, so a read straight after a write returns it.
    always_comb begin
-     if (~hresetn | core_reset_fabric) begin
+-    if (~hresetn | core_reset_fabric) begin
++    if (fabric_reset | core_reset_fabric) begin
        ctrl_page_next = 1'b0;
 +      ctrl_sign_next = 1'b0;
        ctrl_shift_next = SHIFT_RESET;
@@ -85,7 +198,16 @@ diff -ru a/rtl/dmap_ahb.sv b/rtl/dmap_ahb.sv
      ctrl_shift <= ctrl_shift_next;
    end
  
-@@ -219,7 +225,7 @@
+@@ -199,7 +207,7 @@
+   assign clear_write = queue_push & (data_kind == KIND_CLEAR);
+ 
+   always_comb begin
+-    if (~hresetn)
++    if (fabric_reset)
+       lost_next = 1'b0;
+     else if (core_reset_fabric)
+       lost_next = 1'b1;
+@@ -219,7 +227,7 @@
      if (hwrite)
        read_data = 32'd0;
      else if (select_ctrl)
@@ -95,8 +217,8 @@ diff -ru a/rtl/dmap_ahb.sv b/rtl/dmap_ahb.sv
        read_data = {25'd0, status_sync[3:1], lost_next, core_reset_fabric, queue_empty, status_sync[0]};
      else if (select_id)
 diff -ru a/rtl/dmap_lane.sv b/rtl/dmap_lane.sv
---- a/rtl/dmap_lane.sv
-+++ b/rtl/dmap_lane.sv
+--- a/rtl/dmap_lane.sv	2026-12-26 12:48:50.678727028 +0000
++++ b/rtl/dmap_lane.sv	2026-12-26 12:48:50.683837321 +0000
 @@ -14,6 +14,7 @@
    input  logic          group_chain,
    input  logic [3:0]    group_step,
@@ -147,8 +269,8 @@ diff -ru a/rtl/dmap_lane.sv b/rtl/dmap_lane.sv
  
    assign llr_valid = valid[10];
 diff -ru a/rtl/dmap_llr.sv b/rtl/dmap_llr.sv
---- a/rtl/dmap_llr.sv
-+++ b/rtl/dmap_llr.sv
+--- a/rtl/dmap_llr.sv	2026-12-26 12:48:50.679142668 +0000
++++ b/rtl/dmap_llr.sv	2026-12-26 12:48:50.684353128 +0000
 @@ -16,7 +16,8 @@
  
    // S10
@@ -184,9 +306,9 @@ diff -ru a/rtl/dmap_llr.sv b/rtl/dmap_llr.sv
  
  endmodule
 diff -ru a/rtl/dmap_schedule.sv b/rtl/dmap_schedule.sv
---- a/rtl/dmap_schedule.sv
-+++ b/rtl/dmap_schedule.sv
-@@ -19,10 +19,12 @@
+--- a/rtl/dmap_schedule.sv	2026-12-26 12:48:50.679562165 +0000
++++ b/rtl/dmap_schedule.sv	2026-12-26 12:48:50.900601112 +0000
+@@ -19,12 +19,15 @@
    output logic       group_chain,
    output logic [3:0] group_step,
    output logic       group_page,
@@ -197,9 +319,13 @@ diff -ru a/rtl/dmap_schedule.sv b/rtl/dmap_schedule.sv
    input  logic       ctrl_page,
 +  input  logic       ctrl_sign,
    input  logic [4:0] ctrl_shift,
-   output logic [1:0] table_busy,
+-  output logic [1:0] table_busy,
++  output logic [1:0] table_busy_next,   // [table group] read in the next cycle
++  output logic [1:0] table_busy_after,  // [table group] read in the cycle after the next
    output logic       page_in_use,
-@@ -171,9 +173,11 @@
+   output logic       short_seen,
+   output logic       stray_seen,
+@@ -171,9 +174,11 @@
    always_ff @(posedge clk) begin
      if (core_reset) begin
        group_page <= 1'b0;
@@ -211,10 +337,38 @@ diff -ru a/rtl/dmap_schedule.sv b/rtl/dmap_schedule.sv
        group_shift <= ctrl_shift;
      end
    end
+@@ -186,9 +191,13 @@
+   assign group_step = slot[4:1];
+   assign page_in_use = group_page;
+ 
+-  // Table 0 is read in slots 0 to 31 and tables 1 to 3 three cycles later. A bit is set while
+-  // a read falls in either of the next two cycles.
+-  assign table_busy[0] = running & (slot != SLOT_LAST);
+-  assign table_busy[1] = (group_valid & (slot != 6'd0)) | (drain != 2'b00);
++  // Table 0 is read in slots 0 to 31 and tables 1 to 3 three cycles later. While running, the
++  // slot is 62, 63 or 0 to 31, and slot[5] marks 62 and 63. A word for lanes 0 and 1 is written
++  // in the cycle after its issue and one for lanes 2 and 3 a cycle later, so each lane pair
++  // waits only on a read in the cycle in which it writes.
++  assign table_busy_next[0] = running & (slot[5] ? slot[0] : (slot != SLOT_LAST));
++  assign table_busy_after[0] = running & (slot[5] | (slot[4:0] < 5'd30));
++  assign table_busy_next[1] = (group_valid & (slot[4:1] != 4'd0)) | (drain != 2'b00);
++  assign table_busy_after[1] = (group_valid & (slot != 6'd0)) | drain[0];
+ 
+ endmodule
 diff -ru a/rtl/dmap_table_writer.sv b/rtl/dmap_table_writer.sv
---- a/rtl/dmap_table_writer.sv
-+++ b/rtl/dmap_table_writer.sv
-@@ -25,6 +25,7 @@
+--- a/rtl/dmap_table_writer.sv	2026-12-26 12:48:50.679863950 +0000
++++ b/rtl/dmap_table_writer.sv	2026-12-26 12:48:50.900862993 +0000
+@@ -11,7 +11,8 @@
+   output logic                   queue_pop,
+ 
+   // SCHEDULE
+-  input  logic [1:0]             table_busy,
++  input  logic [1:0]             table_busy_next,   // [table group]
++  input  logic [1:0]             table_busy_after,
+   input  logic                   short_seen,
+   input  logic                   stray_seen,
+   input  logic                   overrun_seen,
+@@ -25,6 +26,7 @@
    // CORE STATE
    output logic [1:0][127:0][2:0] bit_loading,       // [page][tone]
    output logic                   ctrl_page,
@@ -222,7 +376,21 @@ diff -ru a/rtl/dmap_table_writer.sv b/rtl/dmap_table_writer.sv
    output logic [4:0]             ctrl_shift,
    output logic                   error_short,
    output logic                   error_stray,
-@@ -151,9 +152,11 @@
+@@ -53,7 +55,12 @@
+   assign entry_data = queue_entry[63:0];
+ 
+   // The queue holds its valid low in either reset, so nothing is applied then.
+-  // Table 0 and tables 1 to 3 are read at different times, so each waits on its own bit.
++  // Table 0 and tables 1 to 3 are read at different times, so each waits on its own bits. A
++  // word for lanes 0 and 1 (address bit 7 low) is written in the next cycle, one for lanes 2
++  // and 3 in the cycle after, so it waits only on a read in that cycle.
++  logic [1:0] table_busy;
++
++  assign table_busy = entry_address[7] ? table_busy_after : table_busy_next;
+   assign table_ready = (entry_address[1:0] == 2'd0) ? ~table_busy[0] : ~table_busy[1];
+   assign issue_table = queue_valid & (entry_kind == KIND_TABLE) & table_ready;
+   assign apply_loading = queue_valid & (entry_kind == KIND_LOADING);
+@@ -151,9 +158,11 @@
    always_ff @(posedge clk) begin
      if (core_reset | fabric_reset_core) begin
        ctrl_page <= 1'b0;
@@ -234,3 +402,47 @@ diff -ru a/rtl/dmap_table_writer.sv b/rtl/dmap_table_writer.sv
        ctrl_shift <= entry_data[12:8];
      end
    end
+diff -ru a/rtl/dmap_write_queue.sv b/rtl/dmap_write_queue.sv
+--- a/rtl/dmap_write_queue.sv	2026-12-26 12:48:50.679923091 +0000
++++ b/rtl/dmap_write_queue.sv	2026-12-26 12:49:15.648749212 +0000
+@@ -2,7 +2,7 @@
+ module dmap_write_queue (
+   // FABRIC SIDE
+   input  logic        hclk,
+-  input  logic        hresetn,
++  input  logic        fabric_reset,         // hresetn registered on hclk
+   input  logic        core_reset_fabric,    // rst_n as seen on hclk
+   input  logic        queue_push,
+   input  logic [75:0] queue_push_entry,
+@@ -39,23 +39,23 @@
+   logic [2:0]  write_binary;
+   logic [2:0]  write_next;     // Gray
+   logic [2:0]  read_sync;      // Gray
+-  logic [1:0]  reset_age;      // hresetn seen low at the last one and two edges
++  logic        reset_age;      // fabric_reset held at the last edge
+   logic        write_clear;
+   logic        push_accept;
+   logic [75:0] entries [4];
+   logic [2:0]  read_gray;      // core side
+ 
+-  // Pushes stop as soon as hresetn falls.
+-  assign push_accept = queue_push & hresetn;
++  // Pushes stop with the registered reset, which the slot's clock gate and the pointer share.
++  assign push_accept = queue_push & ~fabric_reset;
+ 
+   always_ff @(posedge hclk) begin
+-    reset_age[0] <= ~hresetn;
+-    reset_age[1] <= ~hresetn & reset_age[0];
++    reset_age <= fabric_reset;
+   end
+ 
+-  // The write pointer clears at the third hclk edge of hresetn, once the core's copy of the
+-  // reset has stopped reads, so the core never sees the pointer jump.
+-  assign write_clear = (~hresetn & reset_age[1]) | core_reset_fabric;
++  // The write pointer clears at the third hclk edge of hresetn, two edges after the core's copy
++  // of the reset leaves the same register, so the core stops reads before it sees the pointer
++  // jump.
++  assign write_clear = (fabric_reset & reset_age) | core_reset_fabric;
+ 
+   assign write_binary = gray_to_binary(write_gray);
+ 

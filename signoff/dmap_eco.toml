@@ -114,55 +114,8 @@ name = ["scan_out*"]
 modes = ["func"]
 output_pct = [0.0, 40.0]
 
-# FROZEN
-# The ECO starts from release 1.1's final database. The new flip-flops are new sinks of the
-# clock tree, on their neighbours' leaf nets. The removed cells are the old cones of read-data
-# bits 1, 8 and 9, which the new cones replace.
-[frozen]
-start = "build/flow/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_ahb/ctrl_sign*", "u_table_writer/ctrl_sign*", "u_schedule/group_sign*",
-          "gen_lane*.u_lane/sign_taken*", "gen_lane*.u_lane/sign$*", "gen_lane*.u_lane/u_llr/sign_tone*"]
-reason = "functional ECO for CTRL.LLR_SIGN on release 1.1: fifteen new flip-flops join their neighbours' clock leaves, and the old read-data cones of bits 1, 8 and 9 are replaced"
-
-# ECO GOALS
-# Release 1.1's bars, and at most twice the plan's 400 added cells.
-[[goal]]
-figure = "cells_added"
-max = 800
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "setup_slack_func_SS_ns"
-min = 0.0129
-
-[[goal]]
-figure = "hold_slack_func_SS_ns"
-min = 0.010
-
-[[goal]]
-figure = "hold_slack_func_TT_ns"
-min = 0.010
-
-[[goal]]
-figure = "hold_slack_func_FF_ns"
-min = 0.010
-
-[[goal]]
-figure = "hold_slack_shift_SS_ns"
-min = 0.010
-
-[[goal]]
-figure = "hold_slack_shift_TT_ns"
-min = 0.010
-
-[[goal]]
-figure = "hold_slack_shift_FF_ns"
-min = 0.010
-
+# GOALS
+# Release 1.1's latency and throughput.
 [[goal]]
 figure = "bench_latency_cycles"
 max = 75
@@ -175,7 +128,7 @@ max = 77
 figure = "bench_bins_per_cycle"
 min = 3.7682
 
-# Hand-off views of the ECO, committed under views/eco/ after its recorded run.
+# Hand-off views of release 1.2, committed under views/eco/ after its recorded run.
 [[rebuilt]]
 committed = "views/eco/dmap.lef"
 built = "build/eco/views/dmap.lef"

@@ -41,8 +41,10 @@ First review
      - A two-stage synchroniser on ``hresetn`` keeps the slave in reset for two edges
        with ``hreadyout`` high, so a CTRL write in the first cycle is dropped.
      - serious
-     - The ``hclk`` domain uses ``hresetn`` as received. Only its copy into ``clk`` is
-       synchronised.
+     - No synchroniser on ``hresetn`` in ``hclk``, only on its copy into ``clk``. From
+       release 1.2 the ``hclk`` flip-flops take one register, and the response flip-flops
+       accept a transfer at the first edge after the release, where the register still
+       holds the reset (EP-7).
      - ``test=reset_fabric``: a write and a read in the first cycle after ``hresetn``
        rises, checked by read-back.
    * - DR-4
@@ -99,8 +101,8 @@ First review
    * - DR-10
      - With every AHB input registered first, a byte write gets OKAY before it is decoded.
      - minor
-     - Decode from the port inputs into the response flip-flops. Outputs straight from
-       flip-flops.
+     - Decode from the port inputs into the response flip-flops. Outputs from those
+       flip-flops, from release 1.2 through one gate that ``hresetn`` holds (EP-7).
      - ``test=ahb``.
    * - DR-11
      - Equal 42 um lane columns leave lane 3 about 2,550 um2 under the keep-out against
@@ -149,8 +151,9 @@ Second review
        writes a cleared word. A cleared pointer crossing as a multi-bit jump can make old
        slots look new.
      - serious
-     - The queue words have no reset. Pushes stop at once, and the write pointer clears
-       at the third ``hclk`` edge of the reset, after the core's copy has stopped reads.
+     - The queue words have no reset. Pushes stop with the reset, and the write pointer
+       clears at the third ``hclk`` edge of the reset, after the core's copy has stopped
+       reads.
      - ``test=reset_fabric`` with the reset swept over a queue transfer.
    * - R2-3
      - With the distance shifted left by e and saturated to 20 bits, a clean tone at
@@ -182,15 +185,18 @@ Second review
        writes may be lost.
      - ``test=reset_core``.
 
-LLR sign change (release 1.2)
------------------------------
+Release 1.2
+-----------
 
-The plan of the ECO (``spec.rst``, "LLR sign change (release 1.2)") was read twice against the
-specification and the RTL, by readers who had no part in it, before and after its first
-splice trial. ER rows are the first reading, EP rows the second. The bench, the capture check
-and the reset simulation that cover them have run and pass on the patched RTL; the ECO's
-routed database has not yet been built, so the rows covered by its sign-off run or its
-stages' figures are still open (``runs/release_1_2.rst``).
+The plan of release 1.2's LLR sign change, then a functional ECO on release 1.1's routed
+block, was read twice against the specification and the RTL, by readers who had no part in
+it, before and after its first splice trial. ER rows are the first reading, EP rows the
+second. EP-6 and EP-7 are faults that release 1.1's RTL has, which release 1.2 mends.
+Release 1.2 is now built by the whole flow from the patched sources, so the rows on the splice
+(ER-3, EP-1 to EP-4, and the placement and clock-tree parts of ER-6) no longer apply. The
+bench, the capture check and the reset simulation have run and pass on the patched RTL with
+the LLR sign change alone. Release 1.2's routed database has not yet been built, so the rows
+covered by its sign-off run are still open (``runs/release_1_2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +242,7 @@ stages' figures are still open (``runs/release_1_2.rst``).
      - The ``hclk`` copy of LLR_SIGN must clear on ``rst_n`` alone, as PAGE does; if it did
        not, CTRL would read the bit set after a core reset while the core's copy is clear.
      - serious
-     - The ``hclk`` copy resets on ``~hresetn | core_reset_fabric`` with PAGE and LLR_SHIFT.
+     - The ``hclk`` copy resets on either reset with PAGE and LLR_SHIFT.
      - ``test=reset_sign``: LLR_SIGN set, each reset alone in mid-traffic, CTRL read and a CTRL
        write in the first transfer after each, outputs not negated.
    * - ER-5
@@ -292,3 +298,34 @@ stages' figures are still open (``runs/release_1_2.rst``).
      - CTRL bit 1, its crossing, the ID revision (0x02 has LLR_SIGN, 0x01 not) and the reset
        rows are in ``interface.rst``, and "Output LLRs" gives the sign rule.
      - Review of ``interface.rst``.
+   * - EP-6
+     - At 34-cycle spacing a table word waited until no read of its table group fell in
+       either of the next two cycles, although a word for lanes 0 and 1 is written in the
+       next cycle and one for lanes 2 and 3 in the cycle after. A table 0 word could then
+       issue only in cycle T_k - 1 and a word for tables 1 to 3 only in T_k + 2, so each
+       macro took one word per symbol against the two free cycles that ``spec.rst`` gives.
+     - moderate
+     - Two busy bits per table group, for a read in the next cycle and for one in the
+       cycle after. A word for lanes 0 and 1 waits only on the first and one for lanes 2
+       and 3 only on the second, so each macro takes a word in both of its free cycles.
+     - Bench test ``table_rate`` (two rows per symbol at 34-cycle spacing, both lane pairs
+       and both table groups), the bench assertion that no table macro is written in a
+       cycle in which it is read, ``make check-table-collision-bad``.
+   * - EP-7
+     - ``hresetn`` falls within the setup window of an ``hclk`` edge, as AHB-Lite's
+       asynchronous assertion allows. The pin reached the queue's push gate, the pointer
+       clear, the response and CTRL flip-flops and ``hresetn_registered`` by separate paths.
+       A push whose pointer step is taken while the entry's clock gate already sees the
+       reset passes a slot that was not written, and the core, whose copy of the reset
+       can come an edge later, applies that slot's old word again. An old table word can thus
+       undo a newer write to its row, and ``hresetn`` keeps the tables.
+     - serious
+     - The pin reaches one flip-flop, ``hresetn_registered``. Every ``hclk`` flip-flop that
+       ``hresetn`` clears and the copy into ``clk`` take it, so all of them see the reset on
+       the second ``hclk`` edge. While ``hresetn`` is low the pin holds ``hreadyout``,
+       ``hresp`` and ``hrdata`` at 1, 0 and 0 through gates. Residual risk: the register
+       gives an assertion one ``hclk`` cycle, less the logic behind it, to settle before
+       another flip-flop samples it. No MTBF figure is computed.
+     - ``make check-hresetn-fanout`` (exactly one flip-flop whose D-input cone reaches the
+       pin), ``make check-hresetn-fanout-bad``, ``test=reset_fabric`` and
+       ``test=reset_sign`` (a transfer in the first cycle after the release).

@@ -17,9 +17,11 @@ at most 5.1 ps, and the port requirements and clock-to-output by at most 52 ps, 
 the ``clk`` scan inputs. The timing models are new; the abstract is unchanged.
 
 Release 1.2, in work, adds CTRL.LLR_SIGN (bit 1) and moves ID's revision byte to 0x02
-(``interface.rst``), as a functional ECO on release 1.1's routed block. Its ports, pins and pin
-order are release 1.1's by its sign-off configuration (``[frozen]``), and its views will go to
-``views/eco``; none has been built yet, so the figures below are release 1.1's.
+(``interface.rst``). It also lets each table macro take a word in both of its free cycles per
+symbol, and takes ``hresetn`` into a single ``hclk`` register, so that the reset may be
+asserted at any time ("Resets" below). It keeps release 1.1's ports. Its patched sources go
+through the whole flow, from synthesis to GDS, and its views will go to ``views/eco``. None
+has been built yet, so the figures below are release 1.1's.
 
 Hand-off views
 --------------
@@ -238,6 +240,11 @@ a top drives the pins itself and the driver would otherwise be counted into ever
   its way to the two reset synchronisers, turned into setup arcs against ``clk`` and
   ``hclk``. A top must not time it against a clock edge. It bounds the reset's delay from its
   source with a ``set_max_delay`` and has no hold check on it.
+- From release 1.2, ``hresetn`` reaches one flip-flop, ``hresetn_registered``. Its setup and
+  hold arcs against ``hclk`` time only the release, which AHB brings in step with ``hclk``.
+  The assertion may come at any time and has no setup or hold requirement. The pin also has
+  combinational arcs to ``hreadyout``, ``hresp`` and ``hrdata``, which hold them at 1, 0 and
+  0 during the reset. A top times these as input-to-output paths within the ``hclk`` period.
 - The models cover mode ``func`` only. Shift at the top is timed flat, from the netlist, the
   parasitics and ``dmap_shift.sdc``.
 - ``VDD`` and ``VSS`` appear in the models as pins without arcs, because the database has
@@ -274,14 +281,16 @@ Resets
      - minimum length
      - release
    * - ``rst_n``
-     - 16 ``clk`` cycles
-     - at any time; the block synchronises it
+     - 16 ``clk`` cycles and 3 ``hclk`` cycles, whichever is longer
+     - at any time, the block synchronises it
    * - ``hresetn``
-     - 4 ``hclk`` cycles
+     - 4 ``hclk`` cycles, and at least 2 ``hclk`` cycles plus 3 ``clk`` cycles
      - in step with ``hclk``, as AHB requires
 
-- ``rst_n`` may assert at any time. The first symbol accepted is the first ``bin_sos`` three
-  or more ``clk`` cycles after ``rst_n`` rises.
+- ``rst_n`` may assert at any time. The first symbol accepted is the first ``bin_sos``
+  sampled at the third ``clk`` edge after ``rst_n`` rises, or at a later edge.
+- From release 1.2, ``hresetn`` may assert at any time, as AHB-Lite allows. In release 1.1 it
+  must assert in step with ``hclk``.
 - Each reset can be applied alone. Software must reload the bit loading and CTRL after a
   core reset, and should check STATUS.LOST before trusting table contents.
 - In test, ``test_mode`` bypasses the reset synchronisers, so the tester controls both resets

@@ -28,7 +28,8 @@ Ports
      - 1
      - asynchronous
      - west
-     - core reset, active low, at least 16 ``clk`` cycles
+     - core reset, active low, at least 16 ``clk`` cycles and 3 ``hclk`` cycles, whichever
+       is longer
    * - ``bin_valid``
      - in
      - 1
@@ -76,7 +77,8 @@ Ports
      - 1
      - ``hclk``
      - south
-     - fabric reset, active low, released in step with ``hclk``, at least 4 cycles
+     - fabric reset, active low, asserted at any time and released in step with ``hclk``,
+       at least 4 ``hclk`` cycles, and at least 2 ``hclk`` cycles plus 3 ``clk`` cycles
    * - ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
      - in
      -
@@ -88,7 +90,8 @@ Ports
      -
      - ``hclk``
      - south
-     - AHB-Lite slave outputs, each straight from a flip-flop
+     - AHB-Lite slave outputs, each from a flip-flop through one gate that ``hresetn``
+       holds
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -112,7 +115,8 @@ Bin stream
 - Legal input has each symbol's first beat at least 34 cycles after the previous one's,
   and its 32 beats within 34 cycles. Such input is never dropped.
 - Beats are ignored while the core is in reset, and the first symbol accepted after
-  ``rst_n`` rises is the first ``bin_sos`` three cycles or more after it.
+  ``rst_n`` rises is the first ``bin_sos`` sampled at the third ``clk`` edge after the rise,
+  or at a later edge (``spec.rst``, Resets, gives how edges are counted).
 - Stream faults drop beats or symbols and set sticky STATUS bits (``spec.rst``, Symbol
   acceptance).
 
@@ -124,8 +128,9 @@ LLR stream
 - The first beat of symbol k is in cycle T_k + 43 (``spec.rst``, Start and page
   release), which is 75 cycles after the first bin of a contiguous symbol.
 - ``llr_data`` and ``llr_sos`` are zero while ``llr_valid`` is low.
-- After ``rst_n`` falls, ``llr_valid`` is low from the third ``clk`` edge, and symbols in
-  flight are lost.
+- After ``rst_n`` falls, ``llr_valid`` goes low at the third ``clk`` edge, and symbols in
+  flight are lost. A beat sampled at that edge is still output, and ``llr_valid`` is low
+  after it.
 
 AHB-Lite slave
 --------------
@@ -155,9 +160,9 @@ A transfer gets ERROR, and changes nothing, when any of these holds:
   while STATUS.CORE_RESET is set.
 
 Reads of the write-only regions return zero with OKAY. ``hrdata`` is zero except in the
-last data-phase cycle of an OKAY read. Reads never wait. From the first ``hclk`` edge
-with ``hresetn`` low until the reset ends, ``hreadyout`` is 1, ``hresp`` 0 and ``hrdata``
-0.
+last data-phase cycle of an OKAY read. Reads never wait. Outside its own data phases the
+slave drives ``hreadyout`` 1 and ``hresp`` 0. While ``hresetn`` is low, from its fall on,
+``hreadyout`` is 1, ``hresp`` 0 and ``hrdata`` 0, held by the pin through gates.
 
 Register map
 ~~~~~~~~~~~~
@@ -244,9 +249,13 @@ CTRL
 
 CTRL is read from a copy on the ``hclk`` side, updated when the write completes. The core's
 copy follows through the queue and is taken at each symbol's start (cycle T_k), with PAGE,
-LLR_SIGN and LLR_SHIFT together, and holds for the whole symbol. A write that lands in the
-core within the queue's crossing time of a start may be taken by that symbol or by the next
-one. A read in the transfer right after a CTRL write returns the new value.
+LLR_SIGN and LLR_SHIFT together, and holds for the whole symbol. A write at the head of the
+queue is applied in the core two to four ``clk`` cycles after the ``hclk`` edge that ends
+its data phase, and a table word then waits for a free cycle of its macro. A CTRL write is
+taken by the first symbol whose start cycle T_k follows the cycle in which it is applied
+(``spec.rst``, Start and page release). A write whose data phase ends within that spread of
+a start may therefore be taken by that symbol or by the next one. A read in the transfer
+right after a CTRL write returns the new value.
 
 STATUS
 ~~~~~~
@@ -259,10 +268,11 @@ STATUS
      - function
    * - 0
      - PAGE
-     - page of the last symbol started
+     - page of the last symbol started, 0 after a core reset until a symbol starts
    * - 1
      - QUEUE_EMPTY
-     - every queued write has reached its table, bit loading or register
+     - every queued write has reached its table, bit loading or register. The value is
+       free while CORE_RESET is set.
    * - 2
      - CORE_RESET
      - the core is in reset, as seen on the ``hclk`` side
@@ -291,9 +301,9 @@ ERROR_CLEAR
 ~~~~~~~~~~~
 
 Writing 1 to bit 3 clears LOST on the ``hclk`` side when the write completes. Writing 1
-to bits 4 to 6 clears SHORT, STRAY and OVERRUN in the core when the write lands there. If
-a new stream fault arrives in the same core cycle, its bit stays set. Other bits are
-ignored.
+to bits 4 to 6 clears SHORT, STRAY and OVERRUN in the core when the write lands there. A
+fault arrives in the cycle after the beat that causes it. If a new stream fault arrives in
+the same core cycle as the clear, its bit stays set. Other bits are ignored.
 
 ID
 ~~
@@ -323,8 +333,8 @@ Where requests meet
      - in place before the first symbol that starts after it lands
    * - CTRL write during a symbol
      - the symbol in flight keeps its PAGE, LLR_SIGN and LLR_SHIFT; the first symbol whose
-       start follows the landing takes the new values; a start within the queue's crossing
-       time may take the old or the new value
+       start follows the landing takes the new values; a start within the crossing time
+       given under CTRL may take the old or the new value
    * - CTRL write, then CTRL read in the next transfer
      - the read returns the new value
    * - queued write while the queue is full
@@ -333,8 +343,11 @@ Where requests meet
      - dropped symbols leave free table cycles, so the writes complete
    * - ERROR_CLEAR and a new fault in one core cycle
      - the fault's bit stays set
-   * - write to core-side state while the core is in reset
+   * - write to core-side state while STATUS.CORE_RESET is set
      - ERROR, nothing changes
+   * - write to core-side state after CORE_RESET clears, while a ``clk`` slower than
+       ``hclk`` still holds the core in reset
+     - waits in the queue and lands once the core is out
    * - writes accepted before the ``hclk`` side sees a core reset
      - may be lost; STATUS.LOST is set
    * - ``rst_n`` alone during traffic
@@ -345,5 +358,7 @@ Where requests meet
      - symbols in flight finish with the CTRL values that they took, tables and bit
        loading are kept, CTRL reads its reset value at once and the core takes it (LLR_SIGN
        0) at the next symbol start, queued writes not yet applied are lost
+   * - write whose data phase ends at the first ``hclk`` edge with ``hresetn`` low
+     - either lost or applied whole (release 1.1 always loses it)
    * - access in the first ``hclk`` cycle after ``hresetn`` rises
      - accepted and completed normally

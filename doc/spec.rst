@@ -335,8 +335,10 @@ Let L_k be the cycle of the 32nd beat of accepted symbol k. Its start cycle is
   So a symbol whose 32 beats arrive in consecutive cycles from cycle O has its first LLR
   beat in cycle O + 75.
 
-Starts are at least 34 cycles apart, so every table macro has at least two free cycles per
-symbol for the table writer.
+Table 0 is read in cycles T_k + 2 to T_k + 33, and tables 1 to 3 three cycles later. Starts are
+at least 34 cycles apart, so every table macro has at least two free cycles per symbol. At
+34-cycle spacing table 0 is free in cycles T_k and T_k + 1, and tables 1 to 3 in T_k + 3 and
+T_k + 4. The table writer can write one word into each macro in each of them.
 
 Legal input has each symbol's first beat at least 34 cycles after the previous symbol's,
 and its 32 beats within 34 cycles, with the two idle cycles anywhere. By induction
@@ -373,17 +375,25 @@ Table writes
 Writes reach the core in issue order through a four-entry asynchronous queue. The table
 writer applies them one at a time:
 
-- a table word when its macro is not read in that cycle (two cycles a symbol at the full
-  input rate, every cycle while no symbol is in flight);
+- a table word when its macro is not read in the cycle in which the word is written;
 - bit loading, CTRL and ERROR_CLEAR at once.
 
 A table row is written 64 bits at a time, from two AHB words. The even word is staged on
 the ``hclk`` side, and the odd word commits the staged half and itself to the macro. The
 table write bus runs east along the south edge with a register stage every two lanes.
 
+A word for lanes 0 and 1 is written in the cycle after the writer issues it, and a word for
+lanes 2 and 3 one cycle later, behind the second register stage. The schedule therefore
+gives each table group (table 0, tables 1 to 3) two busy bits, one for a read in the next
+cycle and one for a read in the cycle after. A word for lanes 0 and 1 waits only on the
+first and a word for lanes 2 and 3 only on the second. Each macro thus takes one word in
+each of its two free cycles per symbol at the full input rate (two rows per symbol at
+34-cycle spacing), and the writer issues a word in every cycle while no symbol is in flight.
+
 A write to the page in use lands between two reads, so a symbol in flight may see the old
-or the new contents of a row, and the order is free. Software flips pages to change
-tables safely.
+or the new contents of a row, and the order is free. Software flips pages to change tables
+safely. A write to the old page that is issued after a STATUS read showing the new page
+lands after every read of the old page.
 
 Resets
 ------
@@ -395,48 +405,76 @@ Resets
      - minimum length
      - synchronisation
    * - ``rst_n``
-     - 16 ``clk`` cycles
-     - assertion and release through two ``clk`` stages; into ``hclk`` through two stages
+     - 16 ``clk`` cycles and 3 ``hclk`` cycles, whichever is longer
+     - assertion and release through two ``clk`` stages. The pin also passes two ``hclk``
+       stages, so with a ``clk`` slower than ``hclk``, CORE_RESET can read 0 before the core
+       leaves reset. Writes accepted then wait in the queue and land once the core is out.
    * - ``hresetn``
-     - 4 ``hclk`` cycles
-     - used as received in ``hclk`` (AHB releases it in step with ``hclk``); into ``clk``
-       through one ``hclk`` register and two ``clk`` stages
+     - 4 ``hclk`` cycles, and at least 2 ``hclk`` cycles plus 3 ``clk`` cycles
+     - assertion at any time, release in step with ``hclk``. In ``hclk`` through one
+       register, ``hresetn_registered``, and into ``clk`` through that register and two
+       ``clk`` stages.
 
-Both edges of each reset pass a two-stage synchroniser before the flip-flops that it
-clears, because those flip-flops reset through their D inputs and must all see the reset
-on the same edge. ``test_mode`` bypasses the synchronisers. Every clock gate in front of
-flip-flops with a reset has the domain's reset ORed into its enable.
+``rst_n``, and ``hresetn`` on its way into ``clk``, pass a two-stage synchroniser at both
+edges before the flip-flops that they clear, because those flip-flops reset through their D
+inputs and must all see the reset on the same edge. In ``hclk`` the ``hresetn`` pin reaches
+only ``hresetn_registered``, and every ``hclk`` flip-flop that it clears takes that register,
+so an assertion at any time reaches all of them on the same edge. ``test_mode`` bypasses the
+synchronisers. Every clock gate in front of flip-flops with a reset has the domain's reset
+ORed into its enable. We count ``clk`` edges after a reset pin changes from the first edge
+that takes its new level into the synchroniser.
 
 ``rst_n`` alone:
 
-- stops the stream, drops the symbols in flight and drives ``llr_valid`` low from the
-  third ``clk`` edge after ``rst_n`` falls;
+- stops the stream, drops the symbols in flight and drives ``llr_valid`` low at the third
+  ``clk`` edge after ``rst_n`` falls. A beat sampled at that edge is still output, and
+  ``llr_valid`` is low after it.
 - returns the bit loading, both copies of CTRL (PAGE, LLR_SIGN and LLR_SHIFT) and the
-  stream errors to their reset values and empties the queue; table contents are kept;
+  stream errors to their reset values and empties the queue. Table contents are kept.
 - sets STATUS.LOST on the ``hclk`` side when the fabric side sees it, because writes
-  accepted before then may be lost;
+  accepted before then may be lost.
 - lets STATUS be read throughout, with STATUS.CORE_RESET set, and answers ERROR to every
   write to core-side state until the fabric side sees the core out of reset.
 
-The first symbol accepted is the first ``bin_sos`` three cycles or more after ``rst_n``
-rises.
+The first symbol accepted is the first ``bin_sos`` sampled at the third ``clk`` edge after
+``rst_n`` rises, or at a later edge.
 
 ``hresetn`` alone:
 
-- resets the AHB slave, the ``hclk`` copy of CTRL and STATUS.LOST;
-- stops pushes into the queue at once, and clears the queue's write pointer at the third
-  ``hclk`` edge of the reset, after the core's copy of the reset has stopped queue reads;
-  the queue words have no reset;
+- resets the AHB slave, the ``hclk`` copy of CTRL and STATUS.LOST at the second ``hclk``
+  edge of the reset, since the first edge loads ``hresetn_registered``. While ``hresetn`` is
+  low, the pin itself holds ``hreadyout`` at 1 and ``hresp`` and ``hrdata`` at 0 through
+  gates, with no flip-flop.
+- stops pushes into the queue from the second ``hclk`` edge of the reset, and clears the
+  queue's write pointer at the third. The queue words have no reset.
 - returns the core's copy of CTRL to its reset values, LLR_SIGN 0 among them, which the
-  core takes at its next symbol start; symbols in flight finish with the values that they
+  core takes at its next symbol start. Symbols in flight finish with the values that they
   took, and the tables and bit loading are kept.
 
-Both together act as each alone. The 16-cycle minimum of ``rst_n`` covers the three
-``hclk`` cycles the fabric side needs to see it. The core's copy of ``hresetn`` is taken
-from an ``hclk`` register, because the port's AHB input delay leaves no room in a
-one-period crossing bound. That copy stops queue reads at most three ``clk`` cycles
-(2.9 ns) after the first ``hclk`` edge of the reset, and the write pointer clears two
-``hclk`` cycles (5 ns) after that edge, which the 4-cycle minimum of ``hresetn`` covers.
+Both together act as each alone. The three ``hclk`` cycles of the ``rst_n`` minimum let the
+write pointer clear before the core leaves reset.
+
+The core's copy of ``hresetn`` leaves ``hresetn_registered`` at the first ``hclk`` edge of
+the reset and stops queue reads at most three ``clk`` cycles later. The write pointer clears
+two ``hclk`` edges after the core's copy leaves the register, so the core has stopped reads
+when it sees the pointer jump. The core's read pointer clears with its reset, and the
+cleared value reaches the ``hclk`` side up to 3 ``clk`` cycles plus 2 ``hclk`` cycles after
+the first ``hclk`` edge of the reset (11 ns at ``clk`` 500 MHz and ``hclk`` 400 MHz). The
+minimum of 2 ``hclk`` cycles plus 3 ``clk`` cycles lets the core's copy see the reset at any
+``clk`` rate, and lets the cleared read pointer arrive before the first transfer after the
+release, which would otherwise get a wait state on an empty queue.
+
+At the release, ``hresetn_registered`` still holds the reset at the first ``hclk`` edge
+after ``hresetn`` rises. The response flip-flops accept a transfer at that edge, because
+masters drive IDLE during reset, so a transfer there is the first after the release. A
+transfer in the first ``hclk`` cycle after the release is therefore accepted and completed
+normally.
+
+``hresetn`` keeps the AHB input budget, which times only its release into
+``hresetn_registered``. The assertion is asynchronous and has no setup or hold requirement.
+The register gives it one ``hclk`` cycle, less the logic behind the register, to settle
+before any other flip-flop samples it. The pin's gates to ``hreadyout``, ``hresp`` and
+``hrdata`` are timed as input-to-output paths within the ``hclk`` period.
 
 Clocks
 ------
@@ -514,8 +552,8 @@ Chains are stitched by placement, and after the clock tree each chain is ordered
 that it visits each of its clock leaves once, which removes most of the hold buffers that
 hops between leaves would need. No chain ends on a synchroniser's first stage. The
 macros are not in the chains. The scan ports stand in the RTL with ``scan_out`` tied low.
-In release 1.1 the ``clk`` chains hold 519 or 520 flip-flops and chain 15 holds 394; the
-release 1.2 ECO adds one or two to twelve of the ``clk`` chains (519 to 521) and one to chain 15.
+In release 1.1 the ``clk`` chains hold 519 or 520 flip-flops and chain 15 holds 394. Release
+1.2's chains are stitched by its own run.
 
 - Mode ``func``: ``scan_en`` = 0 and ``test_mode`` = 0.
 - Mode ``shift``: both clocks at 10 ns, ``scan_en`` = 1 and ``test_mode`` = 1.
@@ -617,14 +655,14 @@ Latency and throughput
      - 128 bins per 34 cycles (3.76)
      - 3.76
 
-LLR sign change (release 1.2)
------------------------------
+Release 1.2
+-----------
 
-Release 1.2 adds ``LLR_SIGN`` (CTRL bit 1) as a functional ECO on release 1.1's routed
-block. The base RTL, bench and flow stay as release 1.1's, so that the flow still rebuilds
-that database exactly. The ECO's RTL and test changes are patches in ``eco/`` that the
-Makefile applies to a copy in the build folder, and the ECO is a scripted set of stages on
-release 1.1's final database (``eco/cones.tcl``, ``eco/splice.tcl``, ``eco/repair.tcl``).
+Release 1.2 adds ``LLR_SIGN`` (CTRL bit 1), the table-write schedule in "Table writes" and
+the ``hresetn`` register in "Resets". The base RTL, bench and flow stay as release 1.1's,
+so that the flow still rebuilds that database exactly. Release 1.2's RTL and test changes
+are patches in ``eco/`` that the Makefile applies to a copy in the build folder, and the
+patched sources go through the whole flow, from synthesis to GDS.
 
 The sign travels as ``LLR_SHIFT`` does, and is applied after the S10 register:
 
@@ -635,7 +673,7 @@ The sign travels as ``LLR_SHIFT`` does, and is applied after the S10 register:
      - change
      - clock
    * - AHB slave
-     - ``ctrl_sign``, the ``hclk`` copy, reset by ``~hresetn | core_reset_fabric``; read
+     - ``ctrl_sign``, the ``hclk`` copy, reset with PAGE and LLR_SHIFT by either reset; read
        data bit 1 returns it, and ID bits 8 and 9 carry the revision 0x02
      - ``hclk``
    * - table writer
@@ -651,15 +689,6 @@ The sign travels as ``LLR_SHIFT`` does, and is applied after the S10 register:
      - ``sign_tone`` beside ``llr_tone``, and the negation of each field on the way out
      - the lane's gated clock
 
-Fifteen flip-flops are added. Each takes the clock net and scan enable of its neighbour in
-the RTL (``ctrl_page``, ``group_page``, ``shift_taken[0]``, ``shift[0]``, ``llr_tone[0]``),
-so the lane's registers stay behind the lane's clock gate. Each enters a chain just ahead of a
-flip-flop on its own clock leaf, so that every chain still visits each of its leaves once.
-A leaf offers only a few chains, so the chains are chosen together, and where a leaf's chains
-are full the flip-flop goes on another leaf of the same clock gate. The ``clk`` chains then
-end 519 to 521 long and chain 15 at 395, and each added flip-flop adds one inversion to its
-chain.
-
 We place the negation behind the ``llr_tone`` registers rather than in front of them. On
 release 1.1's routed block the S10 paths into ``llr_tone`` keep 38.5 ps of setup slack at SS,
 and the negation is three gate levels (an OR, an OA31 and an XOR, about 40 ps at SS). The
@@ -667,26 +696,3 @@ paths from ``llr_tone`` to the output reorder keep 316 ps at SS, so the negation
 there. Negating after the register needs the sign of the tone that the register holds, which
 is ``sign_tone``, loaded from ``sign`` on every edge of the lane clock. A field of 0 stays 0,
 and -16 never occurs after the clamp.
-
-Cones are taken in two ways:
-
-- The new registers' cones, and those of read-data bits 1, 8 and 9, come from the patched
-  RTL's synthesis, cut at registers, memories, clock gates and ports, and at the nets between
-  units whose logic the change leaves alone (core resets, queue outputs, group valid and
-  chain), which are taken from the block. Gate names of the two syntheses do not match, so
-  each cone is built anew, and the old cones of the three read-data bits are swept back to the
-  last cell that still has a load. A cone input from a port is taken after the port's hold and
-  input buffers, so that new paths keep the port's hold delay.
-- The negation is built by the ECO script from the ``llr_tone`` registers' existing output
-  nets (``lane_llr_tone``), and the output reorder's loads move to the negated nets. Bit j of
-  a field is inverted when the sign is set and any lower bit is 1, so bit 0 needs no gate.
-
-A trial of the splice on release 1.1's database gave 118 cone cells (synthesis buffers are
-passed through), 148 negation cells (9 a field and one sign inverter a lane) and the 15
-flip-flops, 281 in all, with 7 cells of the old read-data cones removed. Repair is allowed
-for about 100 more, mostly hold buffers on the new scan links, so the plan is 400 cells
-added; the ECO's sign-off goal allows twice that. Every start cell keeps its master and its
-place. Repair runs before routing, on the start block's extracted wires and estimates for the
-changed nets, may only size and buffer the new logic and the nets that it joins, and repairs
-hold on the endpoints that the change reaches. The routed result is extracted and judged at
-SS, TT and FF before any second repair.

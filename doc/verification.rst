@@ -265,16 +265,23 @@ What the bench does not check
 - Table writes to the page in use during a symbol, whose outcome is free.
 - The scan ports and ``test_mode``. ``scan_out`` is not checked because the netlist
   drives it from the chains.
-- An ``hresetn`` that falls between ``hclk`` edges, since AHB asserts it in step.
+- An ``hresetn`` that falls between ``hclk`` edges. The bench drives it in step with
+  ``hclk``, and release 1.1 needs it so. From release 1.2 the pin reaches only
+  ``hresetn_registered``, which ``make check-hresetn-fanout`` holds the design to, so a fall
+  at any time reaches every other flip-flop on an ``hclk`` edge, as the bench's resets do.
+  The settling of that one register is not checked.
 - Metastability. Reset edges are kept a few picoseconds off ``clk`` edges.
+- Resets at clock rates other than the nominal ones. At 1.024 GHz and 400 MHz the minimums
+  are 16 ``clk`` cycles and 4 ``hclk`` cycles, and their terms in ``hclk`` cycles (for
+  ``rst_n``) and in ``clk`` cycles (for ``hresetn``) are not exercised.
 - The table rows are read back only through the LLRs they change, so a wrong write to a
   row that no replayed symbol uses, or to the page not in use, goes unseen except where
   the page is later used.
 
-The ECO's bench (release 1.2)
------------------------------
+Release 1.2's bench and checks
+------------------------------
 
-The LLR_SIGN ECO keeps this bench, its cases and its model as release 1.1's, and carries its
+Release 1.2 keeps this bench, its cases and its model as release 1.1's, and carries its
 changes as ``eco/bench.patch``, which ``make eco-src`` applies to a copy in ``build/eco/src``
 beside the patched RTL. The copy's model negates a field when LLR_SIGN is set and writes every
 case again: the old cases keep their stimuli, and only ``corners``, whose random writes to
@@ -293,6 +300,16 @@ freed runs are new:
   CTRL read and a CTRL write in the first transfer after each, and symbols after each that
   must not be negated (CTRL reads 0x00000C00).
 
+The bench test ``table_rate`` queues table words for both lane pairs and both table groups
+during traffic at 34-cycle spacing, and requires each macro to take two rows per symbol. A
+bench assertion requires that no table macro is written in a cycle in which it is read, and
+``make check-table-collision-bad`` must see it fail on a planted fault.
+
+``make check-hresetn-fanout`` counts the flip-flops whose D-input cone reaches the
+``hresetn`` pin without passing a flip-flop, which must be exactly one
+(``hresetn_registered``). ``make check-hresetn-fanout-bad`` must see the check fail on a
+planted fault.
+
 A CTRL apply at T_k must not reach symbol k, and one at T_k-1 must; the bench cannot place an
 apply on a known core cycle from its ports. ``make check-sign-capture`` therefore runs an own
 testbench (``tb/dmap_sign_capture_tb.sv`` in the patch) that drives the patched RTL through its
@@ -303,9 +320,10 @@ both directions and each symbol is negated exactly when its apply came before T_
 taken a symbol late, one lane's sign stale, one field not negated, the apply seen in its own
 cycle) and must see the check fail on each.
 
-On the patched copy the bench passes 16 of 16 items, the lines reach 100% and the branches
-99.5% (the ``test_mode`` arm of ``dmap_reset_sync``), and the mutants 30 of 30 over all modules
-and 19 of 20 in control logic. The survivor inverts ``sign_taken``'s load condition, which
-legal traffic cannot show: ``group_sign`` holds one value from T_k+1 until the next start, at
-least 34 cycles later, so loading it on every group but the first still gives each symbol its
-sign.
+With the LLR_SIGN change alone, the patched copy passed 16 of 16 bench items, the lines
+reached 100% and the branches 99.5% (the ``test_mode`` arm of ``dmap_reset_sync``), and the
+mutants 30 of 30 over all modules and 19 of 20 in control logic. The survivor inverts
+``sign_taken``'s load condition, which legal traffic cannot show: ``group_sign`` holds one
+value from T_k+1 until the next start, at least 34 cycles later, so loading it on every group
+but the first still gives each symbol its sign. The runs with the table-write and ``hresetn``
+changes have not been made yet.

@@ -132,8 +132,9 @@ set eco_setup_margin 16
 set eco_hold_margin 12
 set eco_setup_target 5
 set eco_hold_target 3
-set eco_rounds 2
+set eco_rounds 3
 set eco_hold_passes 3
+source flow/clock_slew.tcl
 
 extract_routed $flow_build/5_4_eco_routed.spef
 align_port_references
@@ -166,6 +167,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             dict set old_spans [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] $flavour]
         }
     }
+
+    set cut_nets [slow_clock_nets $reports/eco_clock_slew_$round.txt]
+    foreach net $cut_nets {
+        split_clock_net $net
+    }
+    puts "eco: round $round, [llength $cut_nets] clock nets over the slew limit cut in two"
 
     set_dont_use $fast_cells
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin

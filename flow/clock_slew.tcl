@@ -29,7 +29,7 @@ proc slow_clock_nets {report} {
             continue
         }
         set net [[[dict get $buffers $name] findITerm A] getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL"} {
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
             dict set nets [$net getName] $net
         }
     }
@@ -39,6 +39,9 @@ proc slow_clock_nets {report} {
 proc split_clock_net {net} {
     global block
     set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return [buffer_clock_port $net]
+    }
     set sinks {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
@@ -76,6 +79,37 @@ proc split_clock_net {net} {
         lappend added $copy
     }
     return $added
+}
+
+# A clock port's net is driven by the constraints' weak driving cell, so it gets one root
+# buffer beside the port, ahead of all its loads, which delays every register of the clock
+# alike.
+proc buffer_clock_port {net} {
+    global block clock_root_buffer
+    set ports [$net getBTerms]
+    if {[llength $ports] != 1} {
+        return {}
+    }
+    set port [lindex $ports 0]
+    set box [$port getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+    set name [$net getName]_port_buffer
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] $name]
+    set buffer_net [odb::dbNet_create $block ${name}_net]
+    $buffer_net setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $buffer_net
+        }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return [list $buffer]
 }
 
 proc pin_centre {iterm} {

@@ -611,7 +611,8 @@ eco-commit-views: eco-views
 ECO_ODB = $(ECO_FLOW)/6_final.odb
 ECO_OWN_CHECKS = eco-check-floorplan-final eco-check-scan eco-check-scan-bad eco-check-reset-x \
 	eco-check-slvt eco-check-withdrawn eco-check-views eco-check-views-bad check-sign-capture \
-	check-sign-capture-bad
+	check-sign-capture-bad check-table-collision check-table-collision-bad check-hresetn-fanout \
+	check-hresetn-fanout-bad
 ECO_CHECK = $(MAKE) --no-print-directory $(ECO_VARIABLES) -o $(ECO_ODB)
 
 .PHONY: $(ECO_OWN_CHECKS) eco-own-checks eco-signoff
@@ -659,3 +660,35 @@ check-sign-capture-bad: $(ECO_SRC)/applied
 		bash scripts/sign_capture.sh $$case; test $$? -eq 1 || exit 1; \
 	done
 	@echo "check-sign-capture-bad: the check failed every planted fault, as it must"
+
+# TABLE COLLISIONS
+# The testbench's table_rate and ahb tests run on the patched copy with every table macro
+# watched, and a write in a cycle that reads the same macro fails the check. Each bad case
+# plants one fault in a copy of the patched RTL, and the check must fail it with status 1.
+.PHONY: check-table-collision check-table-collision-bad
+
+check-table-collision: $(ECO_SRC)/applied
+	bash scripts/table_collision.sh
+
+check-table-collision-bad: $(ECO_SRC)/applied
+	for case in tests/cases/table_collision_bad/*/; do \
+		bash scripts/table_collision.sh $$case; test $$? -eq 1 || exit 1; \
+	done
+	@echo "check-table-collision-bad: the check failed every planted fault, as it must"
+
+# HRESETN FAN-OUT
+# The hresetn pin must reach exactly one flip-flop, hresetn_registered, through logic alone,
+# in the patched RTL and in its synthesised netlist. A clock gate's enable counts as a
+# flip-flop input. Each bad case routes the pin to another flip-flop in a copy of the patched
+# RTL, and the check must fail it with status 1.
+.PHONY: check-hresetn-fanout check-hresetn-fanout-bad
+
+check-hresetn-fanout: $(ECO_SRC)/applied $(ECO_SYNTH)
+	bash scripts/hresetn_fanout.sh
+	NETLIST=$(ECO_SYNTH) bash scripts/hresetn_fanout.sh
+
+check-hresetn-fanout-bad: $(ECO_SRC)/applied
+	for case in tests/cases/hresetn_fanout_bad/*/; do \
+		bash scripts/hresetn_fanout.sh $$case; test $$? -eq 1 || exit 1; \
+	done
+	@echo "check-hresetn-fanout-bad: the check failed every planted fault, as it must"

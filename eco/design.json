@@ -75,9 +75,9 @@
       "+test=overrun,stream_errors",
       "+test=corners",
       "+test=llr_sign",
-      "+test=ahb",
+      "+test=ahb,table_rate",
       "+test=reset_core",
-      "+test=reset_fabric",
+      "+test=reset_fabric,reset_fabric_queue",
       "+test=reset_both",
       "+test=reset_core +seed=2",
       "+test=reset_both +seed=2",

@@ -1,0 +1,1 @@
+s/^    \.core_reset_fabric (core_reset_fabric),$/    .core_reset_fabric (core_reset_fabric | ~hresetn),/

@@ -1,0 +1,1 @@
+s/^    \.hready            (hready),$/    .hready            (hready \& hresetn),/

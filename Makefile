@@ -510,13 +510,6 @@ picture: $(PICTURE_ODB)
 		openroad -exit -no_init scripts/layout_picture.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_BUILD)/boxes.txt $(PICTURE)
 
-# Release 1.2's routed layout.
-.PHONY: eco-picture
-eco-picture: $(ECO_FLOW)/6_final.odb
-	INPUT_ODB=$(ECO_FLOW)/6_final.odb OUTPUT_BOXES=$(ECO_FLOW)/boxes.txt \
-		openroad -exit -no_init scripts/layout_picture.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py $(ECO_FLOW)/boxes.txt runs/release_1_2.png
-
 # DISTANCE FORMS
 # Trial forms of the weighted distances, each compared with release 1.0's on random vectors
 # and synthesised alone; runs/synth_candidates.rst records what they gave.
@@ -598,6 +591,13 @@ eco-place eco-cts eco-route eco-final eco-gds: $(ECO_SRC)/applied
 
 eco-views: $(ECO_SRC)/applied
 	$(ECO_MAKE) views pins
+
+# Release 1.2's routed layout.
+.PHONY: eco-picture
+eco-picture: $(ECO_FLOW)/6_final.odb
+	INPUT_ODB=$(ECO_FLOW)/6_final.odb OUTPUT_BOXES=$(ECO_FLOW)/boxes.txt \
+		openroad -exit -no_init scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO_FLOW)/boxes.txt runs/release_1_2.png
 
 # The abstract, timing models and pin order of release 1.2's recorded run are committed under
 # views/eco, apart from the base's.

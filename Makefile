@@ -618,7 +618,7 @@ ECO_CHECK = $(MAKE) --no-print-directory $(ECO_VARIABLES) -o $(ECO_ODB)
 .PHONY: $(ECO_OWN_CHECKS) eco-own-checks eco-signoff
 
 eco-check-floorplan-final: $(ECO_ODB)
-	INPUT_ODB=$(ECO_ODB) openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+	FLOW_BUILD=$(ECO_FLOW) INPUT_ODB=$(ECO_ODB) openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 eco-check-scan eco-check-scan-bad eco-check-slvt eco-check-views eco-check-views-bad: $(ECO_ODB)
 	$(ECO_CHECK) $(patsubst eco-%,%,$@) SLVT_ODB=$(ECO_ODB)

@@ -21,7 +21,7 @@ Release 1.2, in work, adds CTRL.LLR_SIGN (bit 1) and moves ID's revision byte to
 symbol, and takes ``hresetn`` into a single ``hclk`` register, so that the reset may be
 asserted at any time ("Resets" below). It keeps release 1.1's ports. Its patched sources go
 through the whole flow, from synthesis to GDS, and its views will go to ``views/eco``. None
-has been built yet, so the figures below are release 1.1's.
+has been signed off yet, so the figures below are release 1.1's.
 
 Hand-off views
 --------------

@@ -1,13 +1,211 @@
-Release 1.2: LLR sign as a functional ECO
-=========================================
+Release 1.2
+===========
 
-Release 1.2 adds CTRL.LLR_SIGN (bit 1), which negates every LLR field after the clamp, as a
-functional ECO on release 1.1's routed block. The plan is in ``doc/spec.rst``, "LLR sign change
-(release 1.2)", and its two readings in ``doc/design_review.rst`` (ER and EP rows). The base
-RTL, bench, cases and flow are release 1.1's; the RTL and test changes are ``eco/rtl.patch``
-and ``eco/bench.patch``, which ``make eco-src`` applies to a copy in ``build/eco/src``.
+Release 1.2 is release 1.1's RTL with three changes, kept as patches in ``eco/`` that
+``make eco-src`` applies to a copy in ``build/eco/src``:
 
-The ECO's stages start from release 1.1's final database:
+- CTRL.LLR_SIGN (bit 1), which negates every LLR field after the clamp;
+- table words that wait only on a read in the cycle in which their lane pair writes, so
+  that each table macro takes a word in both of its free cycles per symbol;
+- ``hresetn`` into one ``hclk`` register, ``hresetn_registered``, which every ``hclk``
+  flip-flop that it clears and the copy into ``clk`` take, with the bus outputs held from the
+  pin through gates.
+
+The first two readings of the plan are the ER and EP rows of ``doc/design_review.rst``, and
+the two RTL faults that the last two changes mend are EP-6 and EP-7. Release 1.2's layout is
+built by the whole flow from the patched sources (closure run K). The first approach, a
+functional ECO on release 1.1's routed block (ECO run J below), did not finish. Its stage
+scripts stay in ``eco/`` (``cones.tcl``, ``splice.tcl``, ``repair.tcl``, ``procs.tcl``) and are
+not part of the build; they run at commit fbe0ab2, with that commit's Makefile and the
+LLR_SIGN patch alone.
+
+Closure run K: the whole flow from the patched sources
+------------------------------------------------------
+
+``make eco-gds`` on commit 8bb5211 at eight threads, with an empty build folder, from 12:54.
+Synthesis of the patched RTL gave 97,177 cells (release 1.1: 96,406). Every stage up to the
+detailed route ran as committed at 8bb5211. The routed ECO stage ran twice: the first time
+it was stopped by hand after its first extraction (below), and the second time it ran with
+``flow/clock_slew.tcl`` as committed at ea4acb4. The final stage then ran as committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis
+     - about 5 min
+     - 97,177 cells
+   * - floorplan to detailed placement
+     - 823 s (global placement 505 s)
+     - 97,725 cells, 12,867.9 um2; setup 0.0 ps at SS, hold -3.7 ps at FF (estimated)
+   * - clock tree, memory and port clocks
+     - 71 s, 1,696 s
+     - 2,164 tree cells; every memory leads its registers by 40 ps or more at FF
+   * - memory clock delay, repair after the tree, shift hold
+     - 130 s, 258 s, 42 s
+     - 32 delay buffers ahead of 24 memories; 1,870 hold buffers after the tree (release
+       1.1: 1,581); setup +10.1 ps at SS, hold +3.8 ps at FF; 14 shift hold buffers
+   * - global route, fill
+     - 2,880 s, 28 s
+     - setup +7.0 ps at SS after repair; hold -113.2 ps at FF with 80 hold buffers
+       (RSZ-0064); 43 slew violations, the worst on the bit-loading words' gated clock nets
+       (449 ps against 320)
+   * - detailed route
+     - 2,293 s
+     - 0 violations
+   * - routed ECO, first try
+     - 664 s, stopped
+     - extracted before repair: setup -108.3 ps at SS, hold -105.0 ps at FF, 177 slew,
+       capacitance and fanout violations, among them four gated clock nets of the
+       bit-loading words and ``clk``'s port net
+   * - routed ECO
+     - 4,961 s, three rounds
+     - see below; setup -3.8 ps at SS, 18 slew and capacitance violations
+   * - final, GDS, views
+     - final 313 s; views about 9 min
+     - 106,547 placed cells; the views are built (``build/eco/views``) and not committed
+
+The bit-loading words are the cause of both misses. Each word's gated clock drives 24
+registers that sit beside the lanes' loading selection, spread over the west half of the
+block (word 4: x 1 to 57 um, y 6 to 146 um). The clock tree stage's leaf split keeps each
+leaf under 30 um, but the net above the leaves still spans the block, and on the routed
+wires its far leaf buffers saw 460 ps of input slew at SS. The same spread makes the
+selection long: the worst setup path after routing runs from ``u_schedule/slot[1]`` through
+a 16-load buffer net 83 um tall into ``u_in_reorder/loading_u[1]``.
+
+Before the second try, the routed ECO stage got a clock-net step (``flow/clock_slew.tcl``).
+On the extracted wires, each clock net whose buffer loads miss the slew limit is cut in two
+along the longer side of its loads, each half behind a copy of its driver at the centre of
+its pins, and a clock port whose net misses the limit gets one root buffer beside the port
+(``clk``'s port net ran 115 um to the root buffers behind the constraints' BUFx2 driving
+cell, 356 ps). The step runs before each round's repair. The stage also got a third round.
+
+.. list-table:: Routed ECO, extracted, worst over corners (flow's own figures)
+   :header-rows: 1
+
+   * - point
+     - setup at SS (ps)
+     - hold at SS, TT, FF (ps)
+     - slew, capacitance, fanout
+     - cells changed
+   * - before repair
+     - -108.3
+     - -45.1, -77.0, -105.0
+     - 177
+     -
+   * - round 1, routed (5 clock nets cut)
+     - -131.8
+     - +13.7, -9.2, -27.2
+     - 56
+     - 775
+   * - round 2, routed
+     - -32.1
+     - +14.4, +18.7, +10.4
+     - 18
+     - 292
+   * - round 3, routed
+     - -3.8 (total -7.3)
+     - +14.4, +18.7, +12.0
+     - 18
+     - 30
+
+Each round's repair ends with setup met on its estimates (-9.4, +7.6 and +18.1 ps) and
+loses 40 to 120 ps once routed and extracted, because the buffers that slew repair puts on
+the long selection nets are estimated from placement. The clock nets stayed under the slew
+limit after round 1. The 18 violations left are data nets of the input reorder's loading
+selection and the bit-loading registers' scan-enable pins (up to 456 ps against 320, and one
+capacitance miss of 8.9 fF). ``repair_design`` on the routed database with its extraction
+read reported 12 slew violations, inserted one buffer, and left 17 on the extraction. We
+take it that it judges its own estimates of those nets, which was not confirmed.
+
+Sign-off run (not recorded), ``signoff run signoff/dmap_eco.toml -j 7`` into its own folder:
+
+.. code-block:: text
+
+   FAIL  electrical   1 of 13 items passed, 466 s
+           fail slew/func/SS: 16 pins over; worst u_in_reorder/_7302_/A1 0.4176 ns (at most 0.32)
+           fail capacitance/func/SS: 1 pins over; worst u_in_reorder/_7320_/Y 31.89 fF (at most 23.04)
+   FAIL  slack        35 of 36 items passed, 473 s
+           fail setup/func/SS: -0.003839 ns (at least 0), u_schedule/slot[1]$_SDFF_PP0_/QN to
+           u_in_reorder/loading_u[10]$_DFF_P_/D; 2 of 18043 endpoints miss, by 0.007308 ns in all
+   FAIL  clocks       13 of 16 items passed, 993 s
+           fail port_skew/func/SS/clk: 0.09304 ns (at most 0.048828), u_table_writer/bit_loading[204]$_DFF_P_/CLK
+           at 0.5451, mean 0.4521; 6 of 229 port registers over
+   FAIL  goals        5 of 6 items passed, 0 s
+           fail die_area_um2: 40783 (at most 40600)
+   SIGNOFF FAIL dmap-eco (not signed off): 24 passed; failed: slack, clocks, electrical, rebuilt,
+   goals, record; not applicable: frozen, antenna, levels, faults
+
+``rebuilt`` and ``record`` fail because no view or figure of release 1.2 is committed yet, as
+they must before a recorded run. The 24 checks that passed include ``bench``, ``gatesim``,
+``equiv``, ``rtl``, ``crossings``, ``drc``, ``lvs``, ``ir`` and ``power``. The own checks run
+on this build: ``make eco-check-scan`` (16 chains shift, 1,033 shift cycles),
+``eco-check-floorplan-final``, ``eco-check-slvt`` (1.22%) and ``eco-check-withdrawn`` passed;
+the view check was not run.
+
+.. list-table:: Run K against release 1.1 (sign-off figures)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (run H)
+     - run K
+   * - setup at SS
+     - +17.6 ps
+     - -3.8 ps (2 endpoints)
+   * - hold at SS, TT, FF
+     - +12.8, +16.9, +10.3 ps
+     - +14.4, +18.7, +12.2 ps
+   * - slew and capacitance misses
+     - 0
+     - 16 and 1 at SS
+   * - ``clk`` port registers from the mean, SS
+     - 20.0 ps
+     - 93.0 ps
+   * - die
+     - 254.7 x 159.3 um, 40,577 um2
+     - 255.15 x 159.84 um, 40,783 um2
+   * - synthesised, placed cells
+     - 96,406, 100,789
+     - 97,153, 106,547
+   * - cell area
+     - 13,226 um2
+     - 13,853 um2
+   * - wire
+     - 514,826 um
+     - 751,803 um
+   * - power at TT
+     - 168.0 mW
+     - 169.7 mW
+   * - IR drop
+     - 1.36%
+     - 1.30%
+
+Three of the four misses have one cause, and the fourth is the floorplan:
+
+- The placement of run K spreads the control and the input reorder over the west half
+  (``runs/release_1_2.png``), where release 1.1's placement kept most of the control
+  together in the north-west (``run_h.png``). Wire is 46% longer. We did not find why the
+  global placement differs this much for a change of about 750 cells. The loading selection's setup and slew misses, and the
+  long gated clock nets of the bit-loading words, follow from that spread.
+- The clock-net cut of the routed ECO stage delays the cut trees' registers. Six
+  bit-loading registers are port registers, which the port clock stage had put within
+  48.8 ps of the mean, and the cut moved them 93 ps late. The cut must leave port
+  registers' nets alone, or balance them again.
+- The floorplan sizes the die from synthesis at 52% utilization, and 747 more synthesised
+  cells made it 40,783 um2, over the goal of 40,600. The die must be held at release 1.1's
+  outline.
+
+What was not done: the view check, ``make memory-hold`` and ``make hold-census`` on run K,
+and a recorded sign-off run.
+
+
+ECO run J: LLR_SIGN as a functional ECO (not continued)
+-------------------------------------------------------
+
+Run J put the LLR_SIGN change alone on release 1.1's routed block as a functional ECO, with
+release 1.1's placement and clock tree kept. The ECO's stages started from release 1.1's final database:
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +232,7 @@ The ECO's stages start from release 1.1's final database:
      - in ``build/eco/flow`` and ``build/eco/views``
 
 What failed on the way
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 Each of these stopped a trial of the splice on release 1.1's database; the fix is in the
 scripts named above.
@@ -89,7 +287,7 @@ scripts named above.
   (below).
 
 ECO run J, first attempt
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make -o build/flow/6_final.odb eco-repair`` on commit 8715aa2, with release 1.1's release
 run's final database as the start (its build folder, the base stages not run again), at eight
@@ -151,7 +349,7 @@ wires. The attempts below did not settle either; the splice now avoids both by r
 whole block.
 
 ECO run J, second to fourth attempts
-------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each attempt is ``make -o build/flow/6_final.odb`` of the ECO's stages on the same start as
 the first (release 1.1's release run's build), at eight threads; the patched synthesis and

@@ -337,3 +337,14 @@ router's checker after detailed routing.
      - 0 (router, splice)
      -
      - ``release_1_2.rst``
+   * - closure run K (release 1.2: the patched sources through the whole flow)
+     - 8bb5211 to the detailed route; routed ECO stage and final at ea4acb4 (``make eco-gds``)
+     - everything; routed ECO ended 3.8 ps short of setup with 18 slew and capacitance
+       violations after three rounds; not signed off
+     - -3.8 (func SS, sign-off)
+     - -7.3
+     - +14.4 (SS), +12.2 (FF)
+     - 0 (global route)
+     - 0 (router)
+     - 13,853
+     - ``release_1_2.rst``

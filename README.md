@@ -7,10 +7,12 @@ sends four max-log LLRs per tone to the FEC decoder in tone order. Tables and co
 written over AHB-Lite at 400 MHz. Each lane's tone table sits on four fakeram7_128x64, and
 the reorder buffers on eight fakeregfile_32x46, in ASAP7.
 
-Release 1.1 is the signed-off block. The head also holds release 1.2 in work: a selectable
-LLR sign (CTRL.LLR_SIGN) as a functional ECO on release 1.1's routed block, whose patches,
-stages, checks and sign-off configuration are in place. Its splice has been routed clean in
-trials; its repair stage has not yet finished, so it has no database, views or sign-off.
+Release 1.1 is the signed-off block. The head holds release 1.2 in work: release 1.1's RTL
+with a selectable LLR sign (CTRL.LLR_SIGN), table writes in both free cycles of each table
+macro per symbol, and `hresetn` into a single `hclk` register, kept as patches in `eco/` and
+taken through the whole flow. Its function checks pass. Its first layout run (closure run K)
+routed the block but its sign-off run fails on setup (-3.8 ps at SS), slew and capacitance,
+port-register skew and the die-area goal, so release 1.2 is not signed off.
 
 ![routed layout of release 1.1 (closure run H)](runs/run_h.png)
 
@@ -49,23 +51,27 @@ timing rests on the macros' typical views only and is an estimate.
 | bench, coverage, mutants | 90% lines and branches | bench passes on RTL and netlist; lines 100%, branches 99.5%, mutants 100% | run H |
 | power | none set | 168.0 mW at TT on the workload (estimate: memory power from Liberty) | run H |
 
-Release 1.2 adds CTRL.LLR_SIGN as a functional ECO on release 1.1's routed block, with its own
-sign-off configuration (`signoff/dmap_eco.toml`): the same locked limits, `[frozen]` against
-release 1.1's final database (ports, pins, pin order, outline, placement and clock tree
-kept) and these goals. It has no signed-off run yet; the column gives what has been run
-(`runs/release_1_2.rst`).
+Release 1.2 has its own sign-off configuration (`signoff/dmap_eco.toml`): the same locked
+limits on the patched sources, with release 1.1's latency and throughput as goals. It has no
+signed-off run yet. The column gives what has been run (`runs/release_1_2.rst`). Closure run
+K ran commit 8bb5211 up to the detailed route and ea4acb4 from the routed ECO stage on; its
+sign-off run was not recorded.
 
-| ECO goal | bar | status |
+| release 1.2 item | bar | status |
 |---|---|---|
-| bench, coverage, mutants on the patched RTL | as the block's | passed: 16 of 16 bench items, lines 100%, branches 99.5%, mutants 30 of 30 and 19 of 20 (`signoff run signoff/dmap_eco.toml --only lock,design,bench,coverage,mutants`, and in CI) |
+| bench, coverage, mutants on the patched RTL | as the block's | passed: 16 of 16 bench items with `table_rate` and `reset_fabric_queue`, lines 100%, branches 99.5%, mutants 30 of 30 and 19 of 20 (`signoff run signoff/dmap_eco.toml --only lock,design,bench,coverage,mutants`, in CI at 39c7079) |
+| two table rows per symbol per macro at 34-cycle spacing | bench `table_rate` | passes; fails on the LLR_SIGN-only RTL (one row per symbol) |
+| no table write in a read cycle | own check | `make check-table-collision` passes, and fails on two planted faults |
+| `hresetn` reaches one flip-flop | own check | `make check-hresetn-fanout` finds 1 in the RTL and the netlist (54 before the mend), and fails on two planted faults |
 | LLR_SIGN taken at T_k exactly | own check | `make check-sign-capture` passes, and fails on four planted faults |
 | four-state reset simulation | no unknown control output | passed on the patched RTL (`make eco-check-reset-x`) |
-| cells added | at most 800 (twice the plan's 400) | 306 added and 7 removed by the splice (ECO run J, first to fourth attempts), before the repair round's hold buffers; not yet judged by sign-off |
-| start cells moved | 0 | 0 at the splice's legalisation; not yet judged by sign-off |
-| setup at SS | at least +12.9 ps | +19.8 ps on the routed splice's extracted wires (ECO run J, fourth attempt, the negation's flip nets partly unannotated); not yet signed off |
-| hold at SS, TT and FF, func and shift | at least +10 ps | routed splice +3.8, +12.3 and +3.1 ps (92 endpoints under 11 ps, fourth attempt); the repair round estimated +15.2, +24.2 and +13.1 ps and stopped twice in its route (DRT-1231); not yet met |
-| latency, throughput | 75 and 77 cycles, 3.7682 bins per cycle | 75 and 3.7682 in the patched bench (`signoff run --only bench`) |
-| scan | every chain shifts; clk chains within 2 | chains planned 519 to 521 and 395 in the splice; not yet shifted |
+| setup at SS | 0 ps | missed: -3.8 ps, 2 of 18,043 endpoints (`u_schedule/slot[1]` to `u_in_reorder/loading_u[10]`), closure run K's sign-off run |
+| hold at SS, TT and FF | 0 ps | met: +14.4, +18.7 and +12.2 ps in func and shift, run K |
+| slew, capacitance and fanout | Liberty limits | missed: 16 slew pins at SS (worst 417.6 ps against 320) and one capacitance (31.9 fF against 23.0) in the input reorder's loading selection and the bit-loading registers' scan enables, run K |
+| `clk` port registers from the mean at SS | 48.8 ps | missed: 93.0 ps on six bit-loading registers, after the routed ECO's clock-net cut, run K |
+| die area goal | at most 40,600 um2 | missed: 40,783 um2 (255.15 x 159.84 um), sized from 97,153 synthesised cells, run K |
+| other sign-off checks | | 24 passed in run K, among them `bench`, `gatesim`, `equiv`, `crossings`, `drc`, `lvs`, `ir`; own checks `eco-check-scan`, `-floorplan-final`, `-slvt`, `-withdrawn` passed |
+| latency, throughput | 75 and 77 cycles, 3.7682 bins per cycle | 75 and 3.7682 in the patched bench |
 
 ## Releases
 
@@ -73,7 +79,7 @@ kept) and these goals. It has no signed-off run yet; the column gives what has b
 |---|---|---|---|
 | 1.0 | 0f7a4d1 | `runs/closure.rst`, "Release run": SIGNOFF PASS under `--release` | first signed-off block (closure run F) |
 | 1.1 | cb03cd4 | `runs/release_1_1.rst`, "Release run: release 1.1": SIGNOFF PASS under `--release` | memory clock delay stage and a better routed ECO: 2,971 hold buffers against 5,355, setup +17.6 ps (closure run H) |
-| 1.2 | not yet | not yet run | CTRL.LLR_SIGN as a functional ECO on release 1.1's routed block (ECO run J) |
+| 1.2 | not yet | not yet run | CTRL.LLR_SIGN, table writes in both free cycles, `hresetn` through one register; the whole flow from the patched sources (closure run K, not signed off) |
 
 What each release changed and how its release run went is in `runs/history.rst`. A release
 is built again from its commit with `make setup && make release`.
@@ -92,41 +98,37 @@ Closed:
   database, netlist, DEF, SPEF per corner, GDS), and the hand-off views with their check.
 - Releases 1.0 and 1.1: SIGNOFF PASS under `--release` from one clean `make release` each,
   with the own checks 12 of 12.
-- The LLR_SIGN change as a functional ECO on release 1.1's routed block: the RTL and test
-  changes are patches in `eco/` applied to a copy, and `make` runs the ECO's stages on the
-  base's final database (`eco/cones.tcl`, `eco/splice.tcl`, `eco/repair.tcl`), then the base's
-  final stage, GDS and views in `build/eco`. The ECO has its own sign-off configuration
-  (`signoff/dmap_eco.toml`) with the same locked limits, `[frozen]` against release 1.1's
-  database and release 1.1's bars as goals. The patched bench runs every release 1.1 case
-  and test (the old cases' expected outputs written again from the patched model) and the
-  new `llr_sign` case and `reset_sign` test; `make check-sign-capture` places CTRL applies at
-  T_k-1, T_k and T_k+1 and fails on four planted faults.
+- Release 1.2's function: CTRL.LLR_SIGN, table writes in both free cycles of each table
+  macro (two rows per symbol at the full input rate), and `hresetn` into one `hclk` register
+  that every `hclk` consumer and the copy into `clk` take. The RTL and test changes are
+  patches in `eco/` applied to a copy; the patched bench runs every release 1.1 case and test
+  (the old cases' expected outputs written again from the patched model), the `llr_sign`
+  case and the `reset_sign`, `table_rate` and `reset_fabric_queue` tests. Own checks:
+  `check-sign-capture`, `check-table-collision` and `check-hresetn-fanout`, each with planted
+  faults that it fails.
+- Release 1.2's flow: `make eco-gds eco-views` takes the patched sources through every stage
+  in `build/eco`, and `make eco-signoff` runs its sign-off configuration and own checks.
 
 Open:
 
-- Release 1.2 is not built. ECO run J (`runs/release_1_2.rst`) took four attempts. The
-  incremental route of the changed nets never converged (149, then 147 violations left), so
-  the splice now routes the whole block again as the base flow does, and that route ends
-  clean (0 violations, fourth attempt). The fourth attempt's routed splice missed hold (+3.1
-  ps at FF, 92 endpoints under 11 ps), and its repair round stopped in its detailed route on
-  a pin without an access point (DRT-1231), and did so again with every placed cell locked;
-  the cause is not yet known. The negation's flip nets are renamed so that their extracted
-  wires are read (STA-1652); that change has not run through extraction. Still to do: the ECO
-  run through its views, `make eco-commit-views`, `signoff run signoff/dmap_eco.toml
-  --record`, the ECO's own checks and picture, and then one `make setup && make release`,
-  estimated at about seven hours (release 1.1's build took 3 h 45 min; the ECO's stages,
-  about 2 h with two routes of the block, and its sign-off follow), which is longer than a
-  working session allows; `scripts/release.sh` needs a shorter schedule first.
-- A start path under the setup bar cannot be repaired by the ECO's stages: the resizer only
-  sizes new cells, since its other moves stopped on held start cells (ODB-0370). The fourth
-  attempt's routed splice kept +19.8 ps; the third, whose new nets were unannotated, read
-  +8.2 ps on a start path.
-- `doc/integration.rst` and `views/README.rst` cannot yet give the ECO's timing models, since
-  none has been built. The register map (CTRL bit 1, ID revision 0x02) is in
-  `doc/interface.rst`.
+- Release 1.2 is not signed off. Closure run K (`runs/release_1_2.rst`) routed clean, and its
+  sign-off run passed 24 checks and failed setup (-3.8 ps at SS on the loading selection),
+  slew and capacitance (16 and 1 pins), `clk` port-register skew (93.0 ps on six bit-loading
+  registers) and the die-area goal (40,783 um2). Its placement spreads the control and input
+  reorder, with 46% more wire than release 1.1, for causes not yet found. Still to do: hold
+  the die at release 1.1's outline, keep the clock-net cut off port registers, find the
+  placement's spread, then a recorded run, `make eco-commit-views`, and one `make setup &&
+  make release` (about 5 h).
+- The gated clock trees of the bit-loading words reach registers across the block. In run K
+  four of their top nets, and `clk`'s port net, missed the slew limit on the routed wires.
+  The routed ECO stage now cuts such nets in two and buffers the clock port
+  (`flow/clock_slew.tcl`); the clock tree stage itself does not yet prevent them.
+- The first approach to release 1.2, a functional ECO on release 1.1's routed block (ECO run
+  J), did not finish: its repair round stopped twice in detailed routing (DRT-1231). Its
+  scripts stay in `eco/` outside the build and run at commit fbe0ab2.
 - Release 1.1 has 1,581 hold buffers after the tree against the aim of 1,500. Closure run I,
   with the scan leaves in clock-tree order (`SCAN_LEAF_ORDER=tree`), signed off with 1,117
-  but is not released; it is a flow change, not part of the ECO. The ports' 676 remain.
+  but is not released. The ports' 676 remain. Release 1.2's run K put 1,870 after the tree.
 - Hold at FF is +10.3 ps in release 1.1, 0.3 ps over the +10 ps bar.
 - Area: 96,406 synthesised cells against the first estimate of about 50,000; three exact
   shared-term forms of the distances synthesised larger (`runs/synth_candidates.rst`).
@@ -134,6 +136,11 @@ Open:
 - The leaf step still buffers four clock gates.
 - The FEC decoder's owner must say which LLR sign convention the decoder takes; the block
   serves either from release 1.2 (`doc/integration.rst`, "FEC decoder").
+- `hresetn`'s single register gives an asynchronous assertion one `hclk` cycle, less the
+  logic behind it, to settle; no MTBF figure is computed (EP-7). The response flip-flops
+  take a transfer at every edge of the reset, so masters must drive IDLE while `hresetn` is
+  low, as AHB-Lite asks. A write in its last data-phase cycle at the assertion is either lost
+  or applied whole, which zero-delay simulation cannot show.
 - One mutant of the patched RTL survives (`sign_taken`'s load condition inverted): legal
   traffic cannot show it, because `group_sign` holds one value from T_k+1 until the next start
   at least 34 cycles later. The control draw passes with 19 of 20.
@@ -153,10 +160,10 @@ Open:
 | `constraints/` | SDC for modes `func` and `shift`, by clock and interface |
 | `flow/` | synthesis settings and the Tcl stages from floorplan to the final database and views |
 | `scripts/` | kit set-up script, own checks, stage restarts, layout picture |
-| `signoff/` | sign-off configurations of the block and of its ECO, locked limits |
-| `eco/` | the LLR_SIGN ECO: RTL and test patches, its design description and stage scripts |
+| `signoff/` | sign-off configurations of release 1.1's block and of release 1.2, locked limits |
+| `eco/` | release 1.2's RTL and test patches and design description; the scripts of ECO run J (not built, commit fbe0ab2) |
 | `runs/` | run table, run records, release history, sign-off figures and layout pictures |
-| `views/` | committed abstract, timing models and pin order of release 1.1, and of the ECO in `views/eco` |
+| `views/` | committed abstract, timing models and pin order of release 1.1; release 1.2's go to `views/eco` |
 
 ## Tools
 
@@ -177,17 +184,17 @@ make gds            # final database, netlist, DEF, SPEF per corner, GDS
 make views pins     # abstract, Liberty, SPEF, netlists, SDC and the pin order in build/views
 make hold-census    # hold buffers of the final database by the class of pin they serve
 make signoff        # everything from a clean checkout, the views, the sign-off run and the own checks
-make release        # the base and the ECO with the release bars, side by side (scripts/release.sh)
+make release        # release 1.2 from the patched sources with the release bars (scripts/release.sh)
 make memory-hold    # each memory's input hold slack at FF, SS and TT on the final database
 make check-memory-delay-bad   # the memory clock delay stage must fail on a late memory clock
 make distance-forms # the shared-term distance forms against release 1.0's, and their synthesis
 make lane-regions-trial       # lane placement regions on the scan-flop database (not in the flow)
-make eco-src        # the ECO's patched copy of the sources and its cases in build/eco/src
-make eco-repair     # the ECO's synthesis, cones, splice and repair on the base's final database
-make eco-gds eco-views        # the ECO's final database, GDS and views in build/eco
-make eco-signoff    # the ECO's sign-off run (signoff/dmap_eco.toml) and its own checks
-make eco-commit-views         # copy the ECO's abstract, models and pin order to views/eco
-make eco-picture    # runs/run_j.png, the ECO's layout with its cells marked
+make eco-src        # release 1.2's patched copy of the sources and its cases in build/eco/src
+make eco-gds eco-views        # release 1.2 through the whole flow, its GDS and views in build/eco
+make eco-signoff    # release 1.2's sign-off run (signoff/dmap_eco.toml) and its own checks
+make eco-commit-views         # copy release 1.2's abstract, models and pin order to views/eco
+make eco-picture    # runs/release_1_2.png, release 1.2's routed layout
+make check-table-collision check-hresetn-fanout   # release 1.2's own checks (and -bad)
 bash .ci/run        # what CI runs on every landing
 ```
 
@@ -196,12 +203,12 @@ nothing that is already built. `make signoff SIGNOFF_ARGS=--record` also writes 
 figures to `runs/signoff.csv`.
 
 The test command is `bash .ci/run`. It runs the kit set-up, the model's self-check,
-`signoff run signoff/dmap.toml --only lock,design,bench,mutants,coverage`, the ECO's patched
-sources and cases (`make eco-src`) with `signoff run signoff/dmap_eco.toml --only
-lock,design,bench,mutants,coverage` and the capture check with its planted faults, the
-four-state reset simulation, the flow through global placement with its checks, `signoff run
---early` on the placed database, the floorplan, SLVT and withdrawn-shape checks with their bad
-inputs, and ends with a line `N passed, N failed`. From a clean clone of 8715aa2 with an empty
-HOME it passed all 18 steps (2,012 s of step time) on 8 threads, beside the ECO run; the later
-commits hold documents and the ECO's stage scripts (splice, repair), which CI does not run. Earlier, clean
-clones of af49bc9, 33ce338 and 97a2f39 passed all 14 steps of the time.
+`signoff run signoff/dmap.toml --only lock,design,bench,mutants,coverage`, release 1.2's
+patched sources and cases (`make eco-src`) with `signoff run signoff/dmap_eco.toml --only
+lock,design,bench,mutants,coverage`, the capture, table-collision and `hresetn` fan-out checks
+with their planted faults, the four-state reset simulation, the flow through global
+placement with its checks, `signoff run --early` on the placed database, the floorplan, SLVT
+and withdrawn-shape checks with their bad inputs, and ends with a line `N passed, N failed`.
+From a clean clone of 39c7079 with an empty HOME it passed all 22 steps (3,243 s of step
+time) on 8 threads at low priority beside closure run K; the later commits hold records, the
+README and the Makefile's comments.

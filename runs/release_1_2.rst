@@ -187,7 +187,11 @@ Three of the four misses have one cause, and the fourth is the floorplan:
 - The placement of run K spreads the control and the input reorder over the west half
   (``runs/release_1_2.png``), where release 1.1's placement kept most of the control
   together in the north-west (``run_h.png``). Wire is 46% longer. We did not find why the
-  global placement differs this much for a change of about 750 cells. The loading selection's setup and slew misses, and the
+  global placement differs this much. The patched synthesis differs from release 1.1's in
+  modules that the patches do not touch: synthesis of the base at the head gave 96,430
+  cells by Yosys's count, as release 1.1 did, and the patched copy 97,177, with each lane's
+  distance units 56 cells smaller, its kernel sums 14 to 45 larger and lane 0's LLR unit
+  347 larger. So the netlist that run K placed is not release 1.1's plus the change. The loading selection's setup and slew misses, and the
   long gated clock nets of the bit-loading words, follow from that spread.
 - The clock-net cut of the routed ECO stage delays the cut trees' registers. Six
   bit-loading registers are port registers, which the port clock stage had put within

@@ -59,7 +59,7 @@ sign-off run was not recorded.
 
 | release 1.2 item | bar | status |
 |---|---|---|
-| bench, coverage, mutants on the patched RTL | as the block's | passed: 16 of 16 bench items with `table_rate` and `reset_fabric_queue`, lines 100%, branches 99.5%, mutants 30 of 30 and 19 of 20 (`signoff run signoff/dmap_eco.toml --only lock,design,bench,coverage,mutants`, in CI at 39c7079) |
+| bench, coverage, mutants on the patched RTL | as the block's | passed: 16 of 16 bench items with `table_rate` and `reset_fabric_queue`, lines 100%, branches 99.5%, mutants 30 of 30 and 19 of 20 (`signoff run signoff/dmap_eco.toml --only lock,design,bench,coverage,mutants`, in CI at edf6282) |
 | two table rows per symbol per macro at 34-cycle spacing | bench `table_rate` | passes; fails on the LLR_SIGN-only RTL (one row per symbol) |
 | no table write in a read cycle | own check | `make check-table-collision` passes, and fails on two planted faults |
 | `hresetn` reaches one flip-flop | own check | `make check-hresetn-fanout` finds 1 in the RTL and the netlist (54 before the mend), and fails on two planted faults |
@@ -209,6 +209,6 @@ lock,design,bench,mutants,coverage`, the capture, table-collision and `hresetn` 
 with their planted faults, the four-state reset simulation, the flow through global
 placement with its checks, `signoff run --early` on the placed database, the floorplan, SLVT
 and withdrawn-shape checks with their bad inputs, and ends with a line `N passed, N failed`.
-From a clean clone of 39c7079 with an empty HOME it passed all 22 steps (3,243 s of step
-time) on 8 threads at low priority beside closure run K; the later commits hold records, the
-README and the Makefile's comments.
+From a clean clone of edf6282 with an empty HOME it passed all 22 steps (3,443 s of step
+time) on 8 threads; the later commits hold records and the README. A clean clone of 39c7079
+had passed the same 22 steps beside closure run K.

@@ -1,9 +1,12 @@
 # SLOW CLOCK NETS
 # A clock net whose buffer loads miss the slew limit on the routed wires is cut in two along
-# the longer side of its loads, each half driven by a new copy of the net's driver at the
-# centre of its pins. The gated trees of the bit-loading words reach registers across the
-# whole block, and their top nets are the ones that need it. The added stage delays only
-# those registers' clocks, which the hold and setup repair that follows takes in.
+# the longer side of its loads. Its driver keeps the half whose centre is nearer to it, and a
+# clone of the driver on the same input nets, placed beside it, drives the other half. The cut
+# adds no stage. (In closure run K the cut put a new stage after the driver instead, and six
+# bit-loading registers on port paths came out 93 ps after the mean, against the clocks
+# check's 48.8 ps. Tried on run K's routed database with placement estimates, a clone beside
+# the driver moved the 24 clock pins below one such net by -20 to +18 ps; a clone at the
+# centre of its half, by +5 to +55 ps, from its long input wire.)
 proc slow_clock_nets {report} {
     global block
     report_check_types -max_slew -violators > $report
@@ -57,28 +60,46 @@ proc split_clock_net {net} {
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
     set ordered [lsort -integer -index $axis $sinks]
     set half [expr {[llength $ordered] / 2}]
+    set groups [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]]
+    set centres [lmap group $groups {group_centre $group}]
 
-    set master [[$driver getInst] getMaster]
-    set added {}
-    foreach group [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] {
-        set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group]))}]
-        set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
-        set name [[$driver getInst] getName]_slew[incr ::clock_slew_splits]
-        set copy [odb::dbInst_create $block $master $name]
-        set copy_net [odb::dbNet_create $block ${name}_net]
-        $copy_net setSigType CLOCK
-        [$copy findITerm A] connect $net
-        [$copy findITerm Y] connect $copy_net
-        foreach sink $group {
-            set iterm [lindex $sink 2]
-            $iterm disconnect
-            $iterm connect $copy_net
+    # The driver keeps the half whose centre is nearer to it.
+    set driver_inst [$driver getInst]
+    lassign [$driver_inst getLocation] dx dy
+    set distances [lmap centre $centres {
+        expr {abs([lindex $centre 0] - $dx) + abs([lindex $centre 1] - $dy)}
+    }]
+    set moved [expr {[lindex $distances 0] <= [lindex $distances 1] ? 1 : 0}]
+
+    # The clone takes every input net of the driver (a clock gate's enable and test enable too).
+    set name [$driver_inst getName]_clone[incr ::clock_slew_splits]
+    set clone [odb::dbInst_create $block [$driver_inst getMaster] $name]
+    foreach iterm [$driver_inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
         }
-        $copy setLocation $x $y
-        $copy setPlacementStatus PLACED
-        lappend added $copy
     }
-    return $added
+    set clone_net [odb::dbNet_create $block ${name}_net]
+    $clone_net setSigType CLOCK
+    [$clone findITerm [[$driver getMTerm] getName]] connect $clone_net
+    foreach sink [lindex $groups $moved] {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $clone_net
+    }
+    # The old wire still reaches the pins that moved, so it goes; the net is routed again.
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    $clone setLocation $dx $dy
+    $clone setPlacementStatus PLACED
+    return [list $clone]
+}
+
+proc group_centre {group} {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    return [list $x $y]
 }
 
 # A clock port's net is driven by the constraints' weak driving cell, so it gets one root

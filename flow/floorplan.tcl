@@ -50,6 +50,17 @@ set row_height 0.27
 set site_width 0.054
 set core_height [expr {ceil(($high - 2 * $core_margin) / (2 * $row_height)) * 2 * $row_height}]
 set core_width [expr {ceil(($aspect_ratio * $high - 2 * $core_margin) / $site_width) * $site_width}]
+
+# AREA CAP
+# A die over die_area_max is sized from die_area_max instead: its height from that area at the
+# set ratio, snapped as above, and its width the widest that then fits.
+if {($core_width + 2 * $core_margin) * ($core_height + 2 * $core_margin) > $die_area_max} {
+    set high [expr {max(sqrt($die_area_max / $aspect_ratio), $lowest)}]
+    set core_height [expr {ceil(($high - 2 * $core_margin) / (2 * $row_height)) * 2 * $row_height}]
+    set die_height [expr {$core_height + 2 * $core_margin}]
+    set core_width [expr {floor(($die_area_max / $die_height - 2 * $core_margin) / $site_width) * $site_width}]
+    puts [format "floorplan: die capped at %.1f um2" $die_area_max]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan \

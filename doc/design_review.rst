@@ -98,6 +98,10 @@ First review
        block with the final extraction. The stage keeps a 20 ps allowance for routing. In
        run H every macro keeps at least 41.8 ps at FF on the routed block
        (``runs/release_1_1.rst``); run G, without the allowance, left one at 25.7 ps.
+       From closure run L on, an input under the target of a macro without delay buffers
+       gets up to four buffers in series beside its pin (run L: 208 on 134 inputs, the
+       worst from 27.8 to 50.2 ps); the bad copy still fails, since its clock is later
+       than four buffers mend.
    * - DR-10
      - With every AHB input registered first, a byte write gets OKAY before it is decoded.
      - minor

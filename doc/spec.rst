@@ -616,6 +616,10 @@ take 11,984 um2 and the 24 macros 6,596 um2, together 18,580 um2. At 52% of the 
 the keep-out, and with the keep-out a tenth of the die, the core is about 251.6 x 156.6 um
 in a die of 253.7 x 158.8 um (1.6:1).
 
+The die never exceeds 40,577 um2, release 1.1's outline (254.718 x 159.300 um), under the
+40,600 um2 limit: a synthesis that asks for more keeps that outline and runs at a higher
+utilization. Release 1.2's patched synthesis (12,051 um2 of cells) takes it at 52.1%.
+
 - The keep-out is the north-east 80.2 x 50.1 um. It has a hard placement blockage,
   routing blockages on M1 to M7 and no rows, so only the M8 and M9 mesh crosses it.
 - West strip: ``bin_*`` pins, the four input buffer macros in a column and the read

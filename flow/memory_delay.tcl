@@ -153,6 +153,85 @@ for {set round 1} {$round <= $memory_delay_rounds} {incr round} {
     detailed_placement
     estimate_parasitics -placement
 }
+# INPUT PADS
+# A memory whose clock has no delay buffer left to take away can still have an input under
+# the target, where one register launches it late and through little logic (closure run L:
+# lane 3's llr_step[3] into an output buffer's waddr_in[0], 27.8 ps at FF, behind a memory
+# clock that led its registers' mean by 46 ps). Such a pin gets buffers in series beside it,
+# one for each step short, as far as its setup at SS keeps memory_pad_setup_keep, and at most
+# memory_pad_max, which is the room beside a memory's pins. A memory clock that is later than
+# that mends is left to fail the stage.
+set memory_pad_setup_keep 100
+set memory_pad_max 4
+proc input_pins {cell} {
+    set pins {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {![regexp {clk$} [get_full_name $pin]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+proc pin_slack {pin side scene} {
+    set paths [find_timing_paths -to $pin -path_delay $side -scenes $scene]
+    if {[llength $paths] == 0} {
+        return ""
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+set pads {}
+dict for {name memory} $memories {
+    if {[llength [dict get $memory chain]] > 0} {
+        continue
+    }
+    set cell [dict get $memory cell]
+    foreach pin [input_pins $cell] {
+        set hold [pin_slack $pin min ff]
+        if {$hold eq "" || $hold >= $memory_input_target} {
+            continue
+        }
+        set setup [pin_slack $pin max ss]
+        set count [expr {int(ceil(($memory_input_target - $hold) / $memory_delay_step))}]
+        set count [expr {min($count, $memory_pad_max)}]
+        if {$setup ne ""} {
+            set count [expr {min($count, int(($setup - $memory_pad_setup_keep) / (1.6 * $memory_delay_step)))}]
+        }
+        if {$count > 0} {
+            lappend pads [list [sta::sta_to_db_inst $cell] [get_property $pin lib_pin_name] $count $hold]
+        }
+    }
+}
+set pad_cells 0
+foreach pad $pads {
+    lassign $pad inst pin_name count hold
+    set iterm [$inst findITerm $pin_name]
+    set box [$iterm getBBox]
+    for {set index 0} {$index < $count} {incr index} {
+        set upstream [$iterm getNet]
+        incr serial
+        set cell_name "memory_pad_$serial"
+        set pad_inst [odb::dbInst_create $block $delay_master $cell_name]
+        set net [odb::dbNet_create $block ${cell_name}_net]
+        $iterm disconnect
+        [$pad_inst findITerm A] connect $upstream
+        [$pad_inst findITerm Y] connect $net
+        $iterm connect $net
+        $pad_inst setLocation [expr {[$box xMin] - ($index + 1) * [$delay_master getWidth]}] [$box yMin]
+        $pad_inst setPlacementStatus PLACED
+        incr pad_cells
+    }
+    puts [format "memory_delay: %s/%s padded with %d buffers from %.1f ps at FF" [$inst getName] $pin_name $count $hold]
+}
+if {$pad_cells > 0} {
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    dict for {name memory} $memories {
+        dict set measured $name [measure [dict get $memory cell]]
+    }
+}
+puts "memory_delay: $pad_cells pad buffers on [llength $pads] memory inputs"
+
 check_placement -verbose
 
 # REPORT

@@ -13,11 +13,186 @@ Release 1.2 is release 1.1's RTL with three changes, kept as patches in ``eco/``
 
 The first two readings of the plan are the ER and EP rows of ``doc/design_review.rst``, and
 the two RTL faults that the last two changes mend are EP-6 and EP-7. Release 1.2's layout is
-built by the whole flow from the patched sources (closure run K). The first approach, a
+built by the whole flow from the patched sources (closure runs K and L). The first approach, a
 functional ECO on release 1.1's routed block (ECO run J below), did not finish. Its stage
 scripts stay in ``eco/`` (``cones.tcl``, ``splice.tcl``, ``repair.tcl``, ``procs.tcl``) and are
 not part of the build; they run at commit fbe0ab2, with that commit's Makefile and the
 LLR_SIGN patch alone.
+
+Closure run L: release 1.2 with the die capped and the placement's trial repairs thrown away
+--------------------------------------------------------------------------------------------
+
+``make eco-gds`` at eight threads from the patched synthesis of run K (97,153 cells, which
+did not change), with commit be30a81's floorplan, placement and clock-net cut, from 19:44.
+The memory clock delay stage failed at first (below) and ran again as committed at 65e268f,
+and every later stage ran as committed there.
+
+What changed against run K, each for a cause that run K showed:
+
+- **Die.** ``flow/floorplan.tcl`` caps the die at ``die_area_max``, 40,577 um2, release
+  1.1's outline. A synthesis that asks for more keeps that outline: run L's is 254.718 x
+  159.300 um, 1.599:1, at 52.1% of the core less the keep-out (run K: 255.15 x 159.84 um,
+  40,783 um2, over the goal of 40,600).
+- **Global placement.** Run K's placement log shows the cause of its spread. Its
+  routability loop ran 15 rounds (release 1.1's base at the head: 5) and reverted to its
+  best; the second timing-driven pass then came at an overflow of 0.19 and kept its repair
+  (4,058 buffers in, 6,981 out, 4,072 new placement cells under a density penalty about a
+  hundred times the first pass's). In the sixty iterations after it, wire length rose from
+  3.9e5 to 5.7e5 um (+46%), and the worst path after placement was -583 ps. The base at the
+  head, placed the same way that evening, kept 3.92e5 um. The placer now throws away the
+  trial repairs (``-keep_resize_below_overflow 0``); they still weight the nets, and the
+  detailed placement stage's ``repair_design`` makes the real buffers. Run K's own
+  floorplan placed again this way ended at 3.52e5 um, with routability congestion 1.0061
+  against 1.0744; run L at 3.53e5 um and 1.0086.
+- **Clock-net cut.** The routed ECO stage's cut of a slow clock net now clones the driver
+  beside it instead of adding a stage below it (``flow/clock_slew.tcl``). Run L's routed
+  wires had no clock net over the limit, so the cut did not act.
+- **Memory input pads.** The memory clock delay stage failed on run L's first try: every
+  memory led its registers by 42 to 70 ps, yet one output buffer's ``waddr_in[0]``, launched
+  by lane 3's ``llr_step[3]`` through one inverter, had 27.8 ps at FF, and one input
+  buffer's ``wdata_in[22]`` 38.9 ps, against the 40 ps rule (DR-9). Neither memory had a
+  delay buffer to take away. The stage now puts up to four buffers beside such a pin (setup
+  at SS kept over 100 ps): 208 buffers on 134 inputs, and every memory at 50.2 ps or more
+  at FF. ``check-memory-delay-bad``'s late clock still fails the stage (tried on run L's
+  database: 496 pads, the damaged memory still under 40 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result (flow's own figures)
+   * - floorplan to detailed placement
+     - 1,414 s (global placement 768 s)
+     - 94,291 cells, 12,752.3 um2; setup -1.0 ps at SS (estimated); wire length after
+       global placement 3.53e5 um (run K: 5.70e5)
+   * - clock tree, memory and port clocks
+     - 77 s, 1,411 s
+     - 1,808 tree cells; every memory leads its registers by 40 ps or more at FF
+   * - memory clock delay, repair after the tree, shift hold
+     - 118 s, 363 s, 56 s
+     - 13 delay buffers ahead of memories and 208 input pads, every memory input at 50.2 ps
+       or more at FF; 1,273 hold buffers after the tree (release 1.1: 1,581; run K:
+       1,870); setup +10.1 ps at SS, hold +5.0 ps at FF; 9 shift hold buffers
+   * - global route, fill
+     - 1,868 s, 34 s
+     - 659,796 um of global routes (run K: 917,531); setup +0.4 ps at SS and hold +13.9 ps
+       at FF after repair; no slew, capacitance or fanout violation
+   * - detailed route
+     - 1,720 s
+     - 0 violations after 7 iterations
+   * - routed ECO
+     - 2,869 s, one round
+     - extracted before repair: setup +4.4 ps at SS, hold +1.3 / +6.6 / +0.2 ps at SS / TT
+       / FF, no slew, capacitance or fanout violation, no clock net cut. One round changed
+       28 cells (22 hold buffers, 6 slew buffers on 3 nets, pin swaps). Its incremental route
+       stopped on DRT-1231 at ``gen_lane[0].u_lane/u_estimator/centroids[148]``'s SI pin, so
+       every signal net was routed again (0 violations). Routed and extracted: setup +15.7
+       ps at SS, hold +14.9 / +18.1 / +8.8 ps, no electrical violation
+   * - final, GDS, views
+     - 240 s; views about 8 min
+     - setup +15.7 ps at SS, hold +8.8 ps at FF on the final extraction
+
+After the GDS, ``make eco-commit-views`` was started at the same time as ``make
+eco-picture``. Both makes dated the stages' outputs again from their content records at
+once, which left the global route's database older than its input, and the views make
+started the flow again from the global route. It was stopped during the detailed route,
+which deleted that half-written database; the final database, its extraction, netlist and
+GDS of run L were not touched. The views were then built from them with the same recipes
+(``make views pins`` with release 1.2's variables and ``-o build/eco/flow/6_final.odb``), and
+copied to ``views/eco`` as ``make eco-commit-views`` copies them. Two makes must not run on
+one build folder at a time.
+
+Sign-off run (recorded with ``--record`` into a scratch copy of ``runs/signoff.csv``, which was
+not committed since the run failed), ``signoff run signoff/dmap_eco.toml -j 7 --record``, with
+run L's views copied to ``views/eco`` for the ``rebuilt`` check and taken out again after it:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 982 s
+           fail port_skew/func/SS/clk: 0.071458 ns (at most 0.048828), u_schedule/beat_page$_DFF_P_/CLK
+           at 0.5232, mean 0.4517; 11 of 229 port registers over
+           fail port_skew/func/TT/clk: 0.053369 ns (at most 0.048828), u_schedule/beat_page$_DFF_P_/CLK
+           at 0.3844, mean 0.3311; 11 of 229 port registers over
+   figures: bench_latency_cycles=75 bench_bins_per_cycle=3.7682 synth_cells=97153 die_area_um2=40577
+   core_area_um2=39687 cell_area_um2=13410 wire_length_um=5.0585e+05 power_mw=168.42 period_ns=0.97656
+   setup_slack_ns=0.015669 hold_slack_ns=0.008827 ...
+   SIGNOFF FAIL dmap-eco (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna,
+   levels, faults, record
+
+Every other check passed, among them ``slack`` (setup +15.7 ps at SS; hold +14.9, +18.1 and
++8.8 ps at SS, TT and FF in both modes), ``electrical`` (no slew, capacitance or fanout
+miss), ``goals`` (die 40,577 um2), ``rebuilt`` (5 of 5), ``bench``, ``gatesim``, ``equiv``,
+``rtl``, ``crossings``, ``drc``, ``lvs``, ``ir``, ``power``, ``coverage`` and ``mutants``.
+The own checks ran beside it (``make eco-own-checks VIEW_THREADS=4``): floorplan, scan shift
+and its bad copy, four-state reset, SLVT, withdrawn shape, views and their bad copy, and
+the sign-capture check and its faults passed; the table-collision and ``hresetn`` fan-out
+checks are RTL checks that CI runs on every landing.
+
+The one miss: the eleven ``clk`` port registers over the bound are the schedule's
+registers that take ``bin_sos`` and ``bin_valid`` (``beat_page``, ``beat_count[4]``,
+``symbol_open``, ``page_held``, the stream-fault flags) and the core reset synchroniser's
+first stage, 66.5 to 71.5 ps after the mean at SS. They hang on the free-running register
+tree's leaf ``clkbuf_leaf_3_clk_regs``, whose own stage takes 61.3 ps at SS on the final
+extraction (read with ``report_checks`` on ``6_final.odb`` and ``6_final_ss.spef``), against
+about 20 ps for the other stages of that tree. The port clock stage, which moves a group of
+free-running port registers only when it lies outside 15 ps of the mean on placement
+estimates, did not move this leaf, and reported every port register within 47.7 ps of the
+mean (the gated ones included), 1.1 ps inside the bound. Routing made the leaf slower. The
+stage needs an allowance for routing, as the memory clock stage has, or the routed ECO a
+check of port registers' clock arrival with a mend on the routed wires.
+
+.. list-table:: Run L against run K and release 1.1 (sign-off figures)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (run H)
+     - run K
+     - run L
+   * - setup at SS
+     - +17.6 ps
+     - -3.8 ps
+     - +15.7 ps
+   * - hold at SS, TT, FF
+     - +12.8, +16.9, +10.3 ps
+     - +14.4, +18.7, +12.2 ps
+     - +14.9, +18.1, +8.8 ps
+   * - slew and capacitance misses
+     - 0
+     - 16 and 1
+     - 0
+   * - ``clk`` port registers from the mean, SS
+     - 20.0 ps
+     - 93.0 ps
+     - 71.5 ps
+   * - die
+     - 40,577 um2
+     - 40,783 um2
+     - 40,577 um2 (254.718 x 159.300 um)
+   * - synthesised, placed cells
+     - 96,406, 100,789
+     - 97,153, 106,547
+     - 97,153, 99,743
+   * - cell area
+     - 13,226 um2
+     - 13,853 um2
+     - 13,410 um2
+   * - wire
+     - 514,826 um
+     - 751,803 um
+     - 505,855 um
+   * - power at TT
+     - 168.0 mW
+     - 169.7 mW
+     - 168.4 mW
+   * - IR drop
+     - 1.36%
+     - 1.30%
+     - 1.36%
+
+Run L's layout picture is ``runs/release_1_2.png``; run K's is ``runs/run_k.png``. Not done
+on run L: ``make memory-hold`` and ``make hold-census`` on the final database.
+
 
 Closure run K: the whole flow from the patched sources
 ------------------------------------------------------
@@ -185,9 +360,10 @@ the view check was not run.
 Three of the four misses have one cause, and the fourth is the floorplan:
 
 - The placement of run K spreads the control and the input reorder over the west half
-  (``runs/release_1_2.png``), where release 1.1's placement kept most of the control
+  (``runs/run_k.png``), where release 1.1's placement kept most of the control
   together in the north-west (``run_h.png``). Wire is 46% longer. We did not find why the
-  global placement differs this much. The patched synthesis differs from release 1.1's in
+  global placement differs this much (run L, above, found it in the placer's second
+  timing-driven pass). The patched synthesis differs from release 1.1's in
   modules that the patches do not touch: synthesis of the base at the head gave 96,430
   cells by Yosys's count, as release 1.1 did, and the patched copy 97,177, with each lane's
   distance units 56 cells smaller, its kernel sums 14 to 45 larger and lane 0's LLR unit

@@ -348,3 +348,15 @@ router's checker after detailed routing.
      - 0 (router)
      - 13,853
      - ``release_1_2.rst``
+   * - closure run L (release 1.2: die capped, placement's trial repairs thrown away, memory
+       input pads)
+     - be30a81 to the memory clock stage; 65e268f from there (``make eco-gds``)
+     - everything; routed ECO met its targets in one round; views built; sign-off failed
+       only ``clocks`` (``clk`` port registers 71.5 ps from the mean at SS, 48.8 allowed)
+     - +15.7 (func SS, sign-off)
+     - 0.0
+     - +14.9 (SS), +8.8 (FF)
+     - 0 (global route)
+     - 0 (router)
+     - 13,410
+     - ``release_1_2.rst``

@@ -10,9 +10,10 @@ the reorder buffers on eight fakeregfile_32x46, in ASAP7.
 Release 1.1 is the signed-off block. The head holds release 1.2 in work: release 1.1's RTL
 with a selectable LLR sign (CTRL.LLR_SIGN), table writes in both free cycles of each table
 macro per symbol, and `hresetn` into a single `hclk` register, kept as patches in `eco/` and
-taken through the whole flow. Its function checks pass. Its first layout run (closure run K)
-routed the block but its sign-off run fails on setup (-3.8 ps at SS), slew and capacitance,
-port-register skew and the die-area goal, so release 1.2 is not signed off.
+taken through the whole flow. Its function checks pass. Its second layout run (closure run
+L, commits be30a81 and 65e268f) passes 28 sign-off checks, timing, electrical and the
+die-area goal among them, and fails one: eleven `clk` port registers arrive 71.5 ps after
+the mean clock at SS, against 48.8 ps. So release 1.2 is not signed off.
 
 ![routed layout of release 1.1 (closure run H)](runs/run_h.png)
 
@@ -54,8 +55,9 @@ timing rests on the macros' typical views only and is an estimate.
 Release 1.2 has its own sign-off configuration (`signoff/dmap_eco.toml`): the same locked
 limits on the patched sources, with release 1.1's latency and throughput as goals. It has no
 signed-off run yet. The column gives what has been run (`runs/release_1_2.rst`). Closure run
-K ran commit 8bb5211 up to the detailed route and ea4acb4 from the routed ECO stage on; its
-sign-off run was not recorded.
+L ran commit be30a81 up to the memory clock stage and 65e268f from there on, from the same
+patched synthesis as run K; its sign-off run failed one check, so its figures and views
+were not recorded or committed.
 
 | release 1.2 item | bar | status |
 |---|---|---|
@@ -65,13 +67,14 @@ sign-off run was not recorded.
 | `hresetn` reaches one flip-flop | own check | `make check-hresetn-fanout` finds 1 in the RTL and the netlist (54 before the mend), and fails on two planted faults |
 | LLR_SIGN taken at T_k exactly | own check | `make check-sign-capture` passes, and fails on four planted faults |
 | four-state reset simulation | no unknown control output | passed on the patched RTL (`make eco-check-reset-x`) |
-| setup at SS | 0 ps | missed: -3.8 ps, 2 of 18,043 endpoints (`u_schedule/slot[1]` to `u_in_reorder/loading_u[10]`), closure run K's sign-off run |
-| hold at SS, TT and FF | 0 ps | met: +14.4, +18.7 and +12.2 ps in func and shift, run K |
-| slew, capacitance and fanout | Liberty limits | missed: 16 slew pins at SS (worst 417.6 ps against 320) and one capacitance (31.9 fF against 23.0) in the input reorder's loading selection and the bit-loading registers' scan enables, run K |
-| `clk` port registers from the mean at SS | 48.8 ps | missed: 93.0 ps on six bit-loading registers, after the routed ECO's clock-net cut, run K |
-| die area goal | at most 40,600 um2 | missed: 40,783 um2 (255.15 x 159.84 um), sized from 97,153 synthesised cells, run K |
-| other sign-off checks | | 24 passed in run K, among them `bench`, `gatesim`, `equiv`, `crossings`, `drc`, `lvs`, `ir`; own checks `eco-check-scan`, `-floorplan-final`, `-slvt`, `-withdrawn` passed |
-| latency, throughput | 75 and 77 cycles, 3.7682 bins per cycle | 75 and 3.7682 in the patched bench |
+| setup at SS | 0 ps | met: +15.7 ps in func, +357.2 ps in shift, closure run L's sign-off run (run K: -3.8 ps) |
+| hold at SS, TT and FF | 0 ps | met: +14.9, +18.1 and +8.8 ps in func and shift, run L |
+| slew, capacitance and fanout | Liberty limits | met: no miss, run L (run K: 16 slew and 1 capacitance) |
+| `clk` port registers from the mean at SS | 48.8 ps | missed: 71.5 ps at SS and 53.4 ps at TT on eleven schedule and reset-synchroniser registers of one slow leaf, run L (run K: 93.0 ps) |
+| die area goal | at most 40,600 um2 | met: 40,577 um2 (254.718 x 159.300 um, release 1.1's outline), run L |
+| other sign-off checks | | 28 passed in run L, among them `bench`, `gatesim`, `equiv`, `rtl`, `crossings`, `drc`, `lvs`, `ir`, `power`, `rebuilt`; own checks floorplan, scan shift, four-state reset, SLVT, withdrawn, views and sign capture passed on run L's build |
+| cells, wire, power | | 97,153 synthesised, 99,743 placed, cell area 13,410 um2, 505,855 um of wire, 168.4 mW at TT, IR drop 1.36%, 1,273 hold buffers after the tree; run L |
+| latency, throughput | 75 and 77 cycles, 3.7682 bins per cycle | 75 and 3.7682, run L's sign-off `bench` |
 
 ## Releases
 
@@ -79,7 +82,7 @@ sign-off run was not recorded.
 |---|---|---|---|
 | 1.0 | 0f7a4d1 | `runs/closure.rst`, "Release run": SIGNOFF PASS under `--release` | first signed-off block (closure run F) |
 | 1.1 | cb03cd4 | `runs/release_1_1.rst`, "Release run: release 1.1": SIGNOFF PASS under `--release` | memory clock delay stage and a better routed ECO: 2,971 hold buffers against 5,355, setup +17.6 ps (closure run H) |
-| 1.2 | not yet | not yet run | CTRL.LLR_SIGN, table writes in both free cycles, `hresetn` through one register; the whole flow from the patched sources (closure run K, not signed off) |
+| 1.2 | not yet | not yet run | CTRL.LLR_SIGN, table writes in both free cycles, `hresetn` through one register; the whole flow from the patched sources (closure runs K and L, not signed off) |
 
 What each release changed and how its release run went is in `runs/history.rst`. A release
 is built again from its commit with `make setup && make release`.
@@ -111,25 +114,32 @@ Closed:
 
 Open:
 
-- Release 1.2 is not signed off. Closure run K (`runs/release_1_2.rst`) routed clean, and its
-  sign-off run passed 24 checks and failed setup (-3.8 ps at SS on the loading selection),
-  slew and capacitance (16 and 1 pins), `clk` port-register skew (93.0 ps on six bit-loading
-  registers) and the die-area goal (40,783 um2). Its placement spreads the control and input
-  reorder, with 46% more wire than release 1.1, for causes not yet found. Still to do: hold
-  the die at release 1.1's outline, keep the clock-net cut off port registers, find the
-  placement's spread, then a recorded run, `make eco-commit-views`, and one `make setup &&
-  make release` (about 5 h).
-- The gated clock trees of the bit-loading words reach registers across the block. In run K
-  four of their top nets, and `clk`'s port net, missed the slew limit on the routed wires.
-  The routed ECO stage now cuts such nets in two and buffers the clock port
-  (`flow/clock_slew.tcl`); the clock tree stage itself does not yet prevent them.
+- Release 1.2 is not signed off. Closure run L (`runs/release_1_2.rst`) fails one sign-off
+  check, `clocks`: eleven `clk` port registers (the schedule's `bin_sos` and `bin_valid`
+  registers and the core reset synchroniser's first stage) hang on one leaf of the
+  free-running tree whose stage takes 61.3 ps at SS on the routed wires, and arrive 71.5 ps
+  after the mean (48.8 allowed). The port clock stage judged them within its 15 ps window on
+  placement estimates. Still to do: an allowance for routing in the port clock stage, or a
+  port-register check and mend in the routed ECO; then a recorded run, `make
+  eco-commit-views`, and one `make setup && make release` (about 4 h 30 min, started at a
+  session's start).
+- Run L's memory clock delay stage put 208 buffers beside 134 memory input pins to keep the
+  40 ps hold rule (DR-9); `make memory-hold` and `make hold-census` were not run on run L.
+- Run K's placement spread (46% more wire) came from the global placer's second
+  timing-driven pass keeping its repair late in the placement; the placer now throws its
+  trial repairs away. The die is capped at release 1.1's outline. The routed ECO's clock-net
+  cut now clones the driver instead of adding a stage; in run L no clock net needed it, so
+  the clone has run only in a trial on run K's database.
+- Two makes on one build folder at a time can leave a stage dated older than its input and
+  start the flow again (seen in run L); run one at a time.
 - The first approach to release 1.2, a functional ECO on release 1.1's routed block (ECO run
   J), did not finish: its repair round stopped twice in detailed routing (DRT-1231). Its
   scripts stay in `eco/` outside the build and run at commit fbe0ab2.
 - Release 1.1 has 1,581 hold buffers after the tree against the aim of 1,500. Closure run I,
   with the scan leaves in clock-tree order (`SCAN_LEAF_ORDER=tree`), signed off with 1,117
-  but is not released. The ports' 676 remain. Release 1.2's run K put 1,870 after the tree.
-- Hold at FF is +10.3 ps in release 1.1, 0.3 ps over the +10 ps bar.
+  but is not released. The ports' 676 remain. Release 1.2's run L put 1,273 after the tree.
+- Hold at FF is +10.3 ps in release 1.1, 0.3 ps over the +10 ps bar, and +8.8 ps in release
+  1.2's run L, under it.
 - Area: 96,406 synthesised cells against the first estimate of about 50,000; three exact
   shared-term forms of the distances synthesised larger (`runs/synth_candidates.rst`).
 - Lane placement regions: three tries (`runs/release_1_1.rst`), none better than without.
@@ -193,7 +203,7 @@ make eco-src        # release 1.2's patched copy of the sources and its cases in
 make eco-gds eco-views        # release 1.2 through the whole flow, its GDS and views in build/eco
 make eco-signoff    # release 1.2's sign-off run (signoff/dmap_eco.toml) and its own checks
 make eco-commit-views         # copy release 1.2's abstract, models and pin order to views/eco
-make eco-picture    # runs/release_1_2.png, release 1.2's routed layout
+make eco-picture    # runs/release_1_2.png, release 1.2's routed layout (run L; run K's is runs/run_k.png)
 make check-table-collision check-hresetn-fanout   # release 1.2's own checks (and -bad)
 bash .ci/run        # what CI runs on every landing
 ```

@@ -124,10 +124,10 @@ Every other check passed, among them ``slack`` (setup +15.7 ps at SS; hold +14.9
 +8.8 ps at SS, TT and FF in both modes), ``electrical`` (no slew, capacitance or fanout
 miss), ``goals`` (die 40,577 um2), ``rebuilt`` (5 of 5), ``bench``, ``gatesim``, ``equiv``,
 ``rtl``, ``crossings``, ``drc``, ``lvs``, ``ir``, ``power``, ``coverage`` and ``mutants``.
-The own checks ran beside it (``make eco-own-checks VIEW_THREADS=4``): floorplan, scan shift
-and its bad copy, four-state reset, SLVT, withdrawn shape, views and their bad copy, and
-the sign-capture check and its faults passed; the table-collision and ``hresetn`` fan-out
-checks are RTL checks that CI runs on every landing.
+The own checks ran beside it (``make eco-own-checks VIEW_THREADS=4``) and passed 14 of 14:
+final floorplan, scan shift (16 chains) and its bad copy, four-state reset, SLVT, withdrawn
+shape, views and their bad copy, sign capture, table collision and ``hresetn`` fan-out, each
+with its planted faults.
 
 The one miss: the eleven ``clk`` port registers over the bound are the schedule's
 registers that take ``bin_sos`` and ``bin_valid`` (``beat_page``, ``beat_count[4]``,

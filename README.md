@@ -72,7 +72,7 @@ were not recorded or committed.
 | slew, capacitance and fanout | Liberty limits | met: no miss, run L (run K: 16 slew and 1 capacitance) |
 | `clk` port registers from the mean at SS | 48.8 ps | missed: 71.5 ps at SS and 53.4 ps at TT on eleven schedule and reset-synchroniser registers of one slow leaf, run L (run K: 93.0 ps) |
 | die area goal | at most 40,600 um2 | met: 40,577 um2 (254.718 x 159.300 um, release 1.1's outline), run L |
-| other sign-off checks | | 28 passed in run L, among them `bench`, `gatesim`, `equiv`, `rtl`, `crossings`, `drc`, `lvs`, `ir`, `power`, `rebuilt`; own checks floorplan, scan shift, four-state reset, SLVT, withdrawn, views and sign capture passed on run L's build |
+| other sign-off checks | | 28 passed in run L, among them `bench`, `gatesim`, `equiv`, `rtl`, `crossings`, `drc`, `lvs`, `ir`, `power`, `rebuilt`; own checks 14 of 14 passed on run L's build (`make eco-own-checks`) |
 | cells, wire, power | | 97,153 synthesised, 99,743 placed, cell area 13,410 um2, 505,855 um of wire, 168.4 mW at TT, IR drop 1.36%, 1,273 hold buffers after the tree; run L |
 | latency, throughput | 75 and 77 cycles, 3.7682 bins per cycle | 75 and 3.7682, run L's sign-off `bench` |
 

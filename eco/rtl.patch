@@ -1,6 +1,6 @@
 diff -ru a/rtl/dmap.sv b/rtl/dmap.sv
---- a/rtl/dmap.sv	2026-12-26 12:48:50.677824266 +0000
-+++ b/rtl/dmap.sv	2026-12-26 12:52:33.274229870 +0000
+--- a/rtl/dmap.sv	2026-12-27 02:17:49.686676013 +0000
++++ b/rtl/dmap.sv	2026-12-27 02:17:49.699613262 +0000
 @@ -53,14 +53,18 @@
      .reset     (core_reset)
    );
@@ -128,8 +128,8 @@ diff -ru a/rtl/dmap.sv b/rtl/dmap.sv
        .sample_y           (sample_y[lane]),
        .sample_u           (sample_u[lane]),
 diff -ru a/rtl/dmap_ahb.sv b/rtl/dmap_ahb.sv
---- a/rtl/dmap_ahb.sv	2026-12-26 12:48:50.678115111 +0000
-+++ b/rtl/dmap_ahb.sv	2026-12-26 12:49:15.648347348 +0000
+--- a/rtl/dmap_ahb.sv	2026-12-27 02:17:49.686852364 +0000
++++ b/rtl/dmap_ahb.sv	2026-12-27 02:18:06.280423123 +0000
 @@ -4,7 +4,7 @@
  ) (
    // AHB-LITE
@@ -148,7 +148,46 @@ diff -ru a/rtl/dmap_ahb.sv b/rtl/dmap_ahb.sv
    localparam logic [4:0] SHIFT_RESET = 5'd12;
  
    // ADDRESS DECODE
-@@ -121,9 +121,11 @@
+@@ -95,7 +95,9 @@
+   logic        data_stage;     // even table word
+   logic [1:0]  data_kind;
+   logic [9:0]  data_address;
+-  logic [31:0] staging;
++  logic [31:0] staging_taken;  // even word sampled at the end of its data phase
++  logic        staging_pending; // staging_taken was sampled at the last edge
++  logic [31:0] staging;        // even word kept for the next odd word
+   logic [31:0] read_data;
+ 
+   assign queue_push = data_write & hreadyout;
+@@ -103,7 +105,8 @@
+   assign queue_push_entry[75:74] = data_kind;
+   assign queue_push_entry[73:64] = data_address;
+   assign queue_push_entry[63:32] = (data_kind == KIND_TABLE) ? hwdata : 32'd0;
+-  assign queue_push_entry[31:0] = (data_kind == KIND_TABLE) ? staging : hwdata;
++  assign queue_push_entry[31:0] = (data_kind != KIND_TABLE) ? hwdata :
++                                  staging_pending ? staging_taken : staging;
+ 
+   always_ff @(posedge hclk) begin
+     if (accept & hreadyout) begin
+@@ -112,18 +115,28 @@
+     end
+   end
+ 
++  // An even word is kept one edge after it is sampled, and only if the registered reset is
++  // still low at that edge. An even word whose data phase ends at the first edge after hresetn
++  // falls took hwdata sampled after the fall; the reset is high at the next edge, so the word is
++  // lost and the kept word stays the one before it. An odd word straight after its even word
++  // takes the sample itself.
+   always_ff @(posedge hclk) begin
+     if (data_stage)
+-      staging <= hwdata;
++      staging_taken <= hwdata;
++    staging_pending <= data_stage;
++    if (staging_pending & ~fabric_reset)
++      staging <= staging_taken;
+   end
+ 
+   // RESPONSE
  
    // The response flip-flops take the decode of the address phase directly, so a wait state
    // or an ERROR starts in the first data-phase cycle. A low hreadyout is either a wait for
@@ -162,7 +201,7 @@ diff -ru a/rtl/dmap_ahb.sv b/rtl/dmap_ahb.sv
        hreadyout <= 1'b1;
        hresp <= 1'b0;
        hrdata <= 32'd0;
-@@ -156,28 +158,34 @@
+@@ -156,28 +169,34 @@
  
    logic       ctrl_write;
    logic       ctrl_page;
@@ -198,7 +237,7 @@ diff -ru a/rtl/dmap_ahb.sv b/rtl/dmap_ahb.sv
      ctrl_shift <= ctrl_shift_next;
    end
  
-@@ -199,7 +207,7 @@
+@@ -199,7 +218,7 @@
    assign clear_write = queue_push & (data_kind == KIND_CLEAR);
  
    always_comb begin
@@ -207,7 +246,7 @@ diff -ru a/rtl/dmap_ahb.sv b/rtl/dmap_ahb.sv
        lost_next = 1'b0;
      else if (core_reset_fabric)
        lost_next = 1'b1;
-@@ -219,7 +227,7 @@
+@@ -219,7 +238,7 @@
      if (hwrite)
        read_data = 32'd0;
      else if (select_ctrl)
@@ -217,8 +256,8 @@ diff -ru a/rtl/dmap_ahb.sv b/rtl/dmap_ahb.sv
        read_data = {25'd0, status_sync[3:1], lost_next, core_reset_fabric, queue_empty, status_sync[0]};
      else if (select_id)
 diff -ru a/rtl/dmap_lane.sv b/rtl/dmap_lane.sv
---- a/rtl/dmap_lane.sv	2026-12-26 12:48:50.678727028 +0000
-+++ b/rtl/dmap_lane.sv	2026-12-26 12:48:50.683837321 +0000
+--- a/rtl/dmap_lane.sv	2026-12-27 02:17:49.687230954 +0000
++++ b/rtl/dmap_lane.sv	2026-12-27 02:17:49.700357578 +0000
 @@ -14,6 +14,7 @@
    input  logic          group_chain,
    input  logic [3:0]    group_step,
@@ -269,8 +308,8 @@ diff -ru a/rtl/dmap_lane.sv b/rtl/dmap_lane.sv
  
    assign llr_valid = valid[10];
 diff -ru a/rtl/dmap_llr.sv b/rtl/dmap_llr.sv
---- a/rtl/dmap_llr.sv	2026-12-26 12:48:50.679142668 +0000
-+++ b/rtl/dmap_llr.sv	2026-12-26 12:48:50.684353128 +0000
+--- a/rtl/dmap_llr.sv	2026-12-27 02:17:49.687476334 +0000
++++ b/rtl/dmap_llr.sv	2026-12-27 02:17:49.700638314 +0000
 @@ -16,7 +16,8 @@
  
    // S10
@@ -306,8 +345,8 @@ diff -ru a/rtl/dmap_llr.sv b/rtl/dmap_llr.sv
  
  endmodule
 diff -ru a/rtl/dmap_schedule.sv b/rtl/dmap_schedule.sv
---- a/rtl/dmap_schedule.sv	2026-12-26 12:48:50.679562165 +0000
-+++ b/rtl/dmap_schedule.sv	2026-12-26 12:48:50.900601112 +0000
+--- a/rtl/dmap_schedule.sv	2026-12-27 02:17:49.687637697 +0000
++++ b/rtl/dmap_schedule.sv	2026-12-27 02:17:49.700904503 +0000
 @@ -19,12 +19,15 @@
    output logic       group_chain,
    output logic [3:0] group_step,
@@ -356,8 +395,8 @@ diff -ru a/rtl/dmap_schedule.sv b/rtl/dmap_schedule.sv
  
  endmodule
 diff -ru a/rtl/dmap_table_writer.sv b/rtl/dmap_table_writer.sv
---- a/rtl/dmap_table_writer.sv	2026-12-26 12:48:50.679863950 +0000
-+++ b/rtl/dmap_table_writer.sv	2026-12-26 12:48:50.900862993 +0000
+--- a/rtl/dmap_table_writer.sv	2026-12-27 02:17:49.687799400 +0000
++++ b/rtl/dmap_table_writer.sv	2026-12-27 02:17:49.701179389 +0000
 @@ -11,7 +11,8 @@
    output logic                   queue_pop,
  
@@ -403,8 +442,8 @@ diff -ru a/rtl/dmap_table_writer.sv b/rtl/dmap_table_writer.sv
      end
    end
 diff -ru a/rtl/dmap_write_queue.sv b/rtl/dmap_write_queue.sv
---- a/rtl/dmap_write_queue.sv	2026-12-26 12:48:50.679923091 +0000
-+++ b/rtl/dmap_write_queue.sv	2026-12-26 12:49:15.648749212 +0000
+--- a/rtl/dmap_write_queue.sv	2026-12-27 02:17:49.687853872 +0000
++++ b/rtl/dmap_write_queue.sv	2026-12-27 02:17:54.615333508 +0000
 @@ -2,7 +2,7 @@
  module dmap_write_queue (
    // FABRIC SIDE
@@ -414,9 +453,17 @@ diff -ru a/rtl/dmap_write_queue.sv b/rtl/dmap_write_queue.sv
    input  logic        core_reset_fabric,    // rst_n as seen on hclk
    input  logic        queue_push,
    input  logic [75:0] queue_push_entry,
-@@ -39,23 +39,23 @@
-   logic [2:0]  write_binary;
-   logic [2:0]  write_next;     // Gray
+@@ -35,41 +35,54 @@
+ 
+   // FABRIC SIDE
+ 
+-  logic [2:0]  write_gray;
+-  logic [2:0]  write_binary;
+-  logic [2:0]  write_next;     // Gray
++  logic [2:0]  push_gray;      // slots filled
++  logic [2:0]  push_binary;
++  logic [2:0]  push_next;      // Gray
++  logic [2:0]  write_gray;     // slots shown to the core, one hclk edge behind push_gray
    logic [2:0]  read_sync;      // Gray
 -  logic [1:0]  reset_age;      // hresetn seen low at the last one and two edges
 +  logic        reset_age;      // fabric_reset held at the last edge
@@ -444,5 +491,56 @@ diff -ru a/rtl/dmap_write_queue.sv b/rtl/dmap_write_queue.sv
 +  // jump.
 +  assign write_clear = (fabric_reset & reset_age) | core_reset_fabric;
  
-   assign write_binary = gray_to_binary(write_gray);
+-  assign write_binary = gray_to_binary(write_gray);
++  assign push_binary = gray_to_binary(push_gray);
  
+   always_comb begin
+     if (write_clear)
+-      write_next = 3'b000;
++      push_next = 3'b000;
+     else if (push_accept)
+-      write_next = binary_to_gray(write_binary + 3'd1);
++      push_next = binary_to_gray(push_binary + 3'd1);
+     else
+-      write_next = write_gray;
++      push_next = push_gray;
+   end
+ 
+   always_ff @(posedge hclk) begin
+-    write_gray <= write_next;
++    push_gray <= push_next;
++  end
++
++  // A slot is shown to the core one hclk edge after it is filled, and only if the registered
++  // reset is still low at that edge. A push at the first edge after hresetn falls took hwdata
++  // sampled after the fall; the reset is high at the next edge, so that slot is never shown and
++  // the write is lost. The shown pointer steps through the same Gray codes as push_gray, one
++  // code an edge at most, and clears with it.
++  always_ff @(posedge hclk) begin
++    if (write_clear)
++      write_gray <= 3'b000;
++    else if (~fabric_reset)
++      write_gray <= push_gray;
+   end
+ 
+   dmap_sync #(
+@@ -80,8 +93,8 @@
+     .data_out (read_sync)
+   );
+ 
+-  assign queue_full = write_next == {~read_sync[2:1], read_sync[0]};
+-  assign queue_empty = write_next == read_sync;
++  assign queue_full = push_next == {~read_sync[2:1], read_sync[0]};
++  assign queue_empty = push_next == read_sync;
+ 
+   // ENTRY WORDS
+ 
+@@ -90,7 +103,7 @@
+     logic        entry_clk;
+     logic [75:0] word;
+ 
+-    assign write_enable = push_accept & (write_binary[1:0] == index);
++    assign write_enable = push_accept & (push_binary[1:0] == index);
+ 
+     dmap_clock_gate u_gate_entry (
+       .clk       (hclk),

@@ -51,16 +51,17 @@ set site_width 0.054
 set core_height [expr {ceil(($high - 2 * $core_margin) / (2 * $row_height)) * 2 * $row_height}]
 set core_width [expr {ceil(($aspect_ratio * $high - 2 * $core_margin) / $site_width) * $site_width}]
 
-# AREA CAP
-# A die over die_area_max is sized from die_area_max instead: its height from that area at the
-# set ratio, snapped as above, and its width the widest that then fits.
-if {($core_width + 2 * $core_margin) * ($core_height + 2 * $core_margin) > $die_area_max} {
-    set high [expr {max(sqrt($die_area_max / $aspect_ratio), $lowest)}]
-    set core_height [expr {ceil(($high - 2 * $core_margin) / (2 * $row_height)) * 2 * $row_height}]
-    set die_height [expr {$core_height + 2 * $core_margin}]
-    set core_width [expr {floor(($die_area_max / $die_height - 2 * $core_margin) / $site_width) * $site_width}]
-    puts [format "floorplan: die capped at %.1f um2" $die_area_max]
-}
+# FIXED OUTLINE
+# The die is sized from die_area instead: its height from that area at the set ratio,
+# snapped as above, and its width the widest that then fits. The sizing above only reports
+# the die that the synthesis alone would give. Closure run M's synthesis gave a die 1.6 um
+# narrower, on which the power grid left the east memories' VDD pins unconnected (PSM-0069).
+puts [format "floorplan: the synthesis alone gives a die %.3f x %.3f um" \
+    [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]]
+set high [expr {max(sqrt($die_area / $aspect_ratio), $lowest)}]
+set core_height [expr {ceil(($high - 2 * $core_margin) / (2 * $row_height)) * 2 * $row_height}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set core_width [expr {floor(($die_area / $die_height - 2 * $core_margin) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan \

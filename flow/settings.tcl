@@ -39,10 +39,10 @@ set utilization 0.52
 set aspect_ratio 1.6
 set core_margin 1.08
 set keepout_fraction 0.10
-# The die never grows past this area, under the specification's 40,600 um2. It is release
-# 1.1's outline: the sizing above gave it from release 1.1's synthesis, and a synthesis that
-# comes out larger then raises utilization instead of the die.
-set die_area_max 40577.0
+# Release 1.1's outline, 254.718 x 159.300 um, kept by every later release under the
+# specification's 40,600 um2: a synthesis that comes out larger or smaller changes
+# utilization instead of the die.
+set die_area 40577.0
 
 # MACROS
 # Rows in a gap under this width get no tap, so such a gap is blocked.

@@ -356,16 +356,14 @@ for {set round 1} {$round <= $port_clock_rounds && [dict size $port_groups]} {in
 }
 
 # A free group that no round placed nearer the mean than its own leaf did goes back to that
-# leaf, and its buffer is removed.
-set reverted 0
-dict for {name group} $port_groups {
-    if {![dict exists $group original] || ![dict exists $group best]} {
-        continue
-    }
+# leaf, and its buffer is removed. A group that was outside the window on its own leaf first
+# tries the far taps below, and goes back only if they do no better. In closure run L the
+# eleven registers of one leaf went back at +50.1 ps on placement estimates without trying the
+# far taps, and were 71.5 ps late at SS once routed, against a limit of 48.8 ps.
+proc revert_group {name} {
+    upvar port_groups port_groups
+    set group [dict get $port_groups $name]
     lassign [dict get $group original] original_error leaf_net
-    if {$original_error >= [lindex [dict get $group best] 0]} {
-        continue
-    }
     foreach pin [dict get $group registers] {
         set iterm [sta::sta_to_db_pin [get_pins $pin]]
         $iterm disconnect
@@ -377,6 +375,23 @@ dict for {name group} $port_groups {
     odb::dbNet_destroy $net
     set port_groups [dict remove $port_groups $name]
     puts [format "port_clocks: group %s back on its own leaf, %.1f ps from the mean at SS there" $name $original_error]
+}
+
+set reverted 0
+set far_first {}
+dict for {name group} $port_groups {
+    if {![dict exists $group original] || ![dict exists $group best]} {
+        continue
+    }
+    lassign [dict get $group original] original_error leaf_net
+    if {$original_error >= [lindex [dict get $group best] 0]} {
+        continue
+    }
+    if {$original_error > $port_clock_window} {
+        lappend far_first $name
+        continue
+    }
+    revert_group $name
     incr reverted
 }
 
@@ -535,6 +550,33 @@ dict for {name group} $port_groups {
         $name [$net getName] $best_offset $offset $best_slew $best_input_slew]
 }
 puts "port_clocks: $far_moves groups moved to a tap beyond $port_tap_distance um"
+
+# A group that tried the far taps before going back to its own leaf goes back now if it is
+# still farther from the mean than its own leaf put it.
+set latencies [clock_latencies]
+set mean_slow [mean_latency $latencies ss]
+set reverted 0
+foreach name $far_first {
+    if {![dict exists $port_groups $name]} {
+        continue
+    }
+    set group [dict get $port_groups $name]
+    set slow 0.0
+    foreach pin [dict get $group registers] {
+        set slow [expr {$slow + [dict get $latencies $pin ss]}]
+    }
+    set offset [expr {$slow / [llength [dict get $group registers]] - $mean_slow}]
+    if {abs($offset) <= [lindex [dict get $group original] 0]} {
+        puts [format "port_clocks: group %s keeps its buffer: %+.1f ps from the mean at SS, %.1f on its own leaf" \
+            $name $offset [lindex [dict get $group original] 0]]
+        continue
+    }
+    revert_group $name
+    incr reverted
+}
+if {$reverted} {
+    estimate_parasitics -placement
+}
 
 # REPORT
 set latencies [clock_latencies]

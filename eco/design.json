@@ -81,7 +81,7 @@
       "+test=reset_both",
       "+test=reset_core +seed=2",
       "+test=reset_both +seed=2",
-      "+test=reset_sign"
+      "+test=reset_sign,reset_cut_write"
     ]
   },
   "spec": "doc/spec.rst",

@@ -612,7 +612,7 @@ ECO_ODB = $(ECO_FLOW)/6_final.odb
 ECO_OWN_CHECKS = eco-check-floorplan-final eco-check-scan eco-check-scan-bad eco-check-reset-x \
 	eco-check-slvt eco-check-withdrawn eco-check-views eco-check-views-bad check-sign-capture \
 	check-sign-capture-bad check-table-collision check-table-collision-bad check-hresetn-fanout \
-	check-hresetn-fanout-bad check-reset-cut
+	check-hresetn-fanout-bad check-reset-cut check-reset-cut-bad
 ECO_CHECK = $(MAKE) --no-print-directory $(ECO_VARIABLES) -o $(ECO_ODB)
 
 .PHONY: $(ECO_OWN_CHECKS) eco-own-checks eco-signoff
@@ -697,8 +697,15 @@ check-hresetn-fanout-bad: $(ECO_SRC)/applied
 # The testbench's reset_cut_write test runs on the patched copy over several seeds, with the
 # core's copy of hresetn one clk edge behind the write pointer. A write whose data phase ends at
 # the first hclk edge with hresetn low must read back as it was or as written, never with the
-# value sampled after the fall.
-.PHONY: check-reset-cut
+# value sampled after the fall. Each bad case plants one fault in a copy of the patched RTL, and
+# the check must fail it with status 1.
+.PHONY: check-reset-cut check-reset-cut-bad
 
 check-reset-cut: $(ECO_SRC)/applied
 	bash scripts/reset_cut.sh
+
+check-reset-cut-bad: $(ECO_SRC)/applied
+	for case in tests/cases/reset_cut_bad/*/; do \
+		bash scripts/reset_cut.sh $$case; test $$? -eq 1 || exit 1; \
+	done
+	@echo "check-reset-cut-bad: the check failed every planted fault, as it must"

@@ -1,0 +1,2 @@
+s/^    else if (~fabric_reset)$/    else/
+s/^      write_gray <= push_gray;$/      write_gray <= push_next;/

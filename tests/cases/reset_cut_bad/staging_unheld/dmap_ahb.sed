@@ -1,0 +1,1 @@
+s/^    if (staging_pending \& ~fabric_reset)$/    if (staging_pending)/

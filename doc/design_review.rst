@@ -195,7 +195,8 @@ Release 1.2
 The plan of release 1.2's LLR sign change, then a functional ECO on release 1.1's routed
 block, was read twice against the specification and the RTL, by readers who had no part in
 it, before and after its first splice trial. ER rows are the first reading, EP rows the
-second. EP-6 and EP-7 are faults that release 1.1's RTL has, which release 1.2 mends.
+second. EP-6 and EP-7 are faults that release 1.1's RTL has, which release 1.2 mends. EP-8
+came with EP-7's mend.
 Release 1.2 is now built by the whole flow from the patched sources, so the rows on the splice
 (ER-3, EP-1 to EP-4, and the placement and clock-tree parts of ER-6) no longer apply. The
 bench, the capture check and the reset simulation have run and pass on the patched RTL with
@@ -333,3 +334,18 @@ covered by its sign-off run are still open (``runs/release_1_2.rst``).
      - ``make check-hresetn-fanout`` (exactly one flip-flop whose D-input cone reaches the
        pin), ``make check-hresetn-fanout-bad``, ``test=reset_fabric`` and
        ``test=reset_sign`` (a transfer in the first cycle after the release).
+   * - EP-8
+     - ``hresetn`` falls between ``hclk`` edges during a queued write's data phase, and the
+       master's write-data register resets with it, so ``hwdata`` changes. At the next edge
+       ``hresetn_registered`` still holds 1, so the queue pushed the word sampled after the
+       fall. The write pointer and the reset copy cross into ``clk`` separately, and where the
+       pointer came an edge first the core applied that word to a table row, the bit loading
+       or CTRL.
+     - serious
+     - The queue shows a slot to the core through a second pointer that follows the filling
+       pointer one ``hclk`` edge later, and only while ``hresetn_registered`` is high, so a
+       push at the first edge of the reset is never read. The even-word staging register
+       keeps a sample under the same rule. A write is applied one ``hclk`` cycle later.
+     - ``test=reset_cut_write`` (cut bit-loading word, odd word and even word, checked
+       through the LLRs), ``make check-reset-cut`` (the same with the core's copy of the
+       reset one ``clk`` edge late), ``make check-reset-cut-bad``.

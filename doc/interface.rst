@@ -250,8 +250,9 @@ CTRL
 CTRL is read from a copy on the ``hclk`` side, updated when the write completes. The core's
 copy follows through the queue and is taken at each symbol's start (cycle T_k), with PAGE,
 LLR_SIGN and LLR_SHIFT together, and holds for the whole symbol. A write at the head of the
-queue is applied in the core two to four ``clk`` cycles after the ``hclk`` edge that ends
-its data phase, and a table word then waits for a free cycle of its macro. A CTRL write is
+queue is applied in the core one ``hclk`` cycle plus two to four ``clk`` cycles after the
+``hclk`` edge that ends its data phase, and a table word then waits for a free cycle of its
+macro. A CTRL write is
 taken by the first symbol whose start cycle T_k follows the cycle in which it is applied
 (``spec.rst``, Start and page release). A write whose data phase ends within that spread of
 a start may therefore be taken by that symbol or by the next one. A read in the transfer
@@ -359,6 +360,7 @@ Where requests meet
        loading are kept, CTRL reads its reset value at once and the core takes it (LLR_SIGN
        0) at the next symbol start, queued writes not yet applied are lost
    * - write whose data phase ends at the first ``hclk`` edge with ``hresetn`` low
-     - either lost or applied whole (release 1.1 always loses it)
+     - lost, even word included, whatever ``hwdata`` carries after the fall. A write whose
+       data phase ends at the edge before the fall is either lost or applied whole
    * - access in the first ``hclk`` cycle after ``hresetn`` rises
      - accepted and completed normally

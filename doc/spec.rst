@@ -447,6 +447,11 @@ The first symbol accepted is the first ``bin_sos`` sampled at the third ``clk`` 
   gates, with no flip-flop.
 - stops pushes into the queue from the second ``hclk`` edge of the reset, and clears the
   queue's write pointer at the third. The queue words have no reset.
+- loses a write whose data phase ends at the first ``hclk`` edge of the reset. That edge
+  still pushes it, with ``hwdata`` as sampled after the fall, but the queue shows a slot to
+  the core only at the next edge with ``hresetn_registered`` high, so the slot is never
+  read. The even-word staging register keeps a sample under the same rule, so a cut even
+  word leaves the word before it in place.
 - returns the core's copy of CTRL to its reset values, LLR_SIGN 0 among them, which the
   core takes at its next symbol start. Symbols in flight finish with the values that they
   took, and the tables and bit loading are kept.

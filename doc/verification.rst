@@ -310,6 +310,25 @@ bench assertion requires that no table macro is written in a cycle in which it i
 (``hresetn_registered``). ``make check-hresetn-fanout-bad`` must see the check fail on a
 planted fault.
 
+The bench test ``reset_cut_write`` (run with ``reset_sign``) drops ``hresetn`` at a random
+point of a write's last data-phase cycle and changes ``hwdata`` at the fall, as a master whose
+write-data register resets would. It cuts a bit-loading word, a row's odd word and an even word
+that is followed after the reset by the odd word alone, and reads each back through the LLRs,
+which must show the old value or the intended word, never the value driven after the fall.
+Falls one and two cycles after the data phase must apply the write. In the bench the core's
+copy of the reset and the write pointer cross on the same ``clk`` edge, so a cut loading or
+odd word is lost there whatever the queue does. ``make check-reset-cut`` therefore runs the
+test over 16 seeds on a copy of the patched RTL with one ``clk`` register in front of the
+core's reset synchroniser, so that the pointer can arrive an edge ahead of the reset.
+``make check-reset-cut-bad`` plants two faults (the queue's pointer into ``clk`` following
+every push at once, and the staging register keeping a cut even word) and must see the check
+fail on each. The check also failed 16 of 16 seeds on the RTL before the mend.
+
+The check does not model ``hresetn_registered`` taking the fall one ``hclk`` edge late, at a
+fall inside its setup window or on a pin path slower than ``hwdata``'s. In that case the
+mended queue and staging register still take the word driven after the fall (the README's
+open items).
+
 A CTRL apply at T_k must not reach symbol k, and one at T_k-1 must; the bench cannot place an
 apply on a known core cycle from its ports. ``make check-sign-capture`` therefore runs an own
 testbench (``tb/dmap_sign_capture_tb.sv`` in the patch) that drives the patched RTL through its

@@ -349,3 +349,20 @@ covered by its sign-off run are still open (``runs/release_1_2.rst``).
      - ``test=reset_cut_write`` (cut bit-loading word, odd word and even word, checked
        through the LLRs), ``make check-reset-cut`` (the same with the core's copy of the
        reset one ``clk`` edge late), ``make check-reset-cut-bad``.
+   * - EP-9
+     - A table word pair straddles the end of a core reset: the even word's address phase
+       comes while STATUS.CORE_RESET is set and gets ERROR, and the odd word's comes after
+       it clears and is accepted. The odd word commits the staging register's older even
+       word, written for another row, into its own row. Release 1.1 has the same behaviour.
+       The bench's ``random_activity`` issues such pairs without waiting for the even word's
+       response and expects the row to stay as it was.
+     - moderate
+     - Open. The RTL does what ``interface.rst`` states (an ERROR write changes nothing, and
+       an odd word commits whatever even word was written last), so either the staging
+       register keeps the row of its word and an odd word for another row gets ERROR, or
+       software waits for the even word's response. Clearing the staging register at a core
+       reset is not a fix, because ``reset_core`` requires an even word staged before the
+       reset to be committed by an odd word after it.
+     - ``test=reset_core`` fails at seeds 57, 70, 159 and 185 of seeds 1 to 200 on release
+       1.2's RTL, and commits another row's even word without failing at seeds 9 and 180.
+       The bench's two ``reset_core`` runs pass. No test in the bench's runs shows it.

@@ -149,8 +149,20 @@ Open:
 - `hresetn`'s single register gives an asynchronous assertion one `hclk` cycle, less the
   logic behind it, to settle; no MTBF figure is computed (EP-7). The response flip-flops
   take a transfer at every edge of the reset, so masters must drive IDLE while `hresetn` is
-  low, as AHB-Lite asks. A write in its last data-phase cycle at the assertion is either lost
-  or applied whole, which zero-delay simulation cannot show.
+  low, as AHB-Lite asks.
+- A write whose data phase ends at the first `hclk` edge at which `hresetn_registered`
+  takes the fall is lost, whatever `hwdata` then carries, and one that ends at the edge
+  before is either lost or applied whole (EP-8). Where the register takes the fall one edge
+  late, because the fall came inside its setup window or reached it after `hwdata`'s change
+  reached the queue words, the write of the missed edge is kept with `hwdata` as sampled
+  there. A trial of a queue and staging register that keep a word only after two such
+  edges closed that case but failed the bench's `reset_core` run at seed 2 by EP-9 below,
+  so it was not taken. No constraint or integration rule bounds `hwdata`'s change against
+  the fall yet.
+- EP-9: a table word pair that straddles the end of a core reset (even word ERROR, odd word
+  accepted) commits another row's staged even word into its row. The RTL does what the
+  interface states; the bench's `reset_core` expects the row kept, and fails at 4 of 200
+  seeds (none of them in the bench's runs). Not mended.
 - One mutant of the patched RTL survives (`sign_taken`'s load condition inverted): legal
   traffic cannot show it, because `group_sign` holds one value from T_k+1 until the next start
   at least 34 cycles later. The control draw passes with 19 of 20.

@@ -339,10 +339,10 @@ both directions and each symbol is negated exactly when its apply came before T_
 taken a symbol late, one lane's sign stale, one field not negated, the apply seen in its own
 cycle) and must see the check fail on each.
 
-With all three changes, the patched copy passed 16 of 16 bench items, the lines reached
-100% (501 of 501) and the branches 99.5% (the ``test_mode`` arm of ``dmap_reset_sync``), and
-the mutants 30 of 30 over all modules and 19 of 20 in control logic (closure run K's sign-off
-run, CI at commit 39c7079, and the same figures in closure run L's sign-off run). The survivor inverts
+With all four changes, the patched copy passed 16 of 16 bench items, the lines reached
+100% (510 of 510) and the branches 99.6% (224 of 225; the ``test_mode`` arm of
+``dmap_reset_sync``), and the mutants 30 of 30 over all modules and 19 of 20 in control logic
+(closure run M's recorded sign-off run). The survivor inverts
 ``sign_taken``'s load condition, which legal traffic cannot show: ``group_sign`` holds one
 value from T_k+1 until the next start, at least 34 cycles later, so loading it on every group
 but the first still gives each symbol its sign. 

@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 is release 1.1's RTL with three changes, kept as patches in ``eco/`` that
+Release 1.2 is release 1.1's RTL with four changes, kept as patches in ``eco/`` that
 ``make eco-src`` applies to a copy in ``build/eco/src``:
 
 - CTRL.LLR_SIGN (bit 1), which negates every LLR field after the clamp;
@@ -9,15 +9,139 @@ Release 1.2 is release 1.1's RTL with three changes, kept as patches in ``eco/``
   that each table macro takes a word in both of its free cycles per symbol;
 - ``hresetn`` into one ``hclk`` register, ``hresetn_registered``, which every ``hclk``
   flip-flop that it clears and the copy into ``clk`` take, with the bus outputs held from the
-  pin through gates.
+  pin through gates;
+- a queue that shows a slot to the core, and a staging register that keeps an even word, one
+  ``hclk`` edge after the write and only while the registered reset is low, so that a write
+  cut by ``hresetn`` is lost rather than applied with the bus data driven after the fall.
 
 The first two readings of the plan are the ER and EP rows of ``doc/design_review.rst``, and
-the two RTL faults that the last two changes mend are EP-6 and EP-7. Release 1.2's layout is
-built by the whole flow from the patched sources (closure runs K and L). The first approach, a
+the RTL faults that the last changes mend are EP-6, EP-7 and EP-8. Release 1.2's layout is
+built by the whole flow from the patched sources (closure runs K, L and M; run M signs off). The first approach, a
 functional ECO on release 1.1's routed block (ECO run J below), did not finish. Its stage
 scripts stay in ``eco/`` (``cones.tcl``, ``splice.tcl``, ``repair.tcl``, ``procs.tcl``) and are
 not part of the build; they run at commit fbe0ab2, with that commit's Makefile and the
 LLR_SIGN patch alone.
+
+Closure run M: the cut-write mend, release 1.1's outline fixed, and far taps for late port groups
+-------------------------------------------------------------------------------------------------
+
+``make eco-gds`` at eight threads from a new synthesis of the patched sources with the
+cut-write mend (commit aac08a2; 94,806 cells against run L's 97,153), from 02:26. The flow
+ran as committed at a4afe90 (floorplan f7ea4df, port clocks a4afe90). The run was stopped
+once during the detailed route for a trial RTL change (below) and went on from the saved
+fill database once the patch was back to aac08a2's, since the stages' inputs then had the
+same content.
+
+What changed against run L:
+
+- **Cut-write mend.** The queue shows a slot to the core one ``hclk`` edge after it is
+  filled, and only while ``hresetn_registered`` is high, and the staging register keeps an
+  even word under the same rule (EP-8).
+- **Fixed outline.** The new synthesis asked for a die of 253.098 x 158.220 um, under run
+  L's cap, and on it the power grid left the four east output buffer memories' VDD pins
+  unconnected (PSM-0069 in the power stage). The die is now always release 1.1's outline,
+  254.718 x 159.300 um, at 51.3% of the core less the keep-out.
+- **Far taps for late port groups.** A free-running port group that is outside the 15 ps
+  window on its own leaf now tries the taps up to 160 um away before it goes back to that
+  leaf. Run again on run L's clock-tree database, run L's eleven late registers got a buffer
+  on ``clknet_1_1_0_clk_regs`` at +4.9 ps from the mean at SS (run L: +50.1 ps on their
+  leaf, 71.5 ps routed). In run M's own tree every port group came within the window in
+  the first round, and the far taps were not needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result (flow's own figures)
+   * - floorplan to detailed placement
+     - 1,411 s (global placement 778 s)
+     - 91,929 cells, 12,441.8 um2; setup 0.0 ps at SS (estimated); wire length after global
+       placement 3.45e5 um (run L: 3.53e5)
+   * - clock tree, memory and port clocks
+     - 82 s, 254 s
+     - 1,803 tree cells; every port register within 20.6 ps of the mean at SS (estimated),
+       every memory 40 ps or more ahead of its registers at FF
+   * - memory clock delay, repair after the tree, shift hold
+     - 173 s, 319 s, 62 s
+     - 24 delay buffers ahead of memories and 5 input pads; 2,046 hold buffers after the
+       tree (run L: 1,273); setup +9.9 ps at SS, hold +5.1 ps at FF; 14 shift hold buffers
+   * - global route, fill
+     - 1,808 s, 40 s
+     - 644,786 um of global routes (run L: 659,796); setup +6.0 ps at SS and hold +10.4 ps
+       at FF after repair (before it: -83.6 and -21.1 ps)
+   * - detailed route
+     - 1,768 s
+     - 0 violations after 7 iterations
+   * - routed ECO
+     - 1,448 s, one round
+     - extracted before repair: setup +8.5 ps at SS, hold -13.9 / -7.8 / -10.9 ps at SS /
+       TT / FF, 28 slew, capacitance or fanout violations, no clock net cut. One round
+       changed 226 cells on 228 nets, and its incremental route finished. Routed and
+       extracted: setup +14.2 ps at SS, hold +17.3 / +19.1 / +12.1 ps, no electrical
+       violation
+   * - final, GDS, views
+     - 265 s; views 7 min
+     - setup +14.2 ps at SS, hold +12.1 ps at FF on the final extraction
+
+A trial RTL change stopped the run once, in the detailed route. A probe of the cut-write mend
+showed that a fall which ``hresetn_registered`` takes one edge late (inside its setup window,
+or on a pin path slower than ``hwdata``'s) still lets the queue and the staging register take
+the word driven after the fall. A queue that shows a slot, and a staging register that keeps
+a word, only after two edges with the registered reset low closed that case, but the bench's
+``reset_core`` run at seed 2 then failed: tone 17's row took another row's even word (EP-9).
+That fault is not the trial's. Over seeds 1 to 200 the RTL of this run fails ``reset_core``
+at 4 seeds and the trial at 6, all by the same split pair at the end of a core reset. The
+trial was not taken, the patch went back to aac08a2's, and the run went on from its fill
+database.
+
+The sign-off run, ``signoff run signoff/dmap_eco.toml -j 7 --record``, recorded its figures
+in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 1394 s
+   PASS  slack        36 of 36 items passed, 871 s
+   PASS  electrical   13 of 13 items passed, 866 s
+   PASS  goals        6 of 6 items passed, 0 s
+   figures: bench_latency_cycles=75 bench_bins_per_cycle=3.7682 synth_cells=94782 die_area_um2=40577
+   core_area_um2=39687 cell_area_um2=13140 wire_length_um=4.9493e+05 power_mw=168.12 period_ns=0.97656
+   setup_slack_ns=0.014163 hold_slack_ns=0.012058 ...
+   SIGNOFF PASS dmap-eco: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its other figures: ``clk`` port registers at most 26.6 ps from the mean at SS (run L: 71.5),
+20.6 ps at TT; hold +17.3, +19.1 and +12.1 ps at SS, TT and FF; setup +14.2 ps at SS in func
+and +306.8 ps in shift; IR drop 1.36% on VDD; power 168.1 mW at TT; lines 100%, branches
+99.6%, mutants 30 of 30 and 19 of 20.
+
+On the final database and its FF extraction (``scripts/memory_hold.tcl`` and
+``scripts/hold_census.tcl``, run by hand with the recipes of ``make memory-hold`` and ``make
+hold-census`` at FF only, beside the sign-off run), every memory input keeps at least 42.3 ps
+of hold (DR-9 asks 40), and the block holds 3,827 hold buffers (release 1.1: 2,971):
+
+.. code-block:: text
+
+   class               buffers   area um2   power uW
+   scan inputs            1257       91.6      131.9
+   memory inputs             0        0.0        0.0
+   memory read data       1757      128.1      197.4
+   ports                   708       51.6       75.2
+   functional logic        105        7.7       11.5
+   total                  3827      279.0      416.0
+
+The memory read data paths take most of the increase. Their cause was not looked into.
+Run M's layout picture is ``runs/release_1_2.png``.
+
+After the record was written, ``signoff run signoff/dmap_eco.toml -j 7 --release`` on the
+same build passed every check, the record among them:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dmap-eco: 30 passed; not applicable: frozen, antenna, levels, faults
+
+This is the release bars on run M's build, not a release run: no clean checkout has built
+release 1.2 again from its commit with ``make setup && make release``.
 
 Closure run L: release 1.2 with the die capped and the placement's trial repairs thrown away
 --------------------------------------------------------------------------------------------
@@ -190,7 +314,7 @@ check of port registers' clock arrival with a mend on the routed wires.
      - 1.30%
      - 1.36%
 
-Run L's layout picture is ``runs/release_1_2.png``; run K's is ``runs/run_k.png``. Not done
+Run L's layout picture is ``runs/run_l.png``; run K's is ``runs/run_k.png``. Not done
 on run L: ``make memory-hold`` and ``make hold-census`` on the final database.
 
 

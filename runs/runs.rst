@@ -360,3 +360,15 @@ router's checker after detailed routing.
      - 0 (router)
      - 13,410
      - ``release_1_2.rst``
+   * - closure run M (release 1.2: cut-write mend, release 1.1's outline fixed, far taps for
+       late port groups)
+     - RTL aac08a2, flow a4afe90 (``make eco-gds``)
+     - everything; routed ECO met its targets in one round; views built; recorded sign-off
+       SIGNOFF PASS, 29 checks (``clk`` port registers 26.6 ps from the mean at SS)
+     - +14.2 (func SS, sign-off)
+     - 0.0
+     - +17.3 (SS), +12.1 (FF)
+     - 0 (global route)
+     - 0 (router)
+     - 13,140
+     - ``release_1_2.rst``

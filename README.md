@@ -7,13 +7,14 @@ sends four max-log LLRs per tone to the FEC decoder in tone order. Tables and co
 written over AHB-Lite at 400 MHz. Each lane's tone table sits on four fakeram7_128x64, and
 the reorder buffers on eight fakeregfile_32x46, in ASAP7.
 
-Release 1.1 is the signed-off block. The head holds release 1.2 in work: release 1.1's RTL
-with a selectable LLR sign (CTRL.LLR_SIGN), table writes in both free cycles of each table
-macro per symbol, and `hresetn` into a single `hclk` register, kept as patches in `eco/` and
-taken through the whole flow. Its function checks pass. Its second layout run (closure run
-L, commits be30a81 and 65e268f) passes 28 sign-off checks, timing, electrical and the
-die-area goal among them, and fails one: eleven `clk` port registers arrive 71.5 ps after
-the mean clock at SS, against 48.8 ps. So release 1.2 is not signed off.
+Release 1.1 is the signed-off block. The head holds release 1.2: release 1.1's RTL with a
+selectable LLR sign (CTRL.LLR_SIGN), table writes in both free cycles of each table macro per
+symbol, `hresetn` into a single `hclk` register, and queue writes cut by `hresetn` lost
+rather than applied with the bus data after the fall, kept as patches in `eco/` and taken
+through the whole flow. Its third layout run, closure run M (RTL of commit aac08a2, flow of
+a4afe90), passes sign-off with its figures recorded (SIGNOFF PASS, 29 checks, commit
+551d0a3), and passes again under `--release` on the same build (30 checks, the record
+among them). Release 1.2 has no release run from a clean checkout yet.
 
 ![routed layout of release 1.1 (closure run H)](runs/run_h.png)
 
@@ -53,28 +54,29 @@ timing rests on the macros' typical views only and is an estimate.
 | power | none set | 168.0 mW at TT on the workload (estimate: memory power from Liberty) | run H |
 
 Release 1.2 has its own sign-off configuration (`signoff/dmap_eco.toml`): the same locked
-limits on the patched sources, with release 1.1's latency and throughput as goals. It has no
-signed-off run yet. The column gives what has been run (`runs/release_1_2.rst`). Closure run
-L ran commit be30a81 up to the memory clock stage and 65e268f from there on, from the same
-patched synthesis as run K; its sign-off run failed one check, so its figures and views
-were not recorded or committed.
+limits on the patched sources, with release 1.1's latency and throughput as goals. Figures
+are closure run M's (`runs/release_1_2.rst`), from its recorded sign-off run
+(`signoff run signoff/dmap_eco.toml -j 7 --record`, sources of commit ba248f1, record committed
+at 551d0a3) and its own checks (`make eco-own-checks`).
 
 | release 1.2 item | bar | status |
 |---|---|---|
-| bench, coverage, mutants on the patched RTL | as the block's | passed: 16 of 16 bench items with `table_rate` and `reset_fabric_queue`, lines 100%, branches 99.5%, mutants 30 of 30 and 19 of 20 (`signoff run signoff/dmap_eco.toml --only lock,design,bench,coverage,mutants`, in CI at edf6282) |
+| bench, coverage, mutants on the patched RTL | as the block's | passed: 16 of 16 bench items with `table_rate`, `reset_fabric_queue` and `reset_cut_write`, lines 100%, branches 99.6%, mutants 30 of 30 and 19 of 20, run M |
 | two table rows per symbol per macro at 34-cycle spacing | bench `table_rate` | passes; fails on the LLR_SIGN-only RTL (one row per symbol) |
 | no table write in a read cycle | own check | `make check-table-collision` passes, and fails on two planted faults |
 | `hresetn` reaches one flip-flop | own check | `make check-hresetn-fanout` finds 1 in the RTL and the netlist (54 before the mend), and fails on two planted faults |
+| a write cut by `hresetn` is lost or applied whole | own check | `make check-reset-cut` passes 16 of 16 seeds with the core's reset copy one `clk` edge late, fails 16 of 16 on the RTL before the mend and on two planted faults |
 | LLR_SIGN taken at T_k exactly | own check | `make check-sign-capture` passes, and fails on four planted faults |
 | four-state reset simulation | no unknown control output | passed on the patched RTL (`make eco-check-reset-x`) |
-| setup at SS | 0 ps | met: +15.7 ps in func, +357.2 ps in shift, closure run L's sign-off run (run K: -3.8 ps) |
-| hold at SS, TT and FF | 0 ps | met: +14.9, +18.1 and +8.8 ps in func and shift, run L |
-| slew, capacitance and fanout | Liberty limits | met: no miss, run L (run K: 16 slew and 1 capacitance) |
-| `clk` port registers from the mean at SS | 48.8 ps | missed: 71.5 ps at SS and 53.4 ps at TT on eleven schedule and reset-synchroniser registers of one slow leaf, run L (run K: 93.0 ps) |
-| die area goal | at most 40,600 um2 | met: 40,577 um2 (254.718 x 159.300 um, release 1.1's outline), run L |
-| other sign-off checks | | 28 passed in run L, among them `bench`, `gatesim`, `equiv`, `rtl`, `crossings`, `drc`, `lvs`, `ir`, `power`, `rebuilt`; own checks 14 of 14 passed on run L's build (`make eco-own-checks`) |
-| cells, wire, power | | 97,153 synthesised, 99,743 placed, cell area 13,410 um2, 505,855 um of wire, 168.4 mW at TT, IR drop 1.36%, 1,273 hold buffers after the tree; run L |
-| latency, throughput | 75 and 77 cycles, 3.7682 bins per cycle | 75 and 3.7682, run L's sign-off `bench` |
+| setup at SS | 0 ps | met: +14.2 ps in func, +306.8 ps in shift, run M |
+| hold at SS, TT and FF | 0 ps | met: +17.3, +19.1 and +12.1 ps in func and shift, run M |
+| slew, capacitance and fanout | Liberty limits | met: no miss, run M |
+| `clk` port registers from the mean at SS | 48.8 ps | met: 26.6 ps at SS, 20.6 ps at TT, run M (run L: 71.5 ps) |
+| die area goal | at most 40,600 um2 | met: 40,577 um2 (254.718 x 159.300 um, release 1.1's outline), run M |
+| memory input hold at FF (DR-9) | 40 ps | met: at least 42.3 ps, run M (`scripts/memory_hold.tcl` at FF) |
+| other sign-off checks | | all 29 passed in run M, among them `bench`, `gatesim`, `equiv`, `rtl`, `crossings`, `drc`, `lvs`, `ir`, `power`, `rebuilt` |
+| cells, wire, power | | 94,782 synthesised, cell area 13,140 um2, 494,933 um of wire, 168.1 mW at TT, IR drop 1.36%, 2,046 hold buffers after the tree; run M |
+| latency, throughput | 75 and 77 cycles, 3.7682 bins per cycle | 75 and 3.7682, run M's sign-off `bench` |
 
 ## Releases
 
@@ -82,7 +84,7 @@ were not recorded or committed.
 |---|---|---|---|
 | 1.0 | 0f7a4d1 | `runs/closure.rst`, "Release run": SIGNOFF PASS under `--release` | first signed-off block (closure run F) |
 | 1.1 | cb03cd4 | `runs/release_1_1.rst`, "Release run: release 1.1": SIGNOFF PASS under `--release` | memory clock delay stage and a better routed ECO: 2,971 hold buffers against 5,355, setup +17.6 ps (closure run H) |
-| 1.2 | not yet | not yet run | CTRL.LLR_SIGN, table writes in both free cycles, `hresetn` through one register; the whole flow from the patched sources (closure runs K and L, not signed off) |
+| 1.2 | not yet | not yet run; closure run M signed off and recorded at 551d0a3 | CTRL.LLR_SIGN, table writes in both free cycles, `hresetn` through one register, writes cut by `hresetn` lost; the whole flow from the patched sources (closure run M) |
 
 What each release changed and how its release run went is in `runs/history.rst`. A release
 is built again from its commit with `make setup && make release`.
@@ -106,30 +108,22 @@ Closed:
   that every `hclk` consumer and the copy into `clk` take. The RTL and test changes are
   patches in `eco/` applied to a copy; the patched bench runs every release 1.1 case and test
   (the old cases' expected outputs written again from the patched model), the `llr_sign`
-  case and the `reset_sign`, `table_rate` and `reset_fabric_queue` tests. Own checks:
-  `check-sign-capture`, `check-table-collision` and `check-hresetn-fanout`, each with planted
-  faults that it fails.
+  case and the `reset_sign`, `table_rate`, `reset_fabric_queue` and `reset_cut_write` tests.
+  Own checks: `check-sign-capture`, `check-table-collision`, `check-hresetn-fanout` and
+  `check-reset-cut`, each with planted faults that it fails.
 - Release 1.2's flow: `make eco-gds eco-views` takes the patched sources through every stage
   in `build/eco`, and `make eco-signoff` runs its sign-off configuration and own checks.
+  Closure run M passes its recorded sign-off run (SIGNOFF PASS, 29 checks).
 
 Open:
 
-- Release 1.2 is not signed off. Closure run L (`runs/release_1_2.rst`) fails one sign-off
-  check, `clocks`: eleven `clk` port registers (the schedule's `bin_sos` and `bin_valid`
-  registers and the core reset synchroniser's first stage) hang on one leaf of the
-  free-running tree whose stage takes 61.3 ps at SS on the routed wires, and arrive 71.5 ps
-  after the mean (48.8 allowed). The port clock stage judged them within its 15 ps window on
-  placement estimates. Still to do: an allowance for routing in the port clock stage, or a
-  port-register check and mend in the routed ECO; then a recorded run, `make
-  eco-commit-views`, and one `make setup && make release` (about 4 h 30 min, started at a
-  session's start).
-- Run L's memory clock delay stage put 208 buffers beside 134 memory input pins to keep the
-  40 ps hold rule (DR-9); `make memory-hold` and `make hold-census` were not run on run L.
-- Run K's placement spread (46% more wire) came from the global placer's second
-  timing-driven pass keeping its repair late in the placement; the placer now throws its
-  trial repairs away. The die is capped at release 1.1's outline. The routed ECO's clock-net
-  cut now clones the driver instead of adding a stage; in run L no clock net needed it, so
-  the clone has run only in a trial on run K's database.
+- Release 1.2 has no release run yet: run M passes under `--release` on its own build, but
+  one `make setup && make release` (about 4 h 30 min, started at a session's start) must
+  still rebuild it from a clean checkout.
+- The routed ECO's clock-net cut clones the driver instead of adding a stage; in runs L and
+  M no clock net needed it, so the clone has run only in a trial on run K's database. The
+  port clock stage's far-tap trial for a group that is late on its own leaf has run only on
+  run L's clock-tree database; run M's tree did not need it.
 - Two makes on one build folder at a time can leave a stage dated older than its input and
   start the flow again (seen in run L); run one at a time.
 - The first approach to release 1.2, a functional ECO on release 1.1's routed block (ECO run
@@ -137,9 +131,7 @@ Open:
   scripts stay in `eco/` outside the build and run at commit fbe0ab2.
 - Release 1.1 has 1,581 hold buffers after the tree against the aim of 1,500. Closure run I,
   with the scan leaves in clock-tree order (`SCAN_LEAF_ORDER=tree`), signed off with 1,117
-  but is not released. The ports' 676 remain. Release 1.2's run L put 1,273 after the tree.
-- Hold at FF is +10.3 ps in release 1.1, 0.3 ps over the +10 ps bar, and +8.8 ps in release
-  1.2's run L, under it.
+  but is not released. The ports' 676 remain. Release 1.2's run M put 2,046 after the tree (run L: 1,273) and holds 3,827 in all, 1,757 of them on memory read data (`scripts/hold_census.tcl` at FF).
 - Area: 96,406 synthesised cells against the first estimate of about 50,000; three exact
   shared-term forms of the distances synthesised larger (`runs/synth_candidates.rst`).
 - Lane placement regions: three tries (`runs/release_1_1.rst`), none better than without.
@@ -215,7 +207,7 @@ make eco-src        # release 1.2's patched copy of the sources and its cases in
 make eco-gds eco-views        # release 1.2 through the whole flow, its GDS and views in build/eco
 make eco-signoff    # release 1.2's sign-off run (signoff/dmap_eco.toml) and its own checks
 make eco-commit-views         # copy release 1.2's abstract, models and pin order to views/eco
-make eco-picture    # runs/release_1_2.png, release 1.2's routed layout (run L; run K's is runs/run_k.png)
+make eco-picture    # runs/release_1_2.png, release 1.2's routed layout (run M; runs L and K: runs/run_l.png, runs/run_k.png)
 make check-table-collision check-hresetn-fanout   # release 1.2's own checks (and -bad)
 bash .ci/run        # what CI runs on every landing
 ```

@@ -143,6 +143,13 @@ same build passed every check, the record among them:
 This is the release bars on run M's build, not a release run: no clean checkout has built
 release 1.2 again from its commit with ``make setup && make release``.
 
+The own checks ran beside the sign-off runs and passed 16 of 16 (``make eco-own-checks``,
+started by ``make eco-signoff SIGNOFF_ARGS="--release --record"``, whose sign-off part stopped
+at once with SIGNOFF ERROR because the record must be written in a run of its own): final
+floorplan, scan shift (16 chains) and its bad copy, four-state reset, SLVT, withdrawn shape,
+views and their bad copy, sign capture, table collision, ``hresetn`` fan-out and cut writes,
+each with its planted faults.
+
 Closure run L: release 1.2 with the die capped and the placement's trial repairs thrown away
 --------------------------------------------------------------------------------------------
 

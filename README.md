@@ -74,7 +74,7 @@ at 551d0a3) and its own checks (`make eco-own-checks`).
 | `clk` port registers from the mean at SS | 48.8 ps | met: 26.6 ps at SS, 20.6 ps at TT, run M (run L: 71.5 ps) |
 | die area goal | at most 40,600 um2 | met: 40,577 um2 (254.718 x 159.300 um, release 1.1's outline), run M |
 | memory input hold at FF (DR-9) | 40 ps | met: at least 42.3 ps, run M (`scripts/memory_hold.tcl` at FF) |
-| other sign-off checks | | all 29 passed in run M, among them `bench`, `gatesim`, `equiv`, `rtl`, `crossings`, `drc`, `lvs`, `ir`, `power`, `rebuilt` |
+| other sign-off checks | | all 29 passed in run M, among them `bench`, `gatesim`, `equiv`, `rtl`, `crossings`, `drc`, `lvs`, `ir`, `power`, `rebuilt`; own checks 16 of 16 passed on run M's build (`make eco-own-checks`) |
 | cells, wire, power | | 94,782 synthesised, cell area 13,140 um2, 494,933 um of wire, 168.1 mW at TT, IR drop 1.36%, 2,046 hold buffers after the tree; run M |
 | latency, throughput | 75 and 77 cycles, 3.7682 bins per cycle | 75 and 3.7682, run M's sign-off `bench` |
 

@@ -196,12 +196,10 @@ The plan of release 1.2's LLR sign change, then a functional ECO on release 1.1'
 block, was read twice against the specification and the RTL, by readers who had no part in
 it, before and after its first splice trial. ER rows are the first reading, EP rows the
 second. EP-6 and EP-7 are faults that release 1.1's RTL has, which release 1.2 mends. EP-8
-came with EP-7's mend.
-Release 1.2 is now built by the whole flow from the patched sources, so the rows on the splice
-(ER-3, EP-1 to EP-4, and the placement and clock-tree parts of ER-6) no longer apply. The
-bench, the capture check and the reset simulation have run and pass on the patched RTL with
-the LLR sign change alone. Release 1.2's routed database has not yet been built, so the rows
-covered by its sign-off run are still open (``runs/release_1_2.rst``).
+came with EP-7's mend, and EP-9 is open in both releases. Release 1.2 is built by the whole
+flow from the patched sources, so the rows on the splice (ER-3, EP-1 to EP-4, and the
+placement and clock-tree parts of ER-6) no longer apply. The rows covered by its sign-off run
+are met in closure run M's (``runs/release_1_2.rst``).
 
 .. list-table::
    :header-rows: 1

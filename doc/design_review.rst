@@ -198,8 +198,8 @@ it, before and after its first splice trial. ER rows are the first reading, EP r
 second. EP-6 and EP-7 are faults that release 1.1's RTL has, which release 1.2 mends. EP-8
 came with EP-7's mend, and EP-9 is open in both releases. Release 1.2 is built by the whole
 flow from the patched sources, so the rows on the splice (ER-3, EP-1 to EP-4, and the
-placement and clock-tree parts of ER-6) no longer apply. The rows covered by its sign-off run
-are met in closure run M's (``runs/release_1_2.rst``).
+placement and clock-tree parts of ER-6) no longer apply. The rows that its sign-off run covers
+are met by closure run M's sign-off run (``runs/release_1_2.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -195,8 +195,8 @@ Release 1.2
 The plan of release 1.2's LLR sign change, then a functional ECO on release 1.1's routed
 block, was read twice against the specification and the RTL, by readers who had no part in
 it, before and after its first splice trial. ER rows are the first reading, EP rows the
-second. EP-6 and EP-7 are faults that release 1.1's RTL has, which release 1.2 mends. EP-8
-came with EP-7's mend, and EP-9 is open in both releases. Release 1.2 is built by the whole
+second. EP-6, EP-7 and EP-9 are faults that release 1.1's RTL has, which release 1.2 mends.
+EP-8 came with EP-7's mend. Release 1.2 is built by the whole
 flow from the patched sources, so the rows on the splice (ER-3, EP-1 to EP-4, and the
 placement and clock-tree parts of ER-6) no longer apply. The rows that its sign-off run covers
 are met by closure run M's sign-off run (``runs/release_1_2.rst``).
@@ -338,15 +338,20 @@ are met by closure run M's sign-off run (``runs/release_1_2.rst``).
        ``hresetn_registered`` still holds 1, so the queue pushed the word sampled after the
        fall. The write pointer and the reset copy cross into ``clk`` separately, and where the
        pointer came an edge first the core applied that word to a table row, the bit loading
-       or CTRL.
+       or CTRL. Where ``hresetn_registered`` takes the fall one edge late (the fall inside its
+       setup window, or its path slower than ``hwdata``'s), the same happens one edge later.
      - serious
-     - The queue shows a slot to the core through a second pointer that follows the filling
-       pointer one ``hclk`` edge later, and only while ``hresetn_registered`` is high, so a
-       push at the first edge of the reset is never read. The even-word staging register
-       keeps a sample under the same rule. A write is applied one ``hclk`` cycle later.
+     - The queue shows a slot to the core through a pointer that follows the filling pointer
+       two ``hclk`` edges later, and only while ``hresetn_registered`` is high at both, so a
+       push at an edge after the fall is never read, whether the register takes the fall at
+       that edge or at the next. The even-word staging register keeps a sample, with its
+       row, under the same rule. A write is applied two ``hclk`` cycles later than in
+       release 1.1.
      - ``test=reset_cut_write`` (cut bit-loading word, odd word and even word, checked
        through the LLRs), ``make check-reset-cut`` (the same with the core's copy of the
-       reset one ``clk`` edge late), ``make check-reset-cut-bad``.
+       reset one ``clk`` edge late, once with the register taking each fall on time and once
+       one ``hclk`` edge late), ``make check-reset-cut-bad`` (four planted faults, two of
+       them seen only with the late fall).
    * - EP-9
      - A table word pair straddles the end of a core reset: the even word's address phase
        comes while STATUS.CORE_RESET is set and gets ERROR, and the odd word's comes after
@@ -355,12 +360,12 @@ are met by closure run M's sign-off run (``runs/release_1_2.rst``).
        The bench's ``random_activity`` issues such pairs without waiting for the even word's
        response and expects the row to stay as it was.
      - moderate
-     - Open. The RTL does what ``interface.rst`` states (an ERROR write changes nothing, and
-       an odd word commits whatever even word was written last), so either the staging
-       register keeps the row of its word and an odd word for another row gets ERROR, or
-       software waits for the even word's response. Clearing the staging register at a core
-       reset is not a fix, because ``reset_core`` requires an even word staged before the
-       reset to be committed by an odd word after it.
-     - ``test=reset_core`` fails at seeds 57, 70, 159 and 185 of seeds 1 to 200 on release
-       1.2's RTL, and commits another row's even word without failing at seeds 9 and 180.
-       The bench's two ``reset_core`` runs pass. No test in the bench's runs shows it.
+     - Release 1.2: the staging register keeps the row of its word, and an odd word for
+       another row gets ERROR and changes nothing (``interface.rst``, TABLE). The register
+       keeps its word across both resets, as ``reset_core`` requires an even word staged
+       before a core reset to be committed by an odd word after it. Release 1.1 is not
+       mended.
+     - ``test=table_pair`` (run with ``llr_sign``): an odd word 0 to 3 idle cycles after an
+       even word for another row and for its own row, and the pair straddling a core reset,
+       checked through the LLRs; it fails on the RTL before the mend. ``test=reset_core``
+       over seeds 1 to 200 (``doc/verification.rst``).

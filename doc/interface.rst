@@ -157,7 +157,8 @@ A transfer gets ERROR, and changes nothing, when any of these holds:
 - the address is unmapped;
 - it writes STATUS or ID;
 - it writes core-side state (tables, even words included, bit loading, CTRL, ERROR_CLEAR)
-  while STATUS.CORE_RESET is set.
+  while STATUS.CORE_RESET is set;
+- it is an odd table word whose row is not the row of the staged even word (TABLE below).
 
 Reads of the write-only regions return zero with OKAY. ``hrdata`` is zero except in the
 last data-phase cycle of an OKAY read. Reads never wait. Outside its own data phases the
@@ -207,12 +208,17 @@ TABLE
 The byte address is page << 12 | tone << 5 | word << 2, with page 0 or 1, tone 0 to 127
 and word 0 to 7. Word w belongs to table w >> 1 of lane tone[5:4] (``spec.rst``, Tables).
 
-- An even word is the low half (bits 31:0) of the table's 64-bit row. It is held in one
-  staging register on the ``hclk`` side and goes no further.
-- An odd word is the high half (bits 63:32). It is queued with the staged half and
-  written to the row as one 64-bit word.
-- The staging register is shared by every address and has no reset. An odd word commits
-  whatever even word was written last. Software writes the even word first.
+- An even word is the low half (bits 31:0) of the table's 64-bit row. It is held with its
+  row (page, tone and table, byte address bits 12:3) in one staging register on the ``hclk``
+  side and goes no further. An even word that gets ERROR, or that ``hresetn`` cuts, is not
+  staged, and the staging register keeps the word before it.
+- An odd word is the high half (bits 63:32). If the staged word is for its row, it is
+  queued with the staged half and written to the row as one 64-bit word. If the staged word
+  is for another row, the odd word gets ERROR and changes nothing.
+- The staging register is shared by every address and has no reset, so it keeps its word
+  across both resets: an odd word after a reset commits an even word of its row staged
+  before it. After power-up, until the first even word is staged, its row is unknown and an
+  odd word may get either response. Software writes the even word first.
 
 BIT_LOADING
 ~~~~~~~~~~~
@@ -250,7 +256,7 @@ CTRL
 CTRL is read from a copy on the ``hclk`` side, updated when the write completes. The core's
 copy follows through the queue and is taken at each symbol's start (cycle T_k), with PAGE,
 LLR_SIGN and LLR_SHIFT together, and holds for the whole symbol. A write at the head of the
-queue is applied in the core one ``hclk`` cycle plus two to four ``clk`` cycles after the
+queue is applied in the core two ``hclk`` cycles plus two to four ``clk`` cycles after the
 ``hclk`` edge that ends its data phase, and a table word then waits for a free cycle of its
 macro. A CTRL write is
 taken by the first symbol whose start cycle T_k follows the cycle in which it is applied
@@ -346,6 +352,10 @@ Where requests meet
      - the fault's bit stays set
    * - write to core-side state while STATUS.CORE_RESET is set
      - ERROR, nothing changes
+   * - odd table word whose even word got ERROR, as when a pair straddles the end of a
+       core reset
+     - ERROR, and the row is kept, unless the staged word is an earlier even word of the
+       same row, which the odd word then commits
    * - write to core-side state after CORE_RESET clears, while a ``clk`` slower than
        ``hclk`` still holds the core in reset
      - waits in the queue and lands once the core is out
@@ -360,7 +370,9 @@ Where requests meet
        loading are kept, CTRL reads its reset value at once and the core takes it (LLR_SIGN
        0) at the next symbol start, queued writes not yet applied are lost
    * - write whose data phase ends at the first ``hclk`` edge with ``hresetn`` low
-     - lost, even word included, whatever ``hwdata`` carries after the fall. A write whose
-       data phase ends at the edge before the fall is either lost or applied whole
+     - lost, even word included, whatever ``hwdata`` carries after the fall, also where the
+       fall reaches the slave's reset register up to one ``hclk`` cycle after the change of
+       ``hwdata`` reaches its data registers. A write whose data phase ends at the edge
+       before the fall is either lost or applied whole
    * - access in the first ``hclk`` cycle after ``hresetn`` rises
      - accepted and completed normally

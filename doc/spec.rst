@@ -379,7 +379,8 @@ writer applies them one at a time:
 - bit loading, CTRL and ERROR_CLEAR at once.
 
 A table row is written 64 bits at a time, from two AHB words. The even word is staged on
-the ``hclk`` side, and the odd word commits the staged half and itself to the macro. The
+the ``hclk`` side with its row, and the odd word commits the staged half and itself to the
+macro if the staged word is for its row; an odd word for another row gets ERROR. The
 table write bus runs east along the south edge with a register stage every two lanes.
 
 A word for lanes 0 and 1 is written in the cycle after the writer issues it, and a word for
@@ -447,11 +448,14 @@ The first symbol accepted is the first ``bin_sos`` sampled at the third ``clk`` 
   gates, with no flip-flop.
 - stops pushes into the queue from the second ``hclk`` edge of the reset, and clears the
   queue's write pointer at the third. The queue words have no reset.
-- loses a write whose data phase ends at the first ``hclk`` edge of the reset. That edge
-  still pushes it, with ``hwdata`` as sampled after the fall, but the queue shows a slot to
-  the core only at the next edge with ``hresetn_registered`` high, so the slot is never
-  read. The even-word staging register keeps a sample under the same rule, so a cut even
-  word leaves the word before it in place.
+- loses a write whose data phase ends at the first ``hclk`` edge after the fall. That edge
+  may still push it, with ``hwdata`` as sampled after the fall, but the queue shows a slot
+  to the core two ``hclk`` edges after it is filled, and only if ``hresetn_registered`` is
+  high at both. ``hresetn_registered`` takes the fall at that first edge, or at the next one
+  if the fall comes inside its setup window or reaches it up to one ``hclk`` cycle later
+  than ``hwdata``'s change reaches the queue, so the slot is never read. The even-word
+  staging register keeps a sample, with its row, under the same rule, so a cut even word
+  leaves the word before it in place.
 - returns the core's copy of CTRL to its reset values, LLR_SIGN 0 among them, which the
   core takes at its next symbol start. Symbols in flight finish with the values that they
   took, and the tables and bit loading are kept.

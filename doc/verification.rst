@@ -319,15 +319,27 @@ Falls one and two cycles after the data phase must apply the write. In the bench
 copy of the reset and the write pointer cross on the same ``clk`` edge, so a cut loading or
 odd word is lost there whatever the queue does. ``make check-reset-cut`` therefore runs the
 test over 16 seeds on a copy of the patched RTL with one ``clk`` register in front of the
-core's reset synchroniser, so that the pointer can arrive an edge ahead of the reset.
-``make check-reset-cut-bad`` plants two faults (the queue's pointer into ``clk`` following
-every push at once, and the staging register keeping a cut even word) and must see the check
-fail on each. The check also failed 16 of 16 seeds on the RTL before the mend.
+core's reset synchroniser, so that the pointer can arrive an edge ahead of the reset. It runs
+the 16 seeds twice: once with ``hresetn_registered`` taking each fall at the first ``hclk``
+edge after it, and once (``+late_fall``, with a second register in the copy) one edge late,
+as at a fall inside its setup window or on a pin path slower than ``hwdata``'s. In each copy
+the testbench checks that the register and the synchroniser followed the pin as the mode
+asks, and gives no verdict otherwise. ``make check-reset-cut-bad`` plants four faults (the
+queue's pointer into ``clk`` following every push at once, the staging register keeping a cut
+even word, and each of the two held one ``hclk`` edge instead of two) and must see the check
+fail on each; the last two pass on time and fail only with the late fall. The check does not
+model a fall taken two or more edges late.
 
-The check does not model ``hresetn_registered`` taking the fall one ``hclk`` edge late, at a
-fall inside its setup window or on a pin path slower than ``hwdata``'s. In that case the
-mended queue and staging register still take the word driven after the fall (the README's
-open items).
+The bench test ``table_pair`` (run with ``llr_sign``) writes an odd table word 0 to 3 idle
+cycles after an even word, so that it meets the even word at each stage of the staging
+register: for another row it must get ERROR and leave its row as it was, and for its own row
+it must be applied. It then stages another row's even word, gets ERROR on the odd word's own
+even word during a core reset, and requires the odd word after the reset to get ERROR and the
+row to be kept. Each row is read back through the LLRs. On the RTL before the mend it fails at
+the first odd word for another row, which gets OKAY. The bench's ``reset_core`` test, whose
+``random_activity`` issues such pairs around a core reset, passed seeds 1 to 200 on the
+mended RTL in one run outside sign-off (a Verilator build at -O0); on the RTL before the mend
+it failed at seeds 57, 70, 159 and 185 of the same range.
 
 A CTRL apply at T_k must not reach symbol k, and one at T_k-1 must; the bench cannot place an
 apply on a known core cycle from its ports. ``make check-sign-capture`` therefore runs an own

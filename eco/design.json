@@ -74,7 +74,7 @@
       "+test=idle_positions,pages",
       "+test=overrun,stream_errors",
       "+test=corners",
-      "+test=llr_sign",
+      "+test=llr_sign,table_pair",
       "+test=ahb,table_rate",
       "+test=reset_core",
       "+test=reset_fabric,reset_fabric_queue",

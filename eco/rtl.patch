@@ -1,6 +1,6 @@
 diff -ru a/rtl/dmap.sv b/rtl/dmap.sv
---- a/rtl/dmap.sv	2026-12-27 02:17:49.686676013 +0000
-+++ b/rtl/dmap.sv	2026-12-27 02:17:49.699613262 +0000
+--- a/rtl/dmap.sv	2026-12-27 09:40:03.253182766 +0000
++++ b/rtl/dmap.sv	2026-12-27 09:40:03.267927034 +0000
 @@ -53,14 +53,18 @@
      .reset     (core_reset)
    );
@@ -128,8 +128,8 @@ diff -ru a/rtl/dmap.sv b/rtl/dmap.sv
        .sample_y           (sample_y[lane]),
        .sample_u           (sample_u[lane]),
 diff -ru a/rtl/dmap_ahb.sv b/rtl/dmap_ahb.sv
---- a/rtl/dmap_ahb.sv	2026-12-27 02:17:49.686852364 +0000
-+++ b/rtl/dmap_ahb.sv	2026-12-27 02:18:06.280423123 +0000
+--- a/rtl/dmap_ahb.sv	2026-12-27 09:40:03.254465141 +0000
++++ b/rtl/dmap_ahb.sv	2026-12-27 09:40:12.050843764 +0000
 @@ -4,7 +4,7 @@
  ) (
    // AHB-LITE
@@ -148,45 +148,94 @@ diff -ru a/rtl/dmap_ahb.sv b/rtl/dmap_ahb.sv
    localparam logic [4:0] SHIFT_RESET = 5'd12;
  
    // ADDRESS DECODE
-@@ -95,7 +95,9 @@
+@@ -51,6 +51,7 @@
+   logic        mapped;
+   logic        size_error;
+   logic        write_error;
++  logic        row_error;
+   logic        access_error;
+   logic        queued;
+   logic        staged;
+@@ -71,7 +72,7 @@
+ 
+   assign size_error = (hsize != 3'b010) | (haddr[1:0] != 2'b00);
+   assign write_error = hwrite & (~core_side | core_reset_fabric);
+-  assign access_error = size_error | ~mapped | write_error;
++  assign access_error = size_error | ~mapped | write_error | row_error;
+ 
+   // Even table words stop in the staging register, every other write is queued.
+   assign staged = hwrite & select_table & ~haddr[2];
+@@ -95,7 +96,15 @@
    logic        data_stage;     // even table word
    logic [1:0]  data_kind;
    logic [9:0]  data_address;
 -  logic [31:0] staging;
 +  logic [31:0] staging_taken;  // even word sampled at the end of its data phase
-+  logic        staging_pending; // staging_taken was sampled at the last edge
++  logic [9:0]  taken_row;      // its row
++  logic        taken_valid;    // staging_taken was sampled at the last edge
++  logic [31:0] staging_held;   // one edge later
++  logic [9:0]  held_row;
++  logic        held_valid;
 +  logic [31:0] staging;        // even word kept for the next odd word
++  logic [9:0]  staging_row;
++  logic [9:0]  staged_row;     // row of the even word that an odd word would take now
    logic [31:0] read_data;
  
    assign queue_push = data_write & hreadyout;
-@@ -103,7 +105,8 @@
+@@ -103,7 +112,9 @@
    assign queue_push_entry[75:74] = data_kind;
    assign queue_push_entry[73:64] = data_address;
    assign queue_push_entry[63:32] = (data_kind == KIND_TABLE) ? hwdata : 32'd0;
 -  assign queue_push_entry[31:0] = (data_kind == KIND_TABLE) ? staging : hwdata;
 +  assign queue_push_entry[31:0] = (data_kind != KIND_TABLE) ? hwdata :
-+                                  staging_pending ? staging_taken : staging;
++                                  taken_valid ? staging_taken :
++                                  held_valid ? staging_held : staging;
  
    always_ff @(posedge hclk) begin
      if (accept & hreadyout) begin
-@@ -112,18 +115,28 @@
+@@ -112,18 +123,53 @@
      end
    end
  
-+  // An even word is kept one edge after it is sampled, and only if the registered reset is
-+  // still low at that edge. An even word whose data phase ends at the first edge after hresetn
-+  // falls took hwdata sampled after the fall; the reset is high at the next edge, so the word is
-+  // lost and the kept word stays the one before it. An odd word straight after its even word
-+  // takes the sample itself.
++  // An even word is kept two edges after it is sampled, and only if the registered reset is
++  // low at both, as the queue shows its slots. A cut even word is lost and the kept word stays
++  // the one before it. An odd word soon after its even word takes it from the stage it is in.
++  // Each stage keeps the row of its word with it.
    always_ff @(posedge hclk) begin
++    if (data_stage) begin
++      staging_taken <= hwdata;
++      taken_row <= data_address;
++    end
++    taken_valid <= data_stage;
++    if (taken_valid & ~fabric_reset) begin
++      staging_held <= staging_taken;
++      held_row <= taken_row;
++    end
++    held_valid <= taken_valid & ~fabric_reset;
++    if (held_valid & ~fabric_reset) begin
++      staging <= staging_held;
++      staging_row <= held_row;
++    end
++  end
++
++  // An odd word takes the even word written last, and only for its own row: an odd word for
++  // another row gets ERROR and changes nothing. An even word in its data phase now is the last
++  // one; an odd word accepted now is in its data phase at the next edge, when that even word
++  // has moved one stage on and is still the newest.
++  always_comb begin
      if (data_stage)
 -      staging <= hwdata;
-+      staging_taken <= hwdata;
-+    staging_pending <= data_stage;
-+    if (staging_pending & ~fabric_reset)
-+      staging <= staging_taken;
++      staged_row = data_address;
++    else if (taken_valid)
++      staged_row = taken_row;
++    else if (held_valid)
++      staged_row = held_row;
++    else
++      staged_row = staging_row;
    end
  
++  assign row_error = hwrite & select_table & haddr[2] & (haddr[12:3] != staged_row);
++
    // RESPONSE
  
    // The response flip-flops take the decode of the address phase directly, so a wait state
@@ -201,7 +250,7 @@ diff -ru a/rtl/dmap_ahb.sv b/rtl/dmap_ahb.sv
        hreadyout <= 1'b1;
        hresp <= 1'b0;
        hrdata <= 32'd0;
-@@ -156,28 +169,34 @@
+@@ -156,28 +202,34 @@
  
    logic       ctrl_write;
    logic       ctrl_page;
@@ -237,7 +286,7 @@ diff -ru a/rtl/dmap_ahb.sv b/rtl/dmap_ahb.sv
      ctrl_shift <= ctrl_shift_next;
    end
  
-@@ -199,7 +218,7 @@
+@@ -199,7 +251,7 @@
    assign clear_write = queue_push & (data_kind == KIND_CLEAR);
  
    always_comb begin
@@ -246,7 +295,7 @@ diff -ru a/rtl/dmap_ahb.sv b/rtl/dmap_ahb.sv
        lost_next = 1'b0;
      else if (core_reset_fabric)
        lost_next = 1'b1;
-@@ -219,7 +238,7 @@
+@@ -219,7 +271,7 @@
      if (hwrite)
        read_data = 32'd0;
      else if (select_ctrl)
@@ -256,8 +305,8 @@ diff -ru a/rtl/dmap_ahb.sv b/rtl/dmap_ahb.sv
        read_data = {25'd0, status_sync[3:1], lost_next, core_reset_fabric, queue_empty, status_sync[0]};
      else if (select_id)
 diff -ru a/rtl/dmap_lane.sv b/rtl/dmap_lane.sv
---- a/rtl/dmap_lane.sv	2026-12-27 02:17:49.687230954 +0000
-+++ b/rtl/dmap_lane.sv	2026-12-27 02:17:49.700357578 +0000
+--- a/rtl/dmap_lane.sv	2026-12-27 09:40:03.255684377 +0000
++++ b/rtl/dmap_lane.sv	2026-12-27 09:40:03.268772018 +0000
 @@ -14,6 +14,7 @@
    input  logic          group_chain,
    input  logic [3:0]    group_step,
@@ -308,8 +357,8 @@ diff -ru a/rtl/dmap_lane.sv b/rtl/dmap_lane.sv
  
    assign llr_valid = valid[10];
 diff -ru a/rtl/dmap_llr.sv b/rtl/dmap_llr.sv
---- a/rtl/dmap_llr.sv	2026-12-27 02:17:49.687476334 +0000
-+++ b/rtl/dmap_llr.sv	2026-12-27 02:17:49.700638314 +0000
+--- a/rtl/dmap_llr.sv	2026-12-27 09:40:03.256381084 +0000
++++ b/rtl/dmap_llr.sv	2026-12-27 09:40:03.269019482 +0000
 @@ -16,7 +16,8 @@
  
    // S10
@@ -345,8 +394,8 @@ diff -ru a/rtl/dmap_llr.sv b/rtl/dmap_llr.sv
  
  endmodule
 diff -ru a/rtl/dmap_schedule.sv b/rtl/dmap_schedule.sv
---- a/rtl/dmap_schedule.sv	2026-12-27 02:17:49.687637697 +0000
-+++ b/rtl/dmap_schedule.sv	2026-12-27 02:17:49.700904503 +0000
+--- a/rtl/dmap_schedule.sv	2026-12-27 09:40:03.257418729 +0000
++++ b/rtl/dmap_schedule.sv	2026-12-27 09:40:03.269311951 +0000
 @@ -19,12 +19,15 @@
    output logic       group_chain,
    output logic [3:0] group_step,
@@ -395,8 +444,8 @@ diff -ru a/rtl/dmap_schedule.sv b/rtl/dmap_schedule.sv
  
  endmodule
 diff -ru a/rtl/dmap_table_writer.sv b/rtl/dmap_table_writer.sv
---- a/rtl/dmap_table_writer.sv	2026-12-27 02:17:49.687799400 +0000
-+++ b/rtl/dmap_table_writer.sv	2026-12-27 02:17:49.701179389 +0000
+--- a/rtl/dmap_table_writer.sv	2026-12-27 09:40:03.257943293 +0000
++++ b/rtl/dmap_table_writer.sv	2026-12-27 09:40:03.269695109 +0000
 @@ -11,7 +11,8 @@
    output logic                   queue_pop,
  
@@ -442,8 +491,8 @@ diff -ru a/rtl/dmap_table_writer.sv b/rtl/dmap_table_writer.sv
      end
    end
 diff -ru a/rtl/dmap_write_queue.sv b/rtl/dmap_write_queue.sv
---- a/rtl/dmap_write_queue.sv	2026-12-27 02:17:49.687853872 +0000
-+++ b/rtl/dmap_write_queue.sv	2026-12-27 02:17:54.615333508 +0000
+--- a/rtl/dmap_write_queue.sv	2026-12-27 09:40:03.258105147 +0000
++++ b/rtl/dmap_write_queue.sv	2026-12-27 09:40:03.269984372 +0000
 @@ -2,7 +2,7 @@
  module dmap_write_queue (
    // FABRIC SIDE
@@ -453,7 +502,7 @@ diff -ru a/rtl/dmap_write_queue.sv b/rtl/dmap_write_queue.sv
    input  logic        core_reset_fabric,    // rst_n as seen on hclk
    input  logic        queue_push,
    input  logic [75:0] queue_push_entry,
-@@ -35,41 +35,54 @@
+@@ -35,41 +35,59 @@
  
    // FABRIC SIDE
  
@@ -463,7 +512,8 @@ diff -ru a/rtl/dmap_write_queue.sv b/rtl/dmap_write_queue.sv
 +  logic [2:0]  push_gray;      // slots filled
 +  logic [2:0]  push_binary;
 +  logic [2:0]  push_next;      // Gray
-+  logic [2:0]  write_gray;     // slots shown to the core, one hclk edge behind push_gray
++  logic [2:0]  held_gray;      // one hclk edge behind push_gray
++  logic [2:0]  write_gray;     // slots shown to the core, two hclk edges behind push_gray
    logic [2:0]  read_sync;      // Gray
 -  logic [1:0]  reset_age;      // hresetn seen low at the last one and two edges
 +  logic        reset_age;      // fabric_reset held at the last edge
@@ -511,20 +561,24 @@ diff -ru a/rtl/dmap_write_queue.sv b/rtl/dmap_write_queue.sv
 +    push_gray <= push_next;
 +  end
 +
-+  // A slot is shown to the core one hclk edge after it is filled, and only if the registered
-+  // reset is still low at that edge. A push at the first edge after hresetn falls took hwdata
-+  // sampled after the fall; the reset is high at the next edge, so that slot is never shown and
-+  // the write is lost. The shown pointer steps through the same Gray codes as push_gray, one
-+  // code an edge at most, and clears with it.
++  // A slot is shown to the core two hclk edges after it is filled, and only if the registered
++  // reset is low at both. A push at an edge after hresetn falls took hwdata sampled after the
++  // fall. hresetn_registered takes the fall at that edge, or at the next one where the fall
++  // came inside its setup window or reached it later than hwdata reached the queue words, so
++  // the slot is never shown and the write is lost. The pointers step through the same Gray
++  // codes as push_gray, one code an edge at most, and clear with it.
 +  always_ff @(posedge hclk) begin
-+    if (write_clear)
++    if (write_clear) begin
++      held_gray <= 3'b000;
 +      write_gray <= 3'b000;
-+    else if (~fabric_reset)
-+      write_gray <= push_gray;
++    end else if (~fabric_reset) begin
++      held_gray <= push_gray;
++      write_gray <= held_gray;
++    end
    end
  
    dmap_sync #(
-@@ -80,8 +93,8 @@
+@@ -80,8 +98,8 @@
      .data_out (read_sync)
    );
  
@@ -535,7 +589,7 @@ diff -ru a/rtl/dmap_write_queue.sv b/rtl/dmap_write_queue.sv
  
    // ENTRY WORDS
  
-@@ -90,7 +103,7 @@
+@@ -90,7 +108,7 @@
      logic        entry_clk;
      logic [75:0] word;
  

@@ -1,2 +1,2 @@
-s/^    else if (~fabric_reset)$/    else/
-s/^      write_gray <= push_gray;$/      write_gray <= push_next;/
+s/^    end else if (~fabric_reset) begin$/    end else begin/
+s/^      write_gray <= held_gray;$/      write_gray <= push_next;/

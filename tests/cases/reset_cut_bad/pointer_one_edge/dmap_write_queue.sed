@@ -1,0 +1,1 @@
+s/^      write_gray <= held_gray;$/      write_gray <= push_gray;/

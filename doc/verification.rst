@@ -312,10 +312,13 @@ planted fault.
 
 The bench test ``reset_cut_write`` (run with ``reset_sign``) drops ``hresetn`` at a random
 point of a write's last data-phase cycle and changes ``hwdata`` at the fall, as a master whose
-write-data register resets would. It cuts a bit-loading word, a row's odd word and an even word
-that is followed after the reset by the odd word alone, and reads each back through the LLRs,
-which must show the old value or the intended word, never the value driven after the fall.
-Falls one and two cycles after the data phase must apply the write. In the bench the core's
+write-data register resets would. It cuts a bit-loading word, a row's odd word, an even word
+that is followed after the reset by the odd word alone, and the same even word written behind
+another row's even word, and reads each back through the LLRs, which must show the old value
+or the intended word, never the value driven after the fall. Behind another row's word, the
+odd word after the reset must get ERROR with the row kept, or OKAY with the row as written.
+The last two falls of each item come one and two cycles after its data phase; the test fails
+unless at least one write is applied and one lost. In the bench the core's
 copy of the reset and the write pointer cross on the same ``clk`` edge, so a cut loading or
 odd word is lost there whatever the queue does. ``make check-reset-cut`` therefore runs the
 test over 16 seeds on a copy of the patched RTL with one ``clk`` register in front of the
@@ -351,10 +354,17 @@ both directions and each symbol is negated exactly when its apply came before T_
 taken a symbol late, one lane's sign stale, one field not negated, the apply seen in its own
 cycle) and must see the check fail on each.
 
-With all four changes, the patched copy passed 16 of 16 bench items, the lines reached
-100% (510 of 510) and the branches 99.6% (224 of 225; the ``test_mode`` arm of
-``dmap_reset_sync``), and the mutants 30 of 30 over all modules and 19 of 20 in control logic
-(closure run M's recorded sign-off run). The survivor inverts
-``sign_taken``'s load condition, which legal traffic cannot show: ``group_sign`` holds one
-value from T_k+1 until the next start, at least 34 cycles later, so loading it on every group
-but the first still gives each symbol its sign. 
+With all its changes, the patched copy passed 16 of 16 bench items, the lines reached
+100% (527 of 527) and the branches 99.6% (232 of 233; the ``test_mode`` arm of
+``dmap_reset_sync``), and the mutants 30 of 30 over all modules and 18 of 20 in control logic
+(closure run N's recorded sign-off run). Both survivors are equivalent under every input that
+the interface allows:
+
+- ``sign_taken``'s load condition inverted: ``group_sign`` holds one value from T_k+1 until
+  the next start, at least 34 cycles later, so loading it on every group but the first still
+  gives each symbol its sign.
+- ``held_gray``'s update made free of the registered reset: ``write_gray`` takes
+  ``held_gray`` only at an edge with the registered reset low, so a slot filled at an edge
+  after the fall is never shown whether ``held_gray`` took it or not. The reset lasts at
+  least four ``hclk`` edges, and the third clears both pointers, so nothing that
+  ``held_gray`` took during it is left at the release. 

@@ -704,8 +704,11 @@ check-hresetn-fanout-bad: $(ECO_SRC)/applied
 check-reset-cut: $(ECO_SRC)/applied
 	bash scripts/reset_cut.sh
 
+# Each planted fault runs in the mode that its folder names, on four seeds.
 check-reset-cut-bad: $(ECO_SRC)/applied
 	for case in tests/cases/reset_cut_bad/*/; do \
-		bash scripts/reset_cut.sh $$case; test $$? -eq 1 || exit 1; \
+		modes=$$(cat $$case/modes) || exit 1; \
+		RESET_CUT_MODES="$$modes" RESET_CUT_SEEDS="1 2 3 4" bash scripts/reset_cut.sh $$case; \
+		test $$? -eq 1 || exit 1; \
 	done
 	@echo "check-reset-cut-bad: the check failed every planted fault, as it must"

@@ -347,8 +347,8 @@ are met by closure run M's sign-off run (``runs/release_1_2.rst``).
        that edge or at the next. The even-word staging register keeps a sample, with its
        row, under the same rule. A write is applied two ``hclk`` cycles later than in
        release 1.1.
-     - ``test=reset_cut_write`` (cut bit-loading word, odd word and even word, checked
-       through the LLRs), ``make check-reset-cut`` (the same with the core's copy of the
+     - ``test=reset_cut_write`` (cut bit-loading word, odd word, even word, and even word
+       behind another row's, checked through the LLRs), ``make check-reset-cut`` (the same with the core's copy of the
        reset one ``clk`` edge late, once with the register taking each fall on time and once
        one ``hclk`` edge late), ``make check-reset-cut-bad`` (four planted faults, two of
        them seen only with the late fall).

@@ -330,8 +330,10 @@ the testbench checks that the register and the synchroniser followed the pin as 
 asks, and gives no verdict otherwise. ``make check-reset-cut-bad`` plants four faults (the
 queue's pointer into ``clk`` following every push at once, the staging register keeping a cut
 even word, and each of the two held one ``hclk`` edge instead of two) and must see the check
-fail on each; the last two pass on time and fail only with the late fall. The check does not
-model a fall taken two or more edges late.
+fail on each, the first two on time and the last two with the late fall, on four seeds each.
+Run in both modes over 16 seeds, the last two passed on time and failed with the late fall
+(``tests/cases/reset_cut_bad/README.rst``). The check does not model a fall taken two or more
+edges late.
 
 The bench test ``table_pair`` (run with ``llr_sign``) writes an odd table word 0 to 3 idle
 cycles after an even word, so that it meets the even word at each stage of the staging

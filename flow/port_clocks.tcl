@@ -14,6 +14,7 @@ set port_clock_buffer BUFx6f_ASAP7_75t_L
 set port_buffer_delay 25.0
 set port_wire_factor 3.0e-3
 set port_tap_distance 60.0
+set port_gate_small 32
 set port_tap_far 160.0
 set port_far_trials 6
 set port_far_input_slew 120.0
@@ -108,7 +109,11 @@ puts "port_clocks: $gated_over gated port registers outside $port_clock_window p
 # that feeds the gate, and so comes late. Where port registers are most of the gate's
 # registers and the group lies outside the window, the gate itself moves to the
 # free-running tap that brings the group nearest the mean, as the free groups' buffers do.
-# Gates that mostly clock other registers stay where the tree put them.
+# Gates that mostly clock other registers stay where the tree put them, unless they are
+# small: a bit-loading word's gate clocks 24 registers, one or two of them port registers,
+# and its whole subtree can move with them. Closure run N's tree put seven such registers 55
+# to 75 ps late at SS, and sign-off allows 48.8 ps. The repair after the tree times the
+# gate's other registers at their new arrival.
 proc gate_of {iterm} {
     set net [$iterm getNet]
     while {1} {
@@ -170,7 +175,7 @@ dict for {gate_name members} $gated_groups {
     }
     set gate [$block findInst $gate_name]
     set total [gate_registers $gate]
-    if {2 * [llength $members] < $total} {
+    if {2 * [llength $members] < $total && $total > $port_gate_small} {
         puts "port_clocks: gate $gate_name clocks [llength $members] port registers of $total, left where it is"
         incr gated_kept
         continue

@@ -291,6 +291,12 @@ Resets
   sampled at the third ``clk`` edge after ``rst_n`` rises, or at a later edge.
 - From release 1.2, ``hresetn`` may assert at any time, as AHB-Lite allows. In release 1.1 it
   must assert in step with ``hclk``.
+- From release 1.2, a write cut by ``hresetn`` is lost or applied whole even where the
+  master's write-data register resets with it, provided the fall reaches
+  ``hresetn_registered`` less than one ``hclk`` period, less that register's setup time,
+  after the change of ``hwdata`` that it causes reaches the slave's data registers. A top
+  whose reset tree reaches the master's data register much earlier than this block must keep
+  that difference within the bound; no arc of the models checks it.
 - Each reset can be applied alone. Software must reload the bit loading and CTRL after a
   core reset, and should check STATUS.LOST before trusting table contents.
 - In test, ``test_mode`` bypasses the reset synchronisers, so the tester controls both resets

@@ -350,8 +350,11 @@ A CTRL apply at T_k must not reach symbol k, and one at T_k-1 must; the bench ca
 apply on a known core cycle from its ports. ``make check-sign-capture`` therefore runs an own
 testbench (``tb/dmap_sign_capture_tb.sv`` in the patch) that drives the patched RTL through its
 ports, reads the table writer's apply and the schedule's start without driving them, and
-aims 22 trials from T_k-5 to T_k+5; it fails unless applies land at T_k-1, T_k and T_k+1 in
-both directions and each symbol is negated exactly when its apply came before T_k.
+aims 22 trials from T_k-5 to T_k+5, then aims again, up to 12 pairs of trials, at each of
+T_k-1, T_k and T_k+1 that no trial reached, since a write leaves on an ``hclk`` edge and one
+cycle's step of the aim can step over an offset; it fails unless applies land at T_k-1, T_k
+and T_k+1 in both directions and each symbol is negated exactly when its apply came before
+T_k.
 ``make check-sign-capture-bad`` plants four faults in copies of the patched RTL (the sign
 taken a symbol late, one lane's sign stale, one field not negated, the apply seen in its own
 cycle) and must see the check fail on each.
@@ -359,8 +362,8 @@ cycle) and must see the check fail on each.
 With all its changes, the patched copy passed 16 of 16 bench items, the lines reached
 100% (527 of 527) and the branches 99.6% (232 of 233; the ``test_mode`` arm of
 ``dmap_reset_sync``), and the mutants 30 of 30 over all modules and 18 of 20 in control logic
-(closure run N's recorded sign-off run). Both survivors are equivalent under every input that
-the interface allows:
+(closure run N's sign-off run, which failed only on ``clocks``). Both survivors are
+equivalent under every input that the interface allows:
 
 - ``sign_taken``'s load condition inverted: ``group_sign`` holds one value from T_k+1 until
   the next start, at least 34 cycles later, so loading it on every group but the first still

@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 is release 1.1's RTL with four changes, kept as patches in ``eco/`` that
+Release 1.2 is release 1.1's RTL with five changes, kept as patches in ``eco/`` that
 ``make eco-src`` applies to a copy in ``build/eco/src``:
 
 - CTRL.LLR_SIGN (bit 1), which negates every LLR field after the clamp;
@@ -10,17 +10,160 @@ Release 1.2 is release 1.1's RTL with four changes, kept as patches in ``eco/`` 
 - ``hresetn`` into one ``hclk`` register, ``hresetn_registered``, which every ``hclk``
   flip-flop that it clears and the copy into ``clk`` take, with the bus outputs held from the
   pin through gates;
-- a queue that shows a slot to the core, and a staging register that keeps an even word, one
-  ``hclk`` edge after the write and only while the registered reset is low, so that a write
-  cut by ``hresetn`` is lost rather than applied with the bus data driven after the fall.
+- a queue that shows a slot to the core, and a staging register that keeps an even word, two
+  ``hclk`` edges after the write and only while the registered reset is low at both, so that
+  a write cut by ``hresetn`` is lost rather than applied with the bus data driven after the
+  fall, also where the register takes the fall one edge late (one edge in run M's RTL);
+- a staging register that keeps the row of its even word, so that an odd word for another
+  row gets ERROR.
 
 The first two readings of the plan are the ER and EP rows of ``doc/design_review.rst``, and
-the RTL faults that the last changes mend are EP-6, EP-7 and EP-8. Release 1.2's layout is
-built by the whole flow from the patched sources (closure runs K, L and M; run M signs off). The first approach, a
+the RTL faults that the last changes mend are EP-6 to EP-9. Release 1.2's layout is built by
+the whole flow from the patched sources (closure runs K to N). Run M signed off the RTL of
+commit aac08a2, before the two-edge hold and the row check; run N, on the RTL at the head,
+failed sign-off on two port registers' clock arrival. The first approach, a
 functional ECO on release 1.1's routed block (ECO run J below), did not finish. Its stage
 scripts stay in ``eco/`` (``cones.tcl``, ``splice.tcl``, ``repair.tcl``, ``procs.tcl``) and are
 not part of the build; they run at commit fbe0ab2, with that commit's Makefile and the
 LLR_SIGN patch alone.
+
+Closure run N: table word pairs checked by row, cut writes held two edges, small clock gates moved with their port registers
+----------------------------------------------------------------------------------------------------------------------------
+
+``make eco-gds`` at eight threads from a new synthesis of the patched sources (commit 035cb7c;
+94,611 cells by the synthesis report, against run M's 94,806), from 09:51. The flow ran as
+committed at 52e6c59. The first clock tree put seven port registers far from the mean (below),
+so the run was stopped in the repair after the tree, the port clock stage was changed, and the
+run went on from the macro clock stage, the stages before it having the same inputs.
+
+What changed against run M:
+
+- **Table word pairs checked by row (EP-9).** The staging register keeps the row of its even
+  word in each stage, and an odd word for another row gets ERROR and changes nothing.
+- **Cut writes held two edges (EP-8).** The queue shows a slot to the core, and the staging
+  register keeps an even word, two ``hclk`` edges after the write and only while the
+  registered reset is low at both, so a write sampled after the fall of ``hresetn`` is lost
+  also where ``hresetn_registered`` takes the fall one edge late.
+- **Small clock gates move with their port registers.** On the first clock tree, seven
+  bit-loading registers, port registers behind their loading-word gates (one or two of each
+  gate's 24 registers), sat 55.7 to 75.5 ps after the mean at SS on the placement estimate,
+  against the 48.8 ps that sign-off allows, and the stage left them because the port
+  registers were a minority of their gates. A gate with at most 32 registers now moves to the
+  tap that brings its port registers nearest the mean. On the rerun the five gates moved,
+  and every port register was within 28.9 ps of the mean at SS (estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result (flow's own figures)
+   * - floorplan to detailed placement
+     - global placement 895 s, detailed placement 537 s
+     - 91,941 cells, 12,504.2 um2; setup 0.0 ps at SS (estimated); die 254.718 x 159.300 um at
+       51.4%
+   * - clock tree, memory and port clocks
+     - 79 s; 981 s on the rerun (1,279 s on the first tree)
+     - 1,782 tree cells; five loading-word gates and two reorder gates moved, three groups
+       on taps beyond 60 um; every port register within 28.9 ps of the mean at SS and 27.0
+       ps at FF (estimated); no memory less than 40 ps ahead of its registers at FF
+   * - memory clock delay, repair after the tree, shift hold
+     - 136 s, 372 s, 57 s
+     - 26 delay buffers ahead of memories and 51 pads on 36 memory inputs; 2,120 hold
+       buffers after the tree (run M: 2,046); before repair setup -186.3 ps at SS and hold
+       -106.8 ps at FF, after it +8.8 and +2.5 ps; 11 shift hold buffers
+   * - global route, fill
+     - 2,064 s, 41 s
+     - 647,249 um of global routes (run M: 644,786); 1,336 hold buffers in its repair;
+       setup +7.4 ps at SS and hold +13.5 ps at FF after repair (before it: -80.3 and -8.1
+       ps)
+   * - detailed route
+     - 1,986 s
+     - 0 violations after 7 iterations
+   * - routed ECO
+     - 3,319 s, two rounds
+     - extracted before repair: setup +6.7 ps at SS, hold +8.0 / +3.1 / -5.4 ps at SS / TT /
+       FF, three slew violations on the ``clk`` port's net (323.7 ps against 320 at the
+       two memory roots and the register root), so round 1 gave the port a root buffer.
+       Round 1 changed 1,304 cells; routed and extracted, setup was -36.4 ps at SS, on the
+       core reset synchroniser's paths into the output reorder's registers. Round 2
+       changed 24 cells: setup +10.0 ps at SS, hold +25.0 / +19.0 / +12.0 ps, no electrical
+       violation. Both incremental routes finished
+   * - final, GDS, views
+     - 296 s; views 8 min
+     - setup +10.0 ps at SS, hold +12.0 ps at FF on the final extraction
+
+
+The sign-off run, ``signoff run signoff/dmap_eco.toml -j 10 --record``, failed on one check:
+
+.. code-block:: text
+
+   FAIL  clocks       13 of 16 items passed, 1178 s
+           fail port_skew/func/SS/clk: 0.090209 ns (at most 0.048828),
+                u_table_writer/bit_loading[702]$_DFF_P_/CLK at 0.5214, mean 0.4312; 2 of 229 port registers over
+           fail port_skew/func/TT/clk: 0.067564 ns (at most 0.048828), ... 2 of 229 port registers over
+           fail port_skew/func/FF/clk: 0.060211 ns (at most 0.048828),
+                u_table_writer/bit_loading[454]$_DFF_P_/CLK at 0.3397, mean 0.2795; 2 of 229 port registers over
+   PASS  slack        36 of 36 items passed, 383 s
+   PASS  electrical   13 of 13 items passed, 379 s
+   figures: ... synth_cells=94587 die_area_um2=40577 cell_area_um2=13297 wire_length_um=4.9974e+05
+   power_mw=168.35 setup_slack_ns=0.009994 hold_slack_ns=0.012024 ...
+   SIGNOFF FAIL dmap-eco (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, levels, faults, record
+
+It wrote its figures to ``runs/signoff.csv``; since the run failed they were taken back out
+and are not committed, and neither are its views.
+
+Every other check passed: setup +10.0 ps at SS in func (+345.3 ps in shift), hold +28.0,
++19.0 and +12.0 ps at SS, TT and FF, no slew, capacitance or fanout miss, IR drop 1.36%,
+power 168.4 mW at TT, die 40,577 um2; ``bench`` 16 of 16 with ``table_pair``, lines 100% (527
+of 527), branches 99.6% (232 of 233), mutants 30 of 30 and 18 of 20, ``gatesim``, ``equiv``,
+``rtl``, ``crossings``, ``drc``, ``lvs``, ``rebuilt``.
+
+The two late registers are bit-loading registers on port paths behind the gates of loading
+words 29 and 18, which the port clock stage judged inside its window and left where the tree
+put them. The port clock stage's own measure, run on the final database with its SS
+extraction, gives the same mean as sign-off, 431.2 ps, and puts them 90.2 and 83.1 ps after
+it; the five loading-word gates that the stage moved are 29.3 to 37.1 ps after it. From
+their clock paths:
+
+- The stage's mean came from the placement estimate: 511.8 ps at SS, against 431.2 ps on
+  the routed wires. The large gated lane trees came out about 80 ps faster than estimated,
+  while these two branches did not: word 29's register sits at 521.4 ps routed, about where
+  the estimate put the mean.
+- On the routed wires ``delaybuf_23_clk`` takes 74.1 ps at SS ahead of word 29's leaf, with
+  two port groups that the stage moved onto its net (55 and 69 um away), and
+  ``clkbuf_leaf_5_clk`` takes 113.3 ps ahead of word 18's gate.
+
+A check of the port registers' arrival on the routed wires in the routed ECO, with a move of
+the gate or group that is late, would catch both; it is not written yet.
+
+The own checks on run N's build (``make eco-own-checks``, beside the sign-off run) passed
+@@OWN@@. ``check-sign-capture`` failed: with writes applied two ``hclk`` cycles later, its sweep
+no longer reached an LLR_SIGN 1-to-0 apply at T_k-1. The bench now aims again at a missed
+offset (commit 245e731), and a bench fault that this showed (a capture of 64 symbols, which
+the retries overran) is mended; on the patched sources it then passes, and its planted
+faults still fail.
+
+On the final database with its FF extraction (``scripts/memory_hold.tcl`` and
+``scripts/hold_census.tcl``, run by hand at FF only), every memory input keeps at least
+53.5 ps of hold (DR-9 asks 40), and the block holds 4,758 hold buffers (run M: 3,827):
+
+.. code-block:: text
+
+   class               buffers   area um2   power uW
+   scan inputs            1924      140.3      198.6
+   memory inputs             0        0.0        0.0
+   memory read data       1247       90.9      148.4
+   ports                   833       60.7       93.4
+   functional logic        754       55.0       92.7
+   total                  4758      346.9      533.3
+
+Besides the 2,120 after the tree, the repair after global routing added 1,336; the moved
+loading-word gates left hold at -106.8 ps at FF before the repair after the tree (run M:
+-54.4 ps).
+
+Run N's layout picture is ``runs/run_n.png`` (the recipe of ``make eco-picture``, renamed, since
+``runs/release_1_2.png`` stays the signed-off run M's).
 
 Closure run M: the cut-write mend, release 1.1's outline fixed, and far taps for late port groups
 -------------------------------------------------------------------------------------------------

@@ -372,3 +372,16 @@ router's checker after detailed routing.
      - 0 (router)
      - 13,140
      - ``release_1_2.rst``
+   * - closure run N (release 1.2: table word pairs checked by row, cut writes held two
+       edges, small clock gates moved with their port registers)
+     - RTL 035cb7c, flow 52e6c59 (``make eco-gds``)
+     - everything; routed ECO met its targets in two rounds; views built; sign-off SIGNOFF
+       FAIL, 28 passed, only ``clocks`` (two bit-loading port registers 90.2 and 83.1 ps
+       from the mean at SS, 48.8 allowed); not recorded
+     - +10.0 (func SS, sign-off)
+     - 0.0
+     - +28.0 (SS), +12.0 (FF)
+     - 0 (global route)
+     - 0 (router)
+     - 13,297
+     - ``release_1_2.rst``

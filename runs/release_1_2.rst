@@ -138,11 +138,15 @@ A check of the port registers' arrival on the routed wires in the routed ECO, wi
 the gate or group that is late, would catch both; it is not written yet.
 
 The own checks on run N's build (``make eco-own-checks``, beside the sign-off run) passed
-@@OWN@@. ``check-sign-capture`` failed: with writes applied two ``hclk`` cycles later, its sweep
-no longer reached an LLR_SIGN 1-to-0 apply at T_k-1. The bench now aims again at a missed
+15 of 16: final floorplan, scan shift and its bad copy, four-state reset, SLVT,
+withdrawn shape, views and their bad copy, the capture check's planted faults, table
+collision, ``hresetn`` fan-out and cut writes, each with their planted faults.
+``check-sign-capture`` failed: with writes applied two ``hclk`` cycles later, its sweep no
+longer reached an LLR_SIGN 1-to-0 apply at T_k-1. The bench now aims again at a missed
 offset (commit 245e731), and a bench fault that this showed (a capture of 64 symbols, which
-the retries overran) is mended; on the patched sources it then passes, and its planted
-faults still fail.
+the retries overran) is mended. On the same sources ``make check-sign-capture`` then passed
+(5, 5 and 4 applies at T_k-1, T_k and T_k+1), and on a clean clone of 97986ea its planted
+faults still failed.
 
 On the final database with its FF extraction (``scripts/memory_hold.tcl`` and
 ``scripts/hold_census.tcl``, run by hand at FF only), every memory input keeps at least

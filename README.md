@@ -9,12 +9,16 @@ the reorder buffers on eight fakeregfile_32x46, in ASAP7.
 
 Release 1.1 is the signed-off block. The head holds release 1.2: release 1.1's RTL with a
 selectable LLR sign (CTRL.LLR_SIGN), table writes in both free cycles of each table macro per
-symbol, `hresetn` into a single `hclk` register, and queue writes cut by `hresetn` lost
-rather than applied with the bus data after the fall, kept as patches in `eco/` and taken
-through the whole flow. Its third layout run, closure run M (RTL of commit aac08a2, flow of
-a4afe90), passes sign-off with its figures recorded (SIGNOFF PASS, 29 checks, commit
-551d0a3), and passes again under `--release` on the same build (30 checks, the record
-among them). Release 1.2 has no release run from a clean checkout yet.
+symbol, `hresetn` into a single `hclk` register, queue writes cut by `hresetn` lost rather
+than applied with the bus data after the fall (also where the register takes the fall one
+edge late), and table word pairs checked by row, kept as patches in `eco/` and taken through
+the whole flow. The RTL at the head (commit 035cb7c) has no signed-off layout: its layout
+run, closure run N (flow of 52e6c59), passed 28 sign-off checks and failed `clocks`, with
+two bit-loading port registers 90.2 and 83.1 ps from the mean clock arrival at SS against
+48.8 ps. The last signed-off layout of release 1.2 is closure run M, on the RTL of commit
+aac08a2, before the last two RTL changes: SIGNOFF PASS with its figures recorded (29
+checks, commit 551d0a3), and again under `--release` on the same build. Release 1.2 has no
+release run from a clean checkout.
 
 ![routed layout of release 1.1 (closure run H)](runs/run_h.png)
 
@@ -55,28 +59,31 @@ timing rests on the macros' typical views only and is an estimate.
 
 Release 1.2 has its own sign-off configuration (`signoff/dmap_eco.toml`): the same locked
 limits on the patched sources, with release 1.1's latency and throughput as goals. Figures
-are closure run M's (`runs/release_1_2.rst`), from its recorded sign-off run
-(`signoff run signoff/dmap_eco.toml -j 7 --record`, sources of commit ba248f1, record committed
-at 551d0a3) and its own checks (`make eco-own-checks`).
+are closure run N's on the RTL at the head (`runs/release_1_2.rst`), from its sign-off run
+(`signoff run signoff/dmap_eco.toml -j 10 --record` on the sources of commit 52e6c59; it
+failed, so its figures were not kept in `runs/signoff.csv`) and its own checks (`make
+eco-own-checks`), and, where marked, closure run M's recorded run on the RTL of aac08a2
+(record committed at 551d0a3).
 
 | release 1.2 item | bar | status |
 |---|---|---|
-| bench, coverage, mutants on the patched RTL | as the block's | passed: 16 of 16 bench items with `table_rate`, `reset_fabric_queue` and `reset_cut_write`, lines 100%, branches 99.6%, mutants 30 of 30 and 19 of 20, run M |
+| bench, coverage, mutants on the patched RTL | as the block's | passed: 16 of 16 bench items with `table_rate`, `reset_fabric_queue`, `reset_cut_write` and `table_pair`, lines 100% (527 of 527), branches 99.6%, mutants 30 of 30 and 18 of 20 (both survivors equivalent), run N |
 | two table rows per symbol per macro at 34-cycle spacing | bench `table_rate` | passes; fails on the LLR_SIGN-only RTL (one row per symbol) |
 | no table write in a read cycle | own check | `make check-table-collision` passes, and fails on two planted faults |
 | `hresetn` reaches one flip-flop | own check | `make check-hresetn-fanout` finds 1 in the RTL and the netlist (54 before the mend), and fails on two planted faults |
-| a write cut by `hresetn` is lost or applied whole | own check | `make check-reset-cut` passes 16 of 16 seeds with the core's reset copy one `clk` edge late, fails 16 of 16 on the RTL before the mend and on two planted faults |
+| a write cut by `hresetn` is lost or applied whole | own check | `make check-reset-cut` passes 16 of 16 seeds with the core's reset copy one `clk` edge late, both with `hresetn_registered` taking the fall on time and one `hclk` edge late; `make check-reset-cut-bad` fails on four planted faults, two of them (a one-edge hold, as in run M's RTL) only with the late fall |
+| an odd table word takes only its own row's even word (EP-9) | bench `table_pair` | passes; fails on the RTL before the mend. `reset_core` passed seeds 1 to 200 once, outside sign-off (4 failed before) |
 | LLR_SIGN taken at T_k exactly | own check | `make check-sign-capture` passes, and fails on four planted faults |
 | four-state reset simulation | no unknown control output | passed on the patched RTL (`make eco-check-reset-x`) |
-| setup at SS | 0 ps | met: +14.2 ps in func, +306.8 ps in shift, run M |
-| hold at SS, TT and FF | 0 ps | met: +17.3, +19.1 and +12.1 ps in func and shift, run M |
-| slew, capacitance and fanout | Liberty limits | met: no miss, run M |
-| `clk` port registers from the mean at SS | 48.8 ps | met: 26.6 ps at SS, 20.6 ps at TT, run M (run L: 71.5 ps) |
-| die area goal | at most 40,600 um2 | met: 40,577 um2 (254.718 x 159.300 um, release 1.1's outline), run M |
-| memory input hold at FF (DR-9) | 40 ps | met: at least 42.3 ps, run M (`scripts/memory_hold.tcl` at FF) |
-| other sign-off checks | | all 29 passed in run M, among them `bench`, `gatesim`, `equiv`, `rtl`, `crossings`, `drc`, `lvs`, `ir`, `power`, `rebuilt`; own checks 16 of 16 passed on run M's build (`make eco-own-checks`) |
-| cells, wire, power | | 94,782 synthesised, cell area 13,140 um2, 494,933 um of wire, 168.1 mW at TT, IR drop 1.36%, 2,046 hold buffers after the tree; run M |
-| latency, throughput | 75 and 77 cycles, 3.7682 bins per cycle | 75 and 3.7682, run M's sign-off `bench` |
+| setup at SS | 0 ps | met: +10.0 ps in func, +345.3 ps in shift, run N (run M: +14.2) |
+| hold at SS, TT and FF | 0 ps | met: +28.0, +19.0 and +12.0 ps in func and shift, run N |
+| slew, capacitance and fanout | Liberty limits | met: no miss, run N |
+| `clk` port registers from the mean at SS | 48.8 ps | **missed** in run N: 90.2 ps at SS, 67.6 at TT, 60.2 at FF, on 2 of 229 port registers (bit loading behind the gates of words 29 and 18); met in run M: 26.6 ps |
+| die area goal | at most 40,600 um2 | met: 40,577 um2 (254.718 x 159.300 um, release 1.1's outline), run N |
+| memory input hold at FF (DR-9) | 40 ps | met: at least 53.5 ps, run N (`scripts/memory_hold.tcl` at FF) |
+| other sign-off checks | | all 28 others passed in run N, among them `bench`, `gatesim`, `equiv`, `rtl`, `crossings`, `drc`, `lvs`, `ir`, `power`, `rebuilt`; own checks on run N's build: 15 of 16 passed; `check-sign-capture` failed (its sweep missed an LLR_SIGN 1-to-0 apply at T_k-1 once writes came two `hclk` cycles later), and with the bench of 245e731 it passes (5, 5 and 4 applies at T_k-1, T_k and T_k+1) |
+| cells, wire, power | | 94,587 synthesised, cell area 13,297 um2, 499,740 um of wire, 168.4 mW at TT, IR drop 1.36%, 2,120 hold buffers after the tree and 4,758 in all; run N |
+| latency, throughput | 75 and 77 cycles, 3.7682 bins per cycle | 75 and 3.7682, run N's sign-off `bench` |
 
 ## Releases
 
@@ -84,7 +91,7 @@ at 551d0a3) and its own checks (`make eco-own-checks`).
 |---|---|---|---|
 | 1.0 | 0f7a4d1 | `runs/closure.rst`, "Release run": SIGNOFF PASS under `--release` | first signed-off block (closure run F) |
 | 1.1 | cb03cd4 | `runs/release_1_1.rst`, "Release run: release 1.1": SIGNOFF PASS under `--release` | memory clock delay stage and a better routed ECO: 2,971 hold buffers against 5,355, setup +17.6 ps (closure run H) |
-| 1.2 | not yet | not yet run; closure run M signed off and recorded at 551d0a3 | CTRL.LLR_SIGN, table writes in both free cycles, `hresetn` through one register, writes cut by `hresetn` lost; the whole flow from the patched sources (closure run M) |
+| 1.2 | not yet | not yet run; closure run M signed off and recorded at 551d0a3 on the RTL of aac08a2; closure run N on the RTL at the head failed `clocks` | CTRL.LLR_SIGN, table writes in both free cycles, `hresetn` through one register, writes cut by `hresetn` lost, table word pairs checked by row; the whole flow from the patched sources |
 
 What each release changed and how its release run went is in `runs/history.rst`. A release
 is built again from its commit with `make setup && make release`.
@@ -108,22 +115,31 @@ Closed:
   that every `hclk` consumer and the copy into `clk` take. The RTL and test changes are
   patches in `eco/` applied to a copy; the patched bench runs every release 1.1 case and test
   (the old cases' expected outputs written again from the patched model), the `llr_sign`
-  case and the `reset_sign`, `table_rate`, `reset_fabric_queue` and `reset_cut_write` tests.
-  Own checks: `check-sign-capture`, `check-table-collision`, `check-hresetn-fanout` and
-  `check-reset-cut`, each with planted faults that it fails.
+  case and the `reset_sign`, `table_rate`, `reset_fabric_queue`, `reset_cut_write` and
+  `table_pair` tests. Own checks: `check-sign-capture`, `check-table-collision`,
+  `check-hresetn-fanout` and `check-reset-cut`, each with planted faults that it fails.
 - Release 1.2's flow: `make eco-gds eco-views` takes the patched sources through every stage
   in `build/eco`, and `make eco-signoff` runs its sign-off configuration and own checks.
-  Closure run M passes its recorded sign-off run (SIGNOFF PASS, 29 checks).
+  Closure run M passed its recorded sign-off run (SIGNOFF PASS, 29 checks) on the RTL of
+  aac08a2; closure run N, on the RTL at the head, failed only `clocks`.
 
 Open:
 
-- Release 1.2 has no release run yet: run M passes under `--release` on its own build, but
+- Release 1.2's RTL at the head has no signed-off layout. Closure run N failed `clocks` on
+  two bit-loading port registers. The port clock stage judges port registers on the
+  placement estimate, whose mean came out 80 ps later than on the routed wires, and two
+  branches (one loaded by port groups that the stage moved onto it) stayed slow once
+  routed. A check of the port registers' arrival on the routed wires, with a move of the
+  late gate or group, belongs in the routed ECO and is not written yet; then one more
+  layout run and its sign-off.
+- Release 1.2 has no release run yet: run M passed under `--release` on its own build, but
   one `make setup && make release` (about 4 h 30 min, started at a session's start) must
   still rebuild it from a clean checkout.
 - The routed ECO's clock-net cut clones the driver instead of adding a stage; in runs L and
-  M no clock net needed it, so the clone has run only in a trial on run K's database. The
-  port clock stage's far-tap trial for a group that is late on its own leaf has run only on
-  run L's clock-tree database; run M's tree did not need it.
+  M no clock net needed it, and in run N the one slow clock net was the `clk` port's, which
+  got a root buffer, so the clone has run only in a trial on run K's database. The
+  port clock stage's far taps ran in run N (three groups beyond 60 um); one of their trunk
+  nets was slow once routed (first item).
 - Two makes on one build folder at a time can leave a stage dated older than its input and
   start the flow again (seen in run L); run one at a time.
 - The first approach to release 1.2, a functional ECO on release 1.1's routed block (ECO run
@@ -131,7 +147,7 @@ Open:
   scripts stay in `eco/` outside the build and run at commit fbe0ab2.
 - Release 1.1 has 1,581 hold buffers after the tree against the aim of 1,500. Closure run I,
   with the scan leaves in clock-tree order (`SCAN_LEAF_ORDER=tree`), signed off with 1,117
-  but is not released. The ports' 676 remain. Release 1.2's run M put 2,046 after the tree (run L: 1,273) and holds 3,827 in all, 1,757 of them on memory read data (`scripts/hold_census.tcl` at FF).
+  but is not released. The ports' 676 remain. Release 1.2's run N put 2,120 after the tree and 1,336 more after global routing, and holds 4,758 in all (run M: 2,046 and 3,827), 1,247 of them on memory read data (`scripts/hold_census.tcl` at FF). Those serve hold at SS: the memories are clocked ahead of the registers that take their read data, for their input hold (DR-9), by about 145 ps at SS against 100 ps at FF in run M, and the memory models give one clock-to-output (196 ps) at every corner; in run M the worst read-data path kept 17.3 ps of hold at SS and 76.2 ps at FF.
 - Area: 96,406 synthesised cells against the first estimate of about 50,000; three exact
   shared-term forms of the distances synthesised larger (`runs/synth_candidates.rst`).
 - Lane placement regions: three tries (`runs/release_1_1.rst`), none better than without.
@@ -142,22 +158,17 @@ Open:
   logic behind it, to settle; no MTBF figure is computed (EP-7). The response flip-flops
   take a transfer at every edge of the reset, so masters must drive IDLE while `hresetn` is
   low, as AHB-Lite asks.
-- A write whose data phase ends at the first `hclk` edge at which `hresetn_registered`
-  takes the fall is lost, whatever `hwdata` then carries, and one that ends at the edge
-  before is either lost or applied whole (EP-8). Where the register takes the fall one edge
-  late, because the fall came inside its setup window or reached it after `hwdata`'s change
-  reached the queue words, the write of the missed edge is kept with `hwdata` as sampled
-  there. A trial of a queue and staging register that keep a word only after two such
-  edges closed that case but failed the bench's `reset_core` run at seed 2 by EP-9 below,
-  so it was not taken. No constraint or integration rule bounds `hwdata`'s change against
-  the fall yet.
-- EP-9: a table word pair that straddles the end of a core reset (even word ERROR, odd word
-  accepted) commits another row's staged even word into its row. The RTL does what the
-  interface states; the bench's `reset_core` expects the row kept, and fails at 4 of 200
-  seeds (none of them in the bench's runs). Not mended.
-- One mutant of the patched RTL survives (`sign_taken`'s load condition inverted): legal
-  traffic cannot show it, because `group_sign` holds one value from T_k+1 until the next start
-  at least 34 cycles later. The control draw passes with 19 of 20.
+- A write cut by `hresetn` is lost or applied whole where `hresetn_registered` takes the
+  fall at the first `hclk` edge after it or at the next (EP-8). A fall taken two or more
+  edges late is not covered: `doc/integration.rst` ("Resets") bounds the fall's delay
+  against `hwdata`'s change, and no check of the models or the constraints enforces it.
+  Writes are applied two `hclk` cycles later than in release 1.1.
+- Two mutants of the patched RTL survive, both equivalent under every legal input
+  (`doc/verification.rst`): `sign_taken`'s load condition inverted, and `held_gray`'s
+  update made free of the registered reset, which `write_gray`'s own gate covers. The
+  control draw passes with 18 of 20.
+- `reset_core` over seeds 1 to 200 ran once, outside sign-off and CI; the bench keeps its two
+  `reset_core` runs.
 - The flow's own shift-mode figures leave out paths that sign-off times, since OpenSTA drops
   the scan flops' data hold checks with `scan_en` at 1. Shift is judged by sign-off only.
 
@@ -207,7 +218,7 @@ make eco-src        # release 1.2's patched copy of the sources and its cases in
 make eco-gds eco-views        # release 1.2 through the whole flow, its GDS and views in build/eco
 make eco-signoff    # release 1.2's sign-off run (signoff/dmap_eco.toml) and its own checks
 make eco-commit-views         # copy release 1.2's abstract, models and pin order to views/eco
-make eco-picture    # runs/release_1_2.png, release 1.2's routed layout (run M; runs L and K: runs/run_l.png, runs/run_k.png)
+make eco-picture    # runs/release_1_2.png, release 1.2's signed-off layout (run M; runs N, L and K: runs/run_n.png, runs/run_l.png, runs/run_k.png)
 make check-table-collision check-hresetn-fanout   # release 1.2's own checks (and -bad)
 bash .ci/run        # what CI runs on every landing
 ```
@@ -219,10 +230,14 @@ figures to `runs/signoff.csv`.
 The test command is `bash .ci/run`. It runs the kit set-up, the model's self-check,
 `signoff run signoff/dmap.toml --only lock,design,bench,mutants,coverage`, release 1.2's
 patched sources and cases (`make eco-src`) with `signoff run signoff/dmap_eco.toml --only
-lock,design,bench,mutants,coverage`, the capture, table-collision and `hresetn` fan-out checks
-with their planted faults, the four-state reset simulation, the flow through global
+lock,design,bench,mutants,coverage`, the capture, table-collision, `hresetn` fan-out and
+cut-write checks with their planted faults, the four-state reset simulation, the flow through global
 placement with its checks, `signoff run --early` on the placed database, the floorplan, SLVT
 and withdrawn-shape checks with their bad inputs, and ends with a line `N passed, N failed`.
-From a clean clone of edf6282 with an empty HOME it passed all 22 steps (3,443 s of step
-time) on 8 threads; the later commits hold records and the README. A clean clone of 39c7079
-had passed the same 22 steps beside closure run K.
+The landing of commit 76c41f7 passed CI (5,401 s). The later commits change the release
+1.2 RTL and bench patches, the cut-write check and its planted faults, the capture bench and
+the port clock stage. Sign-off's `lock`, `design`, `bench`, `mutants` and `coverage` on
+release 1.2 passed in run N's sign-off run; on a clone, `check-sign-capture`,
+`check-hresetn-fanout`, `check-reset-cut` and their planted faults passed one by one, and
+`make check-table-collision` passed on run N's build.
+`.ci/run` as a whole was not rehearsed on them.

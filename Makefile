@@ -155,7 +155,7 @@ ALL_CORNERS = ss tt ff
 MODE_REPORT = CORNERS="$(ALL_CORNERS)" REPORT_STEM=eco SPEF_FILE=$(FLOW_BUILD)/5_4_eco.spef \
 	INPUT_ODB=$(FLOW_BUILD)/5_4_eco.odb openroad -exit -no_init -threads $(NUM_CORES)
 
-$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_detail_route.odb flow/eco.tcl flow/clock_slew.tcl flow/port_references.tcl flow/extract_child.tcl flow/gap_fill.tcl \
+$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_detail_route.odb flow/eco.tcl flow/clock_slew.tcl flow/port_arrival.tcl flow/port_references.tcl flow/extract_child.tcl flow/gap_fill.tcl \
 		flow/mode_report.tcl $(TIMING_INPUTS)
 	$(call run_stage,$<,$@,eco,CORNERS="$(ALL_CORNERS)")
 	REPORT_MODE=func $(MODE_REPORT) -log $(FLOW_BUILD)/logs/eco_func.log flow/mode_report.tcl

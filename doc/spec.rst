@@ -528,8 +528,19 @@ Clocks
   (48.8 ps) of the mean. A clock gate whose registers are mostly port registers (the input
   beat register's gate, 88 of 88) is itself moved to the free-running tap that brings its
   group nearest the mean; gates that mostly clock other registers stay where the tree put
-  them. Routing moves the port registers by up to 15 ps from the placement estimate, so the
-  stage aims at 15 ps.
+  them, except small gates (at most 32 registers, such as a bit-loading word's 24), which
+  move with their port registers. The stage aims at 15 ps on the placement estimate.
+- The placement estimate can miss the routed arrival by more than that window: in closure
+  run N the routed mean came out 80 ps earlier than the estimate, and two bit-loading port
+  registers were 90.2 and 83.1 ps late at SS. The routed ECO therefore measures every port
+  register at SS, TT and FF on the extracted wires, against the mean of all ``clk``
+  registers at the same corner, before each repair round and after each route. A register
+  more than 40 ps from the mean moves with the largest part of its clock tree that clocks
+  at most 32 registers (its gate, its leaf buffer or itself): that part's clock input goes
+  to the net of the same clock domain, within 60 um, that measures nearest the mean, timed
+  at that net's pin nearest to it, and the changed nets are routed again
+  (``flow/port_arrival.tcl``). A route that leaves a port register more than 40 ps out after
+  a round that moved one is followed by another round. Sign-off's limit stays 48.8 ps.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~

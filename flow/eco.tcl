@@ -135,6 +135,7 @@ set eco_hold_target 3
 set eco_rounds 3
 set eco_hold_passes 3
 source flow/clock_slew.tcl
+source flow/port_arrival.tcl
 
 extract_routed $flow_build/5_4_eco_routed.spef
 align_port_references
@@ -173,6 +174,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         split_clock_net $net
     }
     puts "eco: round $round, [llength $cut_nets] clock nets over the slew limit cut in two"
+
+    # PORT REGISTERS
+    # Port registers that the routed wires put outside port_arrival_target of the mean move
+    # with their clock gate or leaf before the repair, which then times their neighbours at the
+    # new arrival (flow/port_arrival.tcl). The cut above comes first, since a root buffer on
+    # the clk port moves the branches of the tree by different amounts.
+    lassign [port_arrival_repair $reports/eco_port_arrival_$round.txt] port_worst port_moves
+    puts "eco: round $round, [llength $port_moves] port register clock roots moved"
 
     set_dont_use $fast_cells
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -306,12 +315,21 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     write_db $::env(OUTPUT_ODB)
     extract_routed $flow_build/5_4_eco.spef
     lassign [report_figures "round $round, routed"] worst_setup worst_hold electrical
-    if {$worst_setup >= $eco_setup_target && $worst_hold >= $eco_hold_target && $electrical == 0} {
+    # A round that found no better net for the port registers outside the target does not
+    # call for another on their account: in closure run O's first ECO such a round 3 repaired
+    # nothing for them, and its repair stopped on RSZ-0074 (a global route that reached one
+    # of two pins).
+    set port_worst [lindex [port_arrival_repair $reports/eco_port_arrival_routed_$round.txt 0] 0]
+    if {$worst_setup >= $eco_setup_target && $worst_hold >= $eco_hold_target && $electrical == 0 &&
+            ($port_worst <= $port_arrival_target || [llength $port_moves] == 0)} {
         break
     }
 }
 if {$round > $eco_rounds} {
-    puts "eco: the targets (setup $eco_setup_target ps, hold $eco_hold_target ps) are not met after $eco_rounds rounds"
+    puts "eco: the targets (setup $eco_setup_target ps, hold $eco_hold_target ps, port registers within $port_arrival_target ps of the mean) are not met after $eco_rounds rounds"
+} elseif {$port_worst > $port_arrival_target} {
+    puts [format "eco: port registers up to %.1f ps from the mean, over the %.1f ps target, with no better net in reach" \
+        $port_worst $port_arrival_target]
 }
 
 # REPORTS

@@ -537,10 +537,11 @@ Clocks
   registers at the same corner, before each repair round and after each route. A register
   more than 40 ps from the mean moves with the largest part of its clock tree that clocks
   at most 32 registers (its gate, its leaf buffer or itself): that part's clock input goes
-  to the net of the same clock domain, within 60 um, that measures nearest the mean, timed
-  at that net's pin nearest to it, and the changed nets are routed again
-  (``flow/port_arrival.tcl``). A route that leaves a port register more than 40 ps out after
-  a round that moved one is followed by another round. Sign-off's limit stays 48.8 ps.
+  to the net of the same clock domain, within 30 um, that measures nearest the mean, and
+  the changed nets are routed again (``flow/port_arrival.tcl``). The moved pin is timed at
+  its new driver's node, which is optimistic on a long net, so each route is measured
+  again, and a route that leaves a port register more than 40 ps out after a round that
+  moved one is followed by another round. Sign-off's limit stays 48.8 ps.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -169,19 +169,18 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         }
     }
 
+    # PORT REGISTERS
+    # Port registers that the routed wires put outside port_arrival_target of the mean move
+    # with their clock gate or leaf before the repair, which then times their neighbours at the
+    # new arrival (flow/port_arrival.tcl).
+    lassign [port_arrival_repair $reports/eco_port_arrival_$round.txt] port_worst port_moves
+    puts "eco: round $round, [llength $port_moves] port register clock roots moved"
+
     set cut_nets [slow_clock_nets $reports/eco_clock_slew_$round.txt]
     foreach net $cut_nets {
         split_clock_net $net
     }
     puts "eco: round $round, [llength $cut_nets] clock nets over the slew limit cut in two"
-
-    # PORT REGISTERS
-    # Port registers that the routed wires put outside port_arrival_target of the mean move
-    # with their clock gate or leaf before the repair, which then times their neighbours at the
-    # new arrival (flow/port_arrival.tcl). The cut above comes first, since a root buffer on
-    # the clk port moves the branches of the tree by different amounts.
-    lassign [port_arrival_repair $reports/eco_port_arrival_$round.txt] port_worst port_moves
-    puts "eco: round $round, [llength $port_moves] port register clock roots moved"
 
     set_dont_use $fast_cells
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -316,9 +315,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     extract_routed $flow_build/5_4_eco.spef
     lassign [report_figures "round $round, routed"] worst_setup worst_hold electrical
     # A round that found no better net for the port registers outside the target does not
-    # call for another on their account: in closure run O's first ECO such a round 3 repaired
-    # nothing for them, and its repair stopped on RSZ-0074 (a global route that reached one
-    # of two pins).
+    # call for another on their account: in a first ECO of closure run O such a round 3 found
+    # none again, and its repair stopped on RSZ-0074 (a global route that reached one of two
+    # pins).
     set port_worst [lindex [port_arrival_repair $reports/eco_port_arrival_routed_$round.txt 0] 0]
     if {$worst_setup >= $eco_setup_target && $worst_hold >= $eco_hold_target && $electrical == 0 &&
             ($port_worst <= $port_arrival_target || [llength $port_moves] == 0)} {

@@ -20,16 +20,17 @@
 # changed nets lose their wires and are routed again with the round.
 #
 # The extraction does not hold a moved pin, so the timer puts it at its new driver's node, with
-# no wire. That is optimistic on a long trunk: in a first trial of this stage (closure run O's
-# first ECO, which timed the moved pins that way) the two gates moved onto the trunk above
-# their branch measured -22.6 and -23.6 ps from the mean, and came out at +45.4 ps (word 18)
-# and within 40 ps (word 29) once routed and extracted. Each trial is therefore corrected, at
-# each corner, by the arrival at the net's pin nearest to the moved one less the arrival at the
-# driver, plus the model's wire from that pin. The round after a route measures again.
+# no wire. That is optimistic on a long net: in closure run O the two gates moved onto the
+# trunk above their branch measured -22.6 and -23.6 ps from the mean, and came out at +45.4
+# ps (word 18) and within 40 ps (word 29) once routed and extracted; the round after a route
+# measures again. Timing each trial at the net's pin nearest to the moved one instead was tried
+# once, in a second ECO of run O: that trunk's far pins read 155 to 175 ps of slew at SS, so the
+# trunk was refused for its slew, and the two gates went to a branch where they measured 59.6
+# and 55.5 ps late, over sign-off's limit. That ECO was stopped.
 set port_arrival_clock clk
 set port_arrival_target 40.0
 set port_arrival_small 32
-set port_arrival_reach 60.0
+set port_arrival_reach 30.0
 set port_arrival_trials 8
 set port_arrival_wire_factor 3.0e-3
 # Clock slew at the moved input and at the registers below it, read at SS. Sign-off allows 60
@@ -310,10 +311,11 @@ proc port_arrival_repair {report_file {move 1}} {
             set shift [expr {$shift + [dict get $latencies $pin ss] - [dict get $means ss]}]
         }
         set shift [expr {$shift / [dict size $group_offsets]}]
-        if {[$old_net getFirstOutput] eq "NULL"} {
+        set old_driver [$old_net getFirstOutput]
+        if {$old_driver eq "NULL"} {
             error "port_arrival: the clock net [$old_net getName] of $root_name has no driver"
         }
-        set target [expr {[port_arrival_at $input ss] - $shift}]
+        set target [expr {[port_arrival_at $old_driver ss] - $shift}]
         lassign [port_arrival_centre $input] x y
 
         set candidates {}
@@ -329,8 +331,8 @@ proc port_arrival_repair {report_file {move 1}} {
             if {$distance > $port_arrival_reach} {
                 continue
             }
-            set estimate [expr {[port_arrival_at $nearest ss] + $port_arrival_wire_factor * $distance * $distance}]
-            lappend candidates [list [expr {abs($estimate - $target)}] $net $distance $nearest]
+            set estimate [expr {[port_arrival_at $driver ss] + $port_arrival_wire_factor * $distance * $distance}]
+            lappend candidates [list [expr {abs($estimate - $target)}] $net $distance]
         }
         puts $report [format "%s: %d port registers of %d, worst %.1f ps, mean %+.1f ps at SS, on %s; %d nets in reach" \
             $root_name [llength $members] [lindex [port_arrival_subtree $root] 0] $worst $shift [$old_net getName] [llength $candidates]]
@@ -339,26 +341,14 @@ proc port_arrival_repair {report_file {move 1}} {
         }
         set best [list $worst $old_net [port_arrival_slew $members]]
         foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$port_arrival_trials - 1}]] {
-            lassign $candidate model net distance nearest
-            set driver_times [port_arrival_times [$net getFirstOutput]]
-            set nearest_times [port_arrival_times $nearest]
-            set wire [expr {$port_arrival_wire_factor * $distance * $distance}]
+            lassign $candidate model net distance
             port_arrival_reconnect $input $net
             lassign [port_arrival_latencies] trial_latencies trial_means
-            # The pin sits at the nearest pin's arrival, plus the wire, rather than at the driver's.
-            foreach pin $members {
-                dict for {corner time} [dict get $trial_latencies $pin] {
-                    dict set trial_latencies $pin $corner [expr {$time + [dict get $nearest_times $corner] -
-                        [dict get $driver_times $corner] + $wire}]
-                }
-            }
             set trial [port_arrival_offsets $members $trial_latencies $trial_means]
             set trial_worst [tcl::mathfunc::max {*}[lmap {pin offset} $trial {expr {abs($offset)}}]]
             set trial_signed [lindex [lsort -real -command {apply {{a b} {expr {abs($a) < abs($b) ? -1 : abs($a) > abs($b)}}}} [dict values $trial]] end]
             set slew [port_arrival_slew $members]
-            set nearest_pin [get_pins [string map {\\ {}} [[$nearest getInst] getName]]/[[$nearest getMTerm] getName]]
-            set input_slew [expr {max([get_property [get_pins [string map {\\ {}} $root_name]/[[$input getMTerm] getName]] slew_max],
-                [get_property $nearest_pin slew_max])}]
+            set input_slew [get_property [get_pins [string map {\\ {}} $root_name]/[[$input getMTerm] getName]] slew_max]
             puts $report [format "  on %s (%.1f um, model off by %.1f ps): worst %+.1f ps, register clock slew %.1f ps, input slew %.1f ps" \
                 [$net getName] $distance $model $trial_signed $slew $input_slew]
             if {$trial_worst < [lindex $best 0] && $slew <= $port_arrival_slew && $input_slew <= $port_arrival_slew} {
@@ -391,7 +381,7 @@ proc port_arrival_repair {report_file {move 1}} {
         dict for {pin offset} [port_arrival_offsets $pins $latencies $means] {
             set after [expr {max($after, abs($offset))}]
         }
-        puts $report [format "worst port register %.1f ps from the mean after the moves, with the moved pins at their drivers' nodes (uncorrected)" $after]
+        puts $report [format "worst port register %.1f ps from the mean after the moves, with the moved pins at their drivers' nodes" $after]
     }
     close $report
     puts [format "port_arrival: port registers at most %.1f ps from the mean, %d groups outside %.1f ps, %d moved" \

@@ -16,16 +16,16 @@ dmap,timed_endpoints,36266
 dmap,wire_length_um,514826
 dmap-eco,bench_bins_per_cycle,3.7682
 dmap-eco,bench_latency_cycles,75
-dmap-eco,cell_area_um2,13139.6
+dmap-eco,cell_area_um2,13305
 dmap-eco,core_area_um2,39687
 dmap-eco,die_area_um2,40576.6
 dmap-eco,excepted_endpoints,3700
 dmap-eco,exceptions,15
-dmap-eco,hold_slack_ns,0.012058
+dmap-eco,hold_slack_ns,0.004531
 dmap-eco,max_delays_ns,0.976562
 dmap-eco,period_ns,0.976562
-dmap-eco,power_mw,168.115
-dmap-eco,setup_slack_ns,0.014163
-dmap-eco,synth_cells,94782
-dmap-eco,timed_endpoints,36466
-dmap-eco,wire_length_um,494933
+dmap-eco,power_mw,168.355
+dmap-eco,setup_slack_ns,0.010987
+dmap-eco,synth_cells,94587
+dmap-eco,timed_endpoints,36730
+dmap-eco,wire_length_um,499939

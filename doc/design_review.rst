@@ -199,9 +199,8 @@ second. EP-6, EP-7 and EP-9 are faults that release 1.1's RTL has, which release
 EP-8 came with EP-7's mend. Release 1.2 is built by the whole
 flow from the patched sources, so the rows on the splice (ER-3, EP-1 to EP-4, and the
 placement and clock-tree parts of ER-6) no longer apply. The rows that its sign-off run covers
-were met by closure run M's sign-off run on the RTL before the EP-8 late-fall and EP-9 mends;
-closure run N, on the RTL with them, met them too but failed ``clocks`` on two port registers
-(``runs/release_1_2.rst``).
+were met by closure run M's sign-off run on the RTL before the EP-8 late-fall and EP-9 mends,
+and by closure run O's on the RTL with them (``runs/release_1_2.rst``).
 
 .. list-table::
    :header-rows: 1

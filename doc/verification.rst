@@ -362,8 +362,7 @@ cycle) and must see the check fail on each.
 With all its changes, the patched copy passed 16 of 16 bench items, the lines reached
 100% (527 of 527) and the branches 99.6% (232 of 233; the ``test_mode`` arm of
 ``dmap_reset_sync``), and the mutants 30 of 30 over all modules and 18 of 20 in control logic
-(closure run N's sign-off run, which failed only on ``clocks``). Both survivors are
-equivalent under every input that the interface allows:
+(closure run O's sign-off runs, with the same two survivors as run N's). Both survivors are equivalent under every input that the interface allows:
 
 - ``sign_taken``'s load condition inverted: ``group_sign`` holds one value from T_k+1 until
   the next start, at least 34 cycles later, so loading it on every group but the first still

@@ -385,3 +385,16 @@ router's checker after detailed routing.
      - 0 (router)
      - 13,297
      - ``release_1_2.rst``
+   * - closure run O (release 1.2: port registers measured and moved on the routed wires;
+       run N's layout up to the detailed route)
+     - RTL 035cb7c, flow 4622cde from the routed ECO (``make eco-gds``)
+     - routed ECO, final, GDS, views; routed ECO in two rounds; recorded sign-off SIGNOFF
+       PASS, 29 checks (``clk`` port registers 46.0 ps from the mean at SS, 48.8 allowed);
+       record committed at 051d126
+     - +11.0 (func SS, sign-off)
+     - 0.0
+     - +28.1 (SS), +4.5 (FF)
+     - 0 (global route)
+     - 0 (router)
+     - 13,305
+     - ``release_1_2.rst``

@@ -12,13 +12,11 @@ selectable LLR sign (CTRL.LLR_SIGN), table writes in both free cycles of each ta
 symbol, `hresetn` into a single `hclk` register, queue writes cut by `hresetn` lost rather
 than applied with the bus data after the fall (also where the register takes the fall one
 edge late), and table word pairs checked by row, kept as patches in `eco/` and taken through
-the whole flow. The RTL at the head (commit 035cb7c) has no signed-off layout: its layout
-run, closure run N (flow of 52e6c59), passed 28 sign-off checks and failed `clocks`, with
-two bit-loading port registers 90.2 and 83.1 ps from the mean clock arrival at SS against
-48.8 ps. The last signed-off layout of release 1.2 is closure run M, on the RTL of commit
-aac08a2, before the last two RTL changes: SIGNOFF PASS with its figures recorded (29
-checks, commit 551d0a3), and again under `--release` on the same build. Release 1.2 has no
-release run from a clean checkout.
+the whole flow. The RTL at the head (commit 035cb7c) is signed off in closure run O: its
+recorded sign-off run passed (SIGNOFF PASS, 29 checks; record committed at 051d126), on the
+flow of commit 4622cde, which measures the `clk` port registers on the routed wires in the
+routed ECO and moves a late one's clock gate. Release 1.2 has no release run from a clean
+checkout.
 
 ![routed layout of release 1.1 (closure run H)](runs/run_h.png)
 
@@ -59,15 +57,13 @@ timing rests on the macros' typical views only and is an estimate.
 
 Release 1.2 has its own sign-off configuration (`signoff/dmap_eco.toml`): the same locked
 limits on the patched sources, with release 1.1's latency and throughput as goals. Figures
-are closure run N's on the RTL at the head (`runs/release_1_2.rst`), from its sign-off run
-(`signoff run signoff/dmap_eco.toml -j 10 --record` on the sources of commit 52e6c59; it
-failed, so its figures were not kept in `runs/signoff.csv`) and its own checks (`make
-eco-own-checks`), and, where marked, closure run M's recorded run on the RTL of aac08a2
-(record committed at 551d0a3).
+are closure run O's on the RTL at the head (`runs/release_1_2.rst`), from its recorded
+sign-off run (`signoff run signoff/dmap_eco.toml -j 10 --record` on the sources of commit
+4622cde; record committed at 051d126) and its own checks (`make eco-own-checks`).
 
 | release 1.2 item | bar | status |
 |---|---|---|
-| bench, coverage, mutants on the patched RTL | as the block's | passed: 16 of 16 bench items with `table_rate`, `reset_fabric_queue`, `reset_cut_write` and `table_pair`, lines 100% (527 of 527), branches 99.6%, mutants 30 of 30 and 18 of 20 (both survivors equivalent), run N |
+| bench, coverage, mutants on the patched RTL | as the block's | passed: 16 of 16 bench items with `table_rate`, `reset_fabric_queue`, `reset_cut_write` and `table_pair`, lines 100% (527 of 527), branches 99.6%, mutants 30 of 30 and 18 of 20 (both survivors equivalent), run O |
 | two table rows per symbol per macro at 34-cycle spacing | bench `table_rate` | passes; fails on the LLR_SIGN-only RTL (one row per symbol) |
 | no table write in a read cycle | own check | `make check-table-collision` passes, and fails on two planted faults |
 | `hresetn` reaches one flip-flop | own check | `make check-hresetn-fanout` finds 1 in the RTL and the netlist (54 before the mend), and fails on two planted faults |
@@ -75,15 +71,15 @@ eco-own-checks`), and, where marked, closure run M's recorded run on the RTL of 
 | an odd table word takes only its own row's even word (EP-9) | bench `table_pair` | passes; fails on the RTL before the mend. `reset_core` passed seeds 1 to 200 once, outside sign-off (4 failed before) |
 | LLR_SIGN taken at T_k exactly | own check | `make check-sign-capture` passes, and fails on four planted faults |
 | four-state reset simulation | no unknown control output | passed on the patched RTL (`make eco-check-reset-x`) |
-| setup at SS | 0 ps | met: +10.0 ps in func, +345.3 ps in shift, run N (run M: +14.2) |
-| hold at SS, TT and FF | 0 ps | met: +28.0, +19.0 and +12.0 ps in func and shift, run N |
-| slew, capacitance and fanout | Liberty limits | met: no miss, run N |
-| `clk` port registers from the mean at SS | 48.8 ps | **missed** in run N: 90.2 ps at SS, 67.6 at TT, 60.2 at FF, on 2 of 229 port registers (bit loading behind the gates of words 29 and 18); met in run M: 26.6 ps |
-| die area goal | at most 40,600 um2 | met: 40,577 um2 (254.718 x 159.300 um, release 1.1's outline), run N |
-| memory input hold at FF (DR-9) | 40 ps | met: at least 53.5 ps, run N (`scripts/memory_hold.tcl` at FF) |
-| other sign-off checks | | all 28 others passed in run N, among them `bench`, `gatesim`, `equiv`, `rtl`, `crossings`, `drc`, `lvs`, `ir`, `power`, `rebuilt`; own checks on run N's build: 15 of 16 passed; `check-sign-capture` failed (its sweep missed an LLR_SIGN 1-to-0 apply at T_k-1 once writes came two `hclk` cycles later), and with the bench of 245e731 it passes (5, 5 and 4 applies at T_k-1, T_k and T_k+1) |
-| cells, wire, power | | 94,587 synthesised, cell area 13,297 um2, 499,740 um of wire, 168.4 mW at TT, IR drop 1.36%, 2,120 hold buffers after the tree and 4,758 in all; run N |
-| latency, throughput | 75 and 77 cycles, 3.7682 bins per cycle | 75 and 3.7682, run N's sign-off `bench` |
+| setup at SS | 0 ps | met: +11.0 ps in func, +346.4 ps in shift, run O |
+| hold at SS, TT and FF | 0 ps | met: +28.1, +18.9 and +4.5 ps in func and shift, run O (run N: +12.0 at FF) |
+| slew, capacitance and fanout | Liberty limits | met: no miss, run O |
+| `clk` port registers from the mean at SS | 48.8 ps | met in run O: 46.0 ps at SS, 39.9 at TT, 39.8 at FF (`bit_loading[454]`, behind word 18's gate); run N missed it at 90.2 ps |
+| die area goal | at most 40,600 um2 | met: 40,577 um2 (254.718 x 159.300 um, release 1.1's outline), run O |
+| memory input hold at FF (DR-9) | 40 ps | met: at least 59.7 ps, run O (`make memory-hold` on `build/eco/flow`) |
+| other sign-off checks | | all 29 passed in run O's recorded run, among them `bench`, `gatesim`, `equiv`, `rtl`, `crossings`, `drc`, `lvs`, `ir`, `power`, `rebuilt`, and all 30 again under `--release` on the same build, the record among them; own checks on run O's build: 16 of 16 passed (`make eco-own-checks`, beside the recorded run) |
+| cells, wire, power | | 94,587 synthesised, cell area 13,305 um2, 499,939 um of wire, 168.4 mW at TT, IR drop 1.36%, 2,120 hold buffers after the tree and 4,850 in all; run O |
+| latency, throughput | 75 and 77 cycles, 3.7682 bins per cycle | 75 and 3.7682, run O's sign-off `bench` |
 
 ## Releases
 
@@ -91,7 +87,7 @@ eco-own-checks`), and, where marked, closure run M's recorded run on the RTL of 
 |---|---|---|---|
 | 1.0 | 0f7a4d1 | `runs/closure.rst`, "Release run": SIGNOFF PASS under `--release` | first signed-off block (closure run F) |
 | 1.1 | cb03cd4 | `runs/release_1_1.rst`, "Release run: release 1.1": SIGNOFF PASS under `--release` | memory clock delay stage and a better routed ECO: 2,971 hold buffers against 5,355, setup +17.6 ps (closure run H) |
-| 1.2 | not yet | not yet run; closure run M signed off and recorded at 551d0a3 on the RTL of aac08a2; closure run N on the RTL at the head failed `clocks` | CTRL.LLR_SIGN, table writes in both free cycles, `hresetn` through one register, writes cut by `hresetn` lost, table word pairs checked by row; the whole flow from the patched sources |
+| 1.2 | not yet | not yet run; closure run O on the RTL at the head signed off and recorded at 051d126 (run M before it, on the RTL of aac08a2, at 551d0a3) | CTRL.LLR_SIGN, table writes in both free cycles, `hresetn` through one register, writes cut by `hresetn` lost, table word pairs checked by row; the whole flow from the patched sources |
 
 What each release changed and how its release run went is in `runs/history.rst`. A release
 is built again from its commit with `make setup && make release`.
@@ -120,26 +116,35 @@ Closed:
   `check-hresetn-fanout` and `check-reset-cut`, each with planted faults that it fails.
 - Release 1.2's flow: `make eco-gds eco-views` takes the patched sources through every stage
   in `build/eco`, and `make eco-signoff` runs its sign-off configuration and own checks.
-  Closure run M passed its recorded sign-off run (SIGNOFF PASS, 29 checks) on the RTL of
-  aac08a2; closure run N, on the RTL at the head, failed only `clocks`.
+  The routed ECO measures the `clk` port registers on the extracted wires and moves the
+  clock gate or leaf of one more than 40 ps from the mean (`flow/port_arrival.tcl`).
+  Closure run O, on the RTL at the head, passed its recorded sign-off run (SIGNOFF PASS, 29
+  checks); run N on the same RTL, before that ECO step, failed only `clocks`.
 
 Open:
 
-- Release 1.2's RTL at the head has no signed-off layout. Closure run N failed `clocks` on
-  two bit-loading port registers. The port clock stage judges port registers on the
-  placement estimate, whose mean came out 80 ps later than on the routed wires, and two
-  branches (one loaded by port groups that the stage moved onto it) stayed slow once
-  routed. A check of the port registers' arrival on the routed wires, with a move of the
-  late gate or group, belongs in the routed ECO and is not written yet; then one more
-  layout run and its sign-off.
-- Release 1.2 has no release run yet: run M passed under `--release` on its own build, but
+- Release 1.2's `clk` port registers sign off with 2.8 ps to spare at SS (46.0 ps against
+  48.8, run O). Three bit-loading words' gates sit on one trunk net whose far end is late,
+  and the routed ECO found no nearer net within 30 um. Its trial measure times a moved pin
+  at its new driver's node, which is optimistic on a long net (word 18's gate measured
+  -22.6 ps and came out +45.4 ps once routed); timing it at the net's nearest pin was tried
+  once and refused that trunk for its slew. The gates on that trunk see 155 to 175 ps of
+  clock slew at SS, within their Liberty limit. The port clock stage before routing still
+  judges on the placement estimate.
+- Hold at FF is +4.5 ps in run O, under the +10 ps aim (run N: +12.0).
+- The routed ECO finds the port registers with a copy of the port clock stage's search
+  (`flow/port_arrival.tcl` and `flow/port_clocks.tcl`); one shared procedure would change the
+  port clock stage's inputs and start the flow again from the clock tree, so it waits for
+  the next full run.
+- Release 1.2 has no release run yet: run O passed under `--release` on its own build, but
   one `make setup && make release` (about 4 h 30 min, started at a session's start) must
   still rebuild it from a clean checkout.
 - The routed ECO's clock-net cut clones the driver instead of adding a stage; in runs L and
-  M no clock net needed it, and in run N the one slow clock net was the `clk` port's, which
-  got a root buffer, so the clone has run only in a trial on run K's database. The
-  port clock stage's far taps ran in run N (three groups beyond 60 um); one of their trunk
-  nets was slow once routed (first item).
+  M no clock net needed it, and in runs N and O the one slow clock net was the `clk` port's,
+  which got a root buffer, so the clone has run only in a trial on run K's database. The
+  port clock stage's far taps ran in runs N and O (three groups beyond 60 um); in run N one
+  of their nets, `delaybuf_23_clk`'s, was slow once routed, and the gate of loading word 29
+  below it was one of the two that run O's routed ECO moved.
 - Two makes on one build folder at a time can leave a stage dated older than its input and
   start the flow again (seen in run L); run one at a time.
 - The first approach to release 1.2, a functional ECO on release 1.1's routed block (ECO run
@@ -147,7 +152,7 @@ Open:
   scripts stay in `eco/` outside the build and run at commit fbe0ab2.
 - Release 1.1 has 1,581 hold buffers after the tree against the aim of 1,500. Closure run I,
   with the scan leaves in clock-tree order (`SCAN_LEAF_ORDER=tree`), signed off with 1,117
-  but is not released. The ports' 676 remain. Release 1.2's run N put 2,120 after the tree and 1,336 more after global routing, and holds 4,758 in all (run M: 2,046 and 3,827), 1,247 of them on memory read data (`scripts/hold_census.tcl` at FF). Those serve hold at SS: the memories are clocked ahead of the registers that take their read data, for their input hold (DR-9), by about 145 ps at SS against 100 ps at FF in run M, and the memory models give one clock-to-output (196 ps) at every corner; in run M the worst read-data path kept 17.3 ps of hold at SS and 76.2 ps at FF.
+  but is not released. The ports' 676 remain. Release 1.2's run N put 2,120 after the tree and 1,336 more after global routing, and held 4,758 in all (run M: 2,046 and 3,827); run O, run N's layout with a new routed ECO, holds 4,850, 1,248 of them on memory read data (`make hold-census` at FF). Those serve hold at SS: the memories are clocked ahead of the registers that take their read data, for their input hold (DR-9), by about 145 ps at SS against 100 ps at FF in run M, and the memory models give one clock-to-output (196 ps) at every corner; in run M the worst read-data path kept 17.3 ps of hold at SS and 76.2 ps at FF.
 - Area: 96,406 synthesised cells against the first estimate of about 50,000; three exact
   shared-term forms of the distances synthesised larger (`runs/synth_candidates.rst`).
 - Lane placement regions: three tries (`runs/release_1_1.rst`), none better than without.
@@ -218,7 +223,7 @@ make eco-src        # release 1.2's patched copy of the sources and its cases in
 make eco-gds eco-views        # release 1.2 through the whole flow, its GDS and views in build/eco
 make eco-signoff    # release 1.2's sign-off run (signoff/dmap_eco.toml) and its own checks
 make eco-commit-views         # copy release 1.2's abstract, models and pin order to views/eco
-make eco-picture    # runs/release_1_2.png, release 1.2's signed-off layout (run M; runs N, L and K: runs/run_n.png, runs/run_l.png, runs/run_k.png)
+make eco-picture    # runs/release_1_2.png, release 1.2's signed-off layout (run O; runs N, M, L and K: runs/run_n.png, runs/run_m.png, runs/run_l.png, runs/run_k.png)
 make check-table-collision check-hresetn-fanout   # release 1.2's own checks (and -bad)
 bash .ci/run        # what CI runs on every landing
 ```
@@ -234,10 +239,7 @@ lock,design,bench,mutants,coverage`, the capture, table-collision, `hresetn` fan
 cut-write checks with their planted faults, the four-state reset simulation, the flow through global
 placement with its checks, `signoff run --early` on the placed database, the floorplan, SLVT
 and withdrawn-shape checks with their bad inputs, and ends with a line `N passed, N failed`.
-The landing of commit 76c41f7 passed CI (5,401 s). The later commits change the release
-1.2 RTL and bench patches, the cut-write check and its planted faults, the capture bench and
-the port clock stage. Sign-off's `lock`, `design`, `bench`, `mutants` and `coverage` on
-release 1.2 passed in run N's sign-off run; on a clone, `check-sign-capture`,
-`check-hresetn-fanout`, `check-reset-cut` and their planted faults passed one by one, and
-`make check-table-collision` passed on run N's build.
-`.ci/run` as a whole was not rehearsed on them.
+The landing of commit eac7222 passed CI (4,545 s). The later commits change the routed ECO
+stage, which CI does not run, the Makefile's rule for it, documents, run records, the
+committed timing models of release 1.2 and `runs/signoff.csv`; `.ci/run` as a whole was not
+rehearsed on them.
